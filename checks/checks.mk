@@ -10,7 +10,7 @@
 # check fails there with the line given in the case's expected.txt.
 CHECK_DIR      := $(BUILD)/checks
 CHECK_NETLIST  ?= $(CHECK_DIR)/netlist/$(DESIGN).v
-CHECK_SPEF     ?= $(wildcard $(BUILD)/$(LAST_STAGE)/$(DESIGN).spef)
+CHECK_SPEF     ?= $(wildcard $(BUILD)/$(LAST_STAGE)/$(DESIGN).slow.spef)
 SIM_VIEWS       = python3 checks/sim_views.py $(1) --top $(DESIGN) --lib $(LIB_SLOW) --lib $(SRAM_LIB_SLOW)
 OWN_CHECKS     := check_scan check_xprop check_seed_off check_clamps check_bist check_clocks
 CASES          := tests/cases

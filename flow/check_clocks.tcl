@@ -8,8 +8,9 @@ source $::env(FLOW_DIR)/domains.tcl
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
-read_liberty $::env(LIB_SLOW)
-read_liberty $::env(SRAM_LIB_SLOW)
+define_corners slow
+read_liberty -corner slow $::env(LIB_SLOW)
+read_liberty -corner slow $::env(SRAM_LIB_SLOW)
 read_db $::env(IN_DB)
 
 set block [ord::get_db_block]
@@ -22,7 +23,7 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_corners slow
 
 # ---------------------------------------------------------------- parasitics
 # Extracted parasitics of the routed design where a SPEF is given, else
@@ -35,7 +36,7 @@ if {$spef ne ""} {
   if {![file readable $spef]} {
     error "check_clocks: no SPEF $spef"
   }
-  read_spef $spef
+  read_spef -corner slow $spef
   set parasitics "extracted, $spef"
 } else {
   estimate_parasitics -placement

@@ -19,7 +19,7 @@ read_db $::env(IN_DB)
 # The scan enable is left free from here on, so that repair builds its tree
 set ::env(SDC_SCAN_FREE) 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_corners {slow fast}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 set block [ord::get_db_block]

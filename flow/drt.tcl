@@ -21,7 +21,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] \
   [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "is_clock"]
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_corners {slow fast}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # ---------------------------------------------------------------- route
@@ -42,9 +42,7 @@ write_def $::env(OUT_DIR)/$design_name.def
 write_verilog -remove_cells $fill_cells $::env(OUT_DIR)/$design_name.v
 
 # ---------------------------------------------------------------- report
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$extraction_rules
-write_spef $::env(OUT_DIR)/$design_name.spef
-read_spef $::env(OUT_DIR)/$design_name.spef
+extract_corners $::env(OUT_DIR)/$design_name.spef {slow fast}
 report_design_area
 report_wire_length -summary
 foreach corner {slow fast} {

@@ -21,16 +21,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] \
   [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "is_clock"]
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_corners {slow fast}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 set block [ord::get_db_block]
 
 proc extract {} {
-  global design_name extraction_rules
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$extraction_rules
-  write_spef $::env(OUT_DIR)/$design_name.spef
-  read_spef $::env(OUT_DIR)/$design_name.spef
+  extract_corners $::env(OUT_DIR)/$::design_name.spef {slow fast}
 }
 
 proc save {} {

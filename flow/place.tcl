@@ -9,12 +9,13 @@ source $::env(FLOW_DIR)/domains.tcl
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
-read_liberty $::env(LIB_SLOW)
-read_liberty $::env(SRAM_LIB_SLOW)
+define_corners slow
+read_liberty -corner slow $::env(LIB_SLOW)
+read_liberty -corner slow $::env(SRAM_LIB_SLOW)
 read_db $::env(IN_DB)
 
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_corners slow
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 set block [ord::get_db_block]

@@ -245,5 +245,61 @@ set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_
 set route_setup_limit    3.0
 set extraction_rules     rcx_patterns.rules
 
+# ---------------------------------------------------------------- wire corners
+# Sign-off scales extracted wire capacitance by 1.12 at the slow corner and
+# 0.88 at the fast one, and takes the kit's via resistances (ohms) from its
+# technology LEF. The platform's RC script has the vias ten times lower, so
+# estimates and extraction here use the kit's values and the same factors.
+set wire_cap_factor      {slow 1.12 fast 0.88}
+set via_resistance       {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+proc set_wire_corners {corners} {
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+
+  foreach corner $corners {
+    set factor [dict get $::wire_cap_factor $corner]
+    set layers 0
+    foreach line $lines {
+      if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer ohms farads]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $factor}]
+        incr layers
+      } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind ohms farads]} {
+        set_wire_rc -corner $corner $kind -resistance $ohms -capacitance [expr {$farads * $factor}]
+      }
+    }
+    if {$layers == 0} {
+      error "settings: no layer values in $::env(PLATFORM_DIR)/setRC.tcl"
+    }
+    dict for {via ohms} $::via_resistance {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  set tech [ord::get_db_tech]
+  dict for {via ohms} $::via_resistance {
+    [$tech findLayer $via] setResistance $ohms
+  }
+}
+
+# Extracts once, then gives each corner its own copy with the scaled unit
+proc extract_corners {spef corners} {
+  set tech [ord::get_db_tech]
+  dict for {via ohms} $::via_resistance {
+    [$tech findLayer $via] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$::extraction_rules
+  write_spef $spef
+  foreach corner $corners {
+    set factor [dict get $::wire_cap_factor $corner]
+    set copy [file rootname $spef].$corner.spef
+    exec sed -e "1,40s/^\\*C_UNIT 1 PF/*C_UNIT $factor PF/" $spef > $copy
+    if {[catch {exec grep -m1 -c "^\\*C_UNIT $factor PF" $copy}]} {
+      error "settings: $copy has no scaled capacitance unit"
+    }
+    read_spef -corner $corner $copy
+  }
+}
+
 # ---------------------------------------------------------------- eco
 set eco_rounds           2
