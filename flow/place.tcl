@@ -223,6 +223,7 @@ puts "place: [llength $spares] clamps of the RTL serve the seed chains"
 
 set scan_mode_net [port_net $scan_mode]
 set and_master    [$db findMaster $clamp_cell]
+set buffer_master [$db findMaster sg13g2_buf_1]
 set strip         [strip_box]
 set cell_row_y    [expr {[$strip yMin] + ([$strip yMax] - [$strip yMin]) / 2}]
 
@@ -296,13 +297,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set gate [strip_cell "scan_gate_$chain" $and_master $pin_x]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_mode_net
-  [$gate findITerm X] connect $out_net
+  set gated [odb::dbNet_create $block "scan_gated_$chain"]
+  [$gate findITerm X] connect $gated
+
+  # buffer_ports passes over outputs that case analysis holds constant
+  set port_buffer [strip_cell "scan_out_buffer_$chain" $buffer_master $pin_x]
+  [$port_buffer findITerm A] connect $gated
+  [$port_buffer findITerm X] connect $out_net
 }
 puts "place: $flops_chained flops stitched into $scan_chains chains"
 foreach chain_name {seed strip_core strip_bus} {
   puts "place: [llength $units($chain_name)] units on the $chain_name chains"
 }
 connect_supplies
+
+# Clamps stay the kit cells that the RTL placed, with the enable on B, so
+# that repair neither resizes them nor swaps their inputs.
+foreach inst [$block getInsts] {
+  if {[regexp $clamp_pattern [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # ---------------------------------------------------------------- port buffers
 # Every switching port gets its own buffer at the pin, so that the outside
