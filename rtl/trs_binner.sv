@@ -252,29 +252,39 @@ module trs_binner
   // Two sets per layer, one per half, each on its own gated clock. The two
   // hits of a beat may fall into the same bin, so the second hit's slot is
   // taken after the first one's.
+  //
+  // Each layer looks up and writes its own counts from its own slots, so
+  // that no path joins the layer-1 logic at the west column to the layer-2
+  // logic at the east one.
 
   logic [1:0][1:0][63:0][4:0] count;
-  logic [1:0][4:0]            hit_count;
-  logic [1:0][4:0]            slot_count;
-  logic [1:0]                 hit_write;
+  logic [1:0][1:0]            layer_hit;
+  logic [1:0][1:0][4:0]       layer_count;
+  logic [1:0]                 layer_same;
+  logic [1:0][1:0][4:0]       layer_slot;
+  logic [1:0][1:0]            layer_write;
+  logic [1:0][1:0]            layer_drop;
+  logic [1:0][1:0][1:0]       layer_bank;
   logic [1:0]                 hit_drop;
-  logic                       same_bin;
-  logic [1:0][3:0]            hit_slot;
-  logic [1:0][2:0]            hit_bank;
 
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      hit_count[i] = count[hit_layer[i][0]][event_half][hit_bin[i]];
+    for (int l = 0; l < 2; l++) begin
+      for (int i = 0; i < 2; i++) begin
+        layer_hit[l][i]   = hit_l12[i] & (hit_layer[i][0] == l[0]);
+        layer_count[l][i] = count[l][event_half][hit_bin[i]];
+      end
+      layer_same[l]    = &layer_hit[l] & (hit_bin[0] == hit_bin[1]);
+      layer_slot[l][0] = layer_count[l][0];
+      layer_slot[l][1] = (layer_same[l] & ~layer_count[l][0][4]) ? layer_count[l][0] + 5'd1 : layer_count[l][1];
+      for (int i = 0; i < 2; i++) begin
+        layer_write[l][i] = beat_pop & layer_hit[l][i] & ~layer_slot[l][i][4];
+        layer_drop[l][i]  = beat_pop & layer_hit[l][i] & layer_slot[l][i][4];
+        // bank = (bin + slot) mod 4 within the layer
+        layer_bank[l][i]  = hit_bin[i][1:0] + layer_slot[l][i][1:0];
+      end
     end
-    same_bin      = hit_l12[0] & hit_l12[1] & (hit_layer[0][0] == hit_layer[1][0]) & (hit_bin[0] == hit_bin[1]);
-    slot_count[0] = hit_count[0];
-    slot_count[1] = (same_bin & ~hit_count[0][4]) ? hit_count[0] + 5'd1 : hit_count[1];
     for (int i = 0; i < 2; i++) begin
-      hit_write[i] = beat_pop & hit_l12[i] & ~slot_count[i][4];
-      hit_drop[i]  = beat_pop & hit_l12[i] & slot_count[i][4];
-      hit_slot[i]  = slot_count[i][3:0];
-      // bank = (bin + slot) mod 4, layer 2 banks numbered 4 to 7
-      hit_bank[i]  = {hit_layer[i][0], hit_bin[i][1:0] + hit_slot[i][1:0]};
+      hit_drop[i] = layer_drop[0][i] | layer_drop[1][i];
     end
   end
 
@@ -286,7 +296,7 @@ module trs_binner
       logic [1:0]       write_here;
 
       for (genvar i = 0; i < 2; i++) begin : g_write
-        assign write_here[i] = hit_write[i] & (hit_layer[i][0] == l[0]) & (event_half == h[0]);
+        assign write_here[i] = layer_write[l][i] & (event_half == h[0]);
       end
 
       assign count_enable = half_release[h] | (|write_here);
@@ -306,10 +316,10 @@ module trs_binner
           bin_count <= '0;
         end else begin
           if (write_here[0]) begin
-            bin_count[hit_bin[0]] <= slot_count[0] + 5'd1;
+            bin_count[hit_bin[0]] <= layer_slot[l][0] + 5'd1;
           end
           if (write_here[1]) begin
-            bin_count[hit_bin[1]] <= slot_count[1] + 5'd1;
+            bin_count[hit_bin[1]] <= layer_slot[l][1] + 5'd1;
           end
         end
       end
@@ -430,8 +440,8 @@ module trs_binner
 
     always_comb begin
       for (int i = 0; i < 2; i++) begin
-        push[i]      = hit_write[i] & (hit_bank[i] == 3'(k));
-        new_entry[i] = {hit_bin[i], hit_slot[i][3:2], hit[i]};
+        push[i]      = layer_write[LAYER][i] & (layer_bank[LAYER][i] == 2'(k % L12_BANKS));
+        new_entry[i] = {hit_bin[i], layer_slot[LAYER][i][3:2], hit[i]};
       end
     end
 
