@@ -29,9 +29,9 @@ set clamp_cell           sg13g2_and2_1
 
 # ---------------------------------------------------------------- outline
 # The core is sized from the placed area after scan, tree and repair
-# (standard cells 2.45 mm2 and macros 1.28 mm2) at the target utilization,
-# rows first, so that the width takes the rounding.
-set placed_area          3.73e6
+# (standard cells 2.17 mm2 and macros 1.28 mm2 in run R13) at the target
+# utilization, rows first, so that the width takes the rounding.
+set placed_area          3.45e6
 set target_utilization   0.62
 set aspect_ratio         1.6
 set core_area            [expr {$placed_area / $target_utilization}]
