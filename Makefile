@@ -57,7 +57,7 @@ export DESIGN_NETLIST := $(SYNTH_NETLIST)
 export FLOW_DIR
 export SIGNOFF_MODE := func
 
-.PHONY: all synth floorplan pdn place cts grt drt eco gds early bench ci signoff pictures readme_picture check_floorplan_bad check_floorplan check_domains clean FORCE
+.PHONY: all synth floorplan pdn place cts grt drt eco gds handoff early bench ci signoff pictures readme_picture check_floorplan_bad check_floorplan check_domains check_route check_route_bad clean FORCE
 all: $(LAST_STAGE)
 
 include tools/tools.mk
@@ -114,9 +114,9 @@ grt_FROM         = $(BUILD)/cts/$(DESIGN).odb
 drt_FROM         = $(BUILD)/grt/$(DESIGN).odb
 eco_FROM         = $(BUILD)/drt/$(DESIGN).odb
 
-# The router's result depends on its thread count, so the stages that
-# route run on a fixed count whatever THREADS is.
-ROUTE_THREADS   := 8
+# Placement and routing results depend on the thread count, so every
+# layout stage runs on a fixed count whatever THREADS is.
+LAYOUT_THREADS  := 8
 
 define layout_stage
 $(1): $(BUILD)/$(1)/$(DESIGN).odb
@@ -140,7 +140,7 @@ $(eval $(call layout_stage,grt))
 $(eval $(call layout_stage,drt))
 $(eval $(call layout_stage,eco))
 
-$(foreach stage,grt drt eco,$(BUILD)/$(stage)/inputs.sha $(BUILD)/$(stage)/$(DESIGN).odb): private THREADS := $(ROUTE_THREADS)
+$(foreach stage,floorplan pdn place cts grt drt eco,$(BUILD)/$(stage)/inputs.sha $(BUILD)/$(stage)/$(DESIGN).odb): private override THREADS := $(LAYOUT_THREADS)
 
 # DEF of the placed design, for early sign-off and pictures
 place: $(BUILD)/place/$(DESIGN).def
@@ -159,6 +159,43 @@ $(BUILD)/eco/$(DESIGN).gds: $(BUILD)/eco/$(DESIGN).odb $(FLOW_DIR)/gds.py
 	    GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
 	    $(PYTHON_EXE) $(FLOW_DIR)/gds.py > $(BUILD)/eco/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/eco/gds.log ; exit 1 ; }
+
+# ------------------------------------------------------------------ hand-off
+
+# Views for chip integration: a Liberty model for each mode and corner,
+# each written in its own session, the LEF abstract, and the layout,
+# netlist, parasitics and constraints of the routed design.
+HANDOFF        := $(BUILD)/handoff
+VIEW_MODES     := func off shift
+VIEW_CORNERS   := slow typ fast
+VIEW_LIB_slow  := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(BUILD)/eco/$(DESIGN).slow.spef
+VIEW_LIB_typ   := $(LIB_TYP) $(SRAM_LIB_TYP) $(BUILD)/eco/$(DESIGN).spef
+VIEW_LIB_fast  := $(LIB_FAST) $(SRAM_LIB_FAST) $(BUILD)/eco/$(DESIGN).fast.spef
+VIEW_FILES     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .def .v .spef .slow.spef .fast.spef)
+
+handoff: $(VIEW_FILES) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_COPIES)
+	cp $(SDC_FILE) $(UPF_FILE) $(HANDOFF)/
+	@echo "handoff: $(words $(VIEW_FILES)) timing views, abstract and routed design in $(HANDOFF)"
+
+define view_rule
+$(HANDOFF)/$(DESIGN)_$(1)_$(2).lib: $(BUILD)/eco/$(DESIGN).gds $(FLOW_DIR)/handoff.tcl $(SDC_FILE)
+	mkdir -p $(HANDOFF)
+	OUT_DIR=$(HANDOFF) IN_DB=$(BUILD)/eco/$(DESIGN).odb VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	    VIEW_LIB=$$(word 1,$$(VIEW_LIB_$(2))) VIEW_SRAM_LIB=$$(word 2,$$(VIEW_LIB_$(2))) \
+	    VIEW_SPEF=$$(word 3,$$(VIEW_LIB_$(2))) VIEW_LEF=$(if $(filter func_typ,$(1)_$(2)),$(HANDOFF)/$(DESIGN).lef) \
+	    $$(PNR_RUN) -log $(HANDOFF)/$(1)_$(2).log $(FLOW_DIR)/handoff.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF)/$(1)_$(2).log ; exit 1 ; }
+	@test -s $$@ || { echo "handoff: no $$@" ; exit 1 ; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))
+
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_func_typ.lib
+	@test -s $@ || { echo "handoff: no $@" ; exit 1 ; }
+
+$(HANDOFF_COPIES): $(HANDOFF)/$(DESIGN)%: $(BUILD)/eco/$(DESIGN).gds
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/eco/$(DESIGN)$* $@
 
 # ------------------------------------------------------------------ pictures
 

@@ -69,7 +69,11 @@ if {$sdc_mode eq "off"} {
 
 # ------------------------------------------------------------------ drive and load
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Block views are written without the driving cell, which would otherwise
+# count into every arc of the view.
+if {!([info exists ::env(SDC_VIEW)] && $::env(SDC_VIEW))} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # ------------------------------------------------------------------ derates
