@@ -228,6 +228,25 @@ check_floorplan_bad: $(CHECK_DB)
 	    $(PNR_RUN) -log $(BUILD)/checks/bad/floorplan.log $(FLOW_DIR)/check_floorplan.tcl
 	grep -q "pin-sides    FAIL" $(BUILD)/checks/bad/check_floorplan.rpt
 
+# Slack, router violations and wiring faults of the routed design, each
+# failing unless signoff/pending lists it
+ROUTE_DB ?= $(BUILD)/eco/$(DESIGN).odb
+
+check_route: $(ROUTE_DB)
+	mkdir -p $(BUILD)/checks
+	IN_DB=$(ROUTE_DB) OUT_DIR=$(BUILD)/checks PENDING_FILE=signoff/pending $(PNR_RUN) \
+	    -log $(BUILD)/checks/route.log $(FLOW_DIR)/check_route.tcl > /dev/null \
+	    || { grep -h "^check_route: " $(BUILD)/checks/route.log ; exit 1 ; }
+	grep -h "^check_route: " $(BUILD)/checks/route.log
+
+# The same check with the clock asked for 150 MHz must fail on slack.
+check_route_bad: $(ROUTE_DB)
+	mkdir -p $(BUILD)/checks/bad && rm -f $(BUILD)/checks/bad/check_route.rpt
+	! IN_DB=$(ROUTE_DB) OUT_DIR=$(BUILD)/checks/bad PENDING_FILE=signoff/pending \
+	    CHECK_EDIT=tests/cases/route_bad/fast_clock.tcl $(PNR_RUN) \
+	    -log $(BUILD)/checks/bad/route.log $(FLOW_DIR)/check_route.tcl > /dev/null
+	grep -q "slack *FAIL" $(BUILD)/checks/bad/check_route.rpt
+
 check_domains: $(CHECK_DB)
 	mkdir -p $(BUILD)/checks
 	IN_DB=$(CHECK_DB) OUT_DIR=$(BUILD)/checks $(PNR_RUN) -log $(BUILD)/checks/domains.log \
@@ -262,9 +281,12 @@ signoff:
 ci:
 	$(MAKE) bench BENCH_CHECKS=lock,design,bench,coverage,mutants
 	$(MAKE) $(LAST_STAGE)
+	$(MAKE) check_route
+	$(MAKE) check_route_bad
 	$(MAKE) early
 	$(MAKE) check_floorplan
 	$(MAKE) equivalence
+	$(MAKE) handoff
 
 # ------------------------------------------------------------------ housekeeping
 

@@ -16,6 +16,8 @@ set tie  [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] open
 [strip_group] addInst $tie
 set high [odb::dbNet_create $block open_clamp_high]
 [$tie findITerm L_HI] connect $high
+# The flow marks clamps do-not-touch, which also bars this edit
+$clamp setDoNotTouch 0
 set enable [$clamp findITerm B]
 $enable disconnect
 $enable connect $high
