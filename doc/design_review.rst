@@ -6,10 +6,10 @@
 Woodbridge-TRS design review
 ============================
 
-The implementation plan was reviewed against the requirements before design
-work began. The reviewers read it, worked concrete cases through it cycle by
-cycle, and recomputed its area, track, timing and IR budgets. Findings DR-1 to
-DR-12 came from that review. Findings SR-1 to SR-3 came from a second reading
+The implementation plan was checked against the requirements before design
+work began. Concrete cases were worked through it cycle by cycle, and its
+area, track, timing and IR budgets were recomputed. Findings DR-1 to DR-12
+came from that check. Findings SR-1 to SR-3 came from a second reading
 and concern cases that the plan allowed. LR-1 came from the first layout runs
 at size. Every fix stands in the
 Woodbridge-TRS implementation plan or the Woodbridge-TRS interface
@@ -198,6 +198,12 @@ The findings are listed below.
        global-route setup 1.2 to 2.6 ns short, whatever the band placement
        or gap width.
      - high
-     - Open. The floorplan and the side of the row on which each unit sits
-       are to be reviewed again before the outline is fixed.
-     - crossing report of the global-route stage (runs R6 and R9)
+     - Two causes lay behind the setup misses. The flow extracted with a
+       tenth of the kit's via resistance and without sign-off's capacitance
+       factors, so its repair stopped 0.64 ns short (run R13). The binner
+       took both layers' slots from one look-up, which pulled the count sets
+       of the west and east columns together; each layer now has its own
+       (run R14). The openings stay busy, but the design routes clean at the
+       62% outline and meets setup at sign-off.
+     - crossing report of the global-route stage (runs R6 and R9), whole
+       sign-off run R15

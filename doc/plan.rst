@@ -804,9 +804,8 @@ ports, on the seed clock. It is started and read through the registers
 ------------
 
 The outline is sized from the placed area after scan insertion, clock tree
-and repair, not from synthesis. The derivation is given below. Every figure in
-it is an estimate, and the outline is fixed at RTL freeze from the measured
-area.
+and repair, not from synthesis. It was fixed at RTL freeze from the area
+measured in run R13, as given below.
 
 .. list-table::
    :header-rows: 1
@@ -814,25 +813,22 @@ area.
 
    * - Item
      - Area
-   * - Standard cells from synthesis, about 104k cells
-     - 1.80 mm2
-   * - Scan, about 23,000 flops at 14.5 um2 more each
-     - 0.33 mm2
-   * - Clock tree and repair, about 15% of the cells
-     - 0.32 mm2
-   * - Standard cells placed
-     - 2.45 mm2
+   * - Standard cells from synthesis, 103,964 cells
+     - 1.69 mm2
+   * - Standard cells after scan, clock tree and repair (run R13)
+     - 2.17 mm2
    * - 16 macros of 416.64 by 191.34 um
      - 1.28 mm2
    * - Placed area
-     - 3.73 mm2
+     - 3.45 mm2
    * - Core at 62% utilization
-     - 6.02 mm2
+     - 5.56 mm2
 
-At 1.6 to 1 with the long edge south this gives a core of 3102.24 by 1939.14
-um, which is 6463 sites of 0.48 um by 513 rows of 3.78 um. The die adds 16
+At 1.6 to 1 with the long edge south this gives a core of 2986.08 by 1863.54
+um, which is 6221 sites of 0.48 um by 493 rows of 3.78 um. The die adds 16
 sites at the west and east edges and two rows at the south and north edges,
-so the core's corner stays on the site and track grids.
+so the core's corner stays on the site and track grids, and measures 3001.44
+by 1878.66 um. The routed design fills 62.3% of the core.
 
 11.2 Bands
 ----------
@@ -849,27 +845,27 @@ the lower part of the lane band. The bands and their sizes are given below.
      - Extent (um)
      - Contents
    * - Always-on strip
-     - full width, y 0 to 80
+     - full width, y 0 to 83
      - port stages, clamps, AHB registers, power control, reset
        synchronizers, clock root and seed clock gate
    * - Layer-1 column
-     - x 0 to 417, y 80 to 1085
+     - x 0 to 417, y 83 to 1089
      - four banks as two facing pairs, channels opening east
    * - Layer-2 column
-     - x 2685 to 3102, y 80 to 1085
+     - x 2569 to 2986, y 83 to 1089
      - four banks as two facing pairs, channels opening west
    * - Front band
-     - between the columns, y 80 to 440
+     - between the columns, y 83 to 442
      - binner, sequencer, configuration shadow, BIST
    * - Layer-3 south row
-     - x 628 to 2474, y 440 to 631
+     - x 570 to 2416, y 442 to 634
      - banks 0 to 3, pins facing north
    * - Lane band
-     - full width above the columns, y 631 to 1748
+     - full width above the columns, y 634 to 1672
      - lanes side by side, crossbar with its arbiters, counts and retiming
        stage, layer-3 bank logic along both rows, merger
    * - Layer-3 north row
-     - x 628 to 2474, y 1748 to 1939
+     - x 570 to 2416, y 1672 to 1864
      - banks 4 to 7, pins facing south
 
 The front band and the lane band include the 20 um halos of the layer-3 rows.
@@ -903,7 +899,7 @@ edge in R0. The placement is given below.
      - east column, mirrored in the same way
    * - Layer-3 banks 0 to 3
      - MX
-     - south row, west to east, x 628, 1104, 1581, 2058
+     - south row, west to east, x 570, 1046, 1523, 2000
    * - Layer-3 banks 4 to 7
      - R0
      - north row, west to east, at the same x
@@ -918,8 +914,8 @@ the hold buffers of their inputs and the BIST pass flags.
 The macros block Metal1 to Metal4, Metal5 runs east-west and TopMetal1
 belongs to the grid, so every north-south wire between the front band and the
 lane band crosses beside the layer-3 south row. The row is narrower than the
-space between the columns, so its two ends (211 um each) and its three 60 um
-gaps are open, 602 um in all. The upper pair of each column opens into the
+space between the columns, so its two ends (153 um each) and its three 60 um
+gaps are open, 486 um in all. The upper pair of each column opens into the
 lane band and reaches the front band through the nearer end. The wires that
 cross at 6 lanes, counted from the interfaces of section 2, are below.
 
@@ -948,8 +944,8 @@ cross at 6 lanes, counted from the interfaces of section 2, are below.
    * - Total
      - 763
 
-The openings hold about 2,500 vertical tracks on Metal2 and Metal4 at the
-0.48 um pitch, so the crossings use about 30% of them. The budget is 40%, and
+The openings hold about 2,000 vertical tracks on Metal2 and Metal4 at the
+0.48 um pitch, so the crossings use about 38% of them. The budget is 40%, and
 the congestion of the first global route is read at the openings.
 
 11.5 Power grid and taps
@@ -965,9 +961,9 @@ at the places below, and sign-off is fed at exactly these taps.
 ======== ===== ====================================== ====================
 Net      Taps  x (um)                                 y (um)
 ======== ===== ====================================== ====================
-VDD_AON  4     388, 1163, 1939, 2714                  in the strip
-VDD_SEED 6     517, 1551, 2585                        679 and 1454
-VSS      6     beside each VDD_SEED tap               679 and 1454
+VDD_AON  4     386, 1111, 1898, 2623                  in the strip
+VDD_SEED 6     507, 1474, 2502                        660 and 1405
+VSS      6     beside each VDD_SEED tap               660 and 1405
 ======== ===== ====================================== ====================
 
 The VDD_AON taps are evenly spaced along the strip. The VDD_SEED taps stand

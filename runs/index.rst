@@ -26,6 +26,9 @@ R9   125808f    grt       -2.07     n/a       +0.08  gap 94%   n/a   103,780    
 R10  578d366    eco       +0.03     n/a       +0.04  n/a       0     103,780     routed ECO past the gate   
 R11  a94e133    eco       -0.015    n/a       +0.083 gap 96%   0     103,798     flow through the ECO       
 R12  a94e133    sign-off  -0.652    -79.2     +0.039 n/a       0     103,780     sign-off of the flow result
+R13  a94e133    sign-off  +0.075    0.00      +0.092 n/a       0     103,780     flow at sign-off's wire corners
+R14  3d5e12e    sign-off  +0.438    0.00      +0.044 n/a       0     103,964     per-layer counts, 62% outline  
+R15  3d5e12e    sign-off  +0.324    0.00      +0.121 n/a       0     103,948     whole sign-off, PASS           
 ==== ========== ========= ========= ========= ====== ========= ===== =========== ================================
 
 R1 is at six lanes, on the working copy before commit 5534d65 with LANES = 6,
@@ -33,3 +36,8 @@ R2 and R3 at four lanes (commit 5534d65), and R4 and R5 at five, run with
 LANES = 5 in the working copy on top of that commit. Synthesis
 slack is the synthesis tool's estimate by ideal clocks and wire load by
 fanout, before any repair.
+
+R13 ran the flow of commit e4e2125 on the RTL of a94e133, and R14 the
+working copy of commit c41b03d before the clamps were marked do-not-touch.
+Both were judged by sign-off's slack and electrical checks alone. R15 is
+the flow of commit c41b03d, whose layout the later commits rebuild unchanged.

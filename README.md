@@ -12,16 +12,26 @@ strip along the south edge.
 
 ![Routed layout](doc/images/woodbridge_trs_eco.png)
 
-The picture is the routed design of run R11 (`make readme_picture`), with
-cells coloured by placement density: the layer-1 and layer-2 bank columns at the west and east edges, the two layer-3
-rows, the lane band between them and the always-on strip at the bottom.
+The picture is the routed design of run R15 (`make readme_picture` on the
+ECO's DEF), with cells coloured by placement density: the layer-1 and layer-2
+bank columns at the west and east edges, the two layer-3 rows, the lane band
+between them and the always-on strip at the bottom.
 
-**Status: not signed off.** `make` builds the design at full size from RTL to
-a routed, ECO-repaired GDS. The whole sign-off run on that layout (run R12)
-passes every check but setup slack (-0.652 ns at slow), six capacitance
-limits, the buffers of the 18 scan outputs and the run record; the structure
-and crossing items it raised are now listed. RTL is not frozen. Every open
-item is in `signoff/pending`.
+**Status: signed off.** The whole sign-off run on the routed layout (run R15)
+ends in SIGNOFF PASS in `func`, `off` and `shift` at the slow, typical and
+fast corners, and its figures are recorded in runs/signoff.csv. `make`
+builds that layout at full size from RTL to a routed, ECO-repaired GDS, and
+`make handoff` writes the views for chip integration. `signoff/pending` has
+no open row.
+
+**RTL freeze** is declared at commit 3d5e12e, the last RTL change (the
+binner's per-layer count look-up, for the setup misses of run R12). From
+there on an RTL change needs a reason from a report, a review or a failing
+test. The measured area after scan, clock tree and repair is 3.449 mm2
+(standard cells 2.17 mm2, macros 1.28 mm2, run R13). At 62% and 1.6 to 1
+with the long edge south this gives a core of 2986.08 x 1863.54 um and a die
+of 3001.44 x 1878.66 um (width x height), which the layout uses since commit
+c41b03d.
 
 ## Targets and results
 
@@ -29,21 +39,23 @@ Figures are from the run and commit named; runs/index.rst has every run.
 
 | Target | Requirement | Result | Run | Commit |
 |---|---|---|---|---|
-| Clock | 125 MHz at slow, 5% OCV, 3% uncertainty | setup -0.652 ns (695 endpoints), hold +0.039 ns; open | R12 | a94e133 |
-| Reference event | 31,200 / LANES cycles (6,240 at 5 lanes) | 6,205 cycles, lane_cycles 31,025; met | R12 | a94e133 |
-| Cells | about 100,000 | 103,780 synthesized at LANES = 5 | R12 | a94e133 |
-| Utilization | 62% | 57.7% routed; outline not yet reduced | R12 | a94e133 |
-| Static IR drop | under 2% at 1.25 x full-occupancy power (1.6% at its power) | 0.56% (6.7 mV) at 153.7 mW, 0.70% at 1.25 x; met | R12 | a94e133 |
-| Seeder-off four-state simulation | no unknown at always-on flops or ports | 106 outputs forced unknown, 823 always-on registers clean; met | R11 | a94e133 |
-| Clamps | every crossing passes a clamp | 106 clamps, each crossing through one; met | R11 | a94e133 |
-| BIST on the final netlist | all 16 macros pass | pass, fail mask 0, 5,150 cycles; met | R11 | a94e133 |
-| Scan | every chain shifts, one clock and one domain each | 18 chains of up to 1,125 flops shift; met | R11 | a94e133 |
-| DRC, LVS, routing, antennas | clean | clean | R12 | a94e133 |
-| Equivalence | routed netlist equals the RTL | proved | R11, R12 | a94e133 |
-| Bench, coverage, mutants | every run; 90%; 26 of 30 and 14 of 20 | 12 runs pass; 99% lines, 98.6% branches; 26 of 30 and 15 of 20 | R12 | a94e133 |
-| Clock tree | plan: 2 ns insertion | 2.88 ns latency, 0.674 ns skew, 54 ps slew at typical | R12 | a94e133 |
+| Clock | 125 MHz at slow, 5% OCV, 3% uncertainty | setup +0.324 ns (mode off), +0.473 ns (func); hold +0.121 ns; met | R15 | c41b03d |
+| Reference event | 31,200 / LANES cycles (6,240 at 5 lanes) | 6,205 cycles, lane_cycles 31,025; met | R15 | c41b03d |
+| Cells | about 100,000 | 103,948 synthesized at LANES = 5 | R15 | c41b03d |
+| Outline and utilization | 1.6 to 1, long edge south, 62% | 3001.44 x 1878.66 um die, 62.6% routed; met | R15 | c41b03d |
+| Static IR drop | under 2% at 1.25 x full-occupancy power (1.6% at its power) | 0.55% (6.6 mV) at 157.4 mW, 0.69% at 1.25 x; met | R15 | c41b03d |
+| Seeder-off four-state simulation | no unknown at always-on flops or ports | 106 outputs forced unknown, 2,073 always-on register inputs clean; met | R15 | c41b03d |
+| Clamps | every crossing passes a clamp | 106 clamps, each crossing through one; met | R15 | c41b03d |
+| BIST on the final netlist | all 16 macros pass | pass, fail mask 0, 5,150 cycles; met | R15 | c41b03d |
+| Scan | every chain shifts, one clock and one domain each | 18 chains of up to 1,125 flops shift; met | R15 | c41b03d |
+| DRC, LVS, routing, antennas | clean | clean | R15 | c41b03d |
+| Equivalence | routed netlist equals the RTL | proved by sign-off and by eqcheck | R15 | c41b03d |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 12 runs pass; 99.1% lines, 98.6% branches; 26 of 30 and 14 of 20 | R15 | c41b03d |
+| Clock tree | plan: 2 ns insertion | 3.12 ns latency, 0.321 ns skew, 55 ps slew at typical | R15 | c41b03d |
 
-The layout picture is from the routed design of run R11.
+The own checks (scan, four-state reset, seeder off, clamps, BIST, clock
+figures) ran on a second build from the same files, whose DEF is identical
+to the one that sign-off judged.
 
 ## Documents
 
@@ -63,14 +75,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command on the bench (`signoff run
-signoff/woodbridge_trs.toml --only lock,design,bench`), the flow at full size
-as far as it goes, early sign-off on the placed DEF, the floorplan and scan
-target check, and the equivalence of the last netlist with the RTL.
+It runs the sign-off command on the bench, coverage and mutants (`signoff
+run signoff/woodbridge_trs.toml --only lock,design,bench,coverage,mutants`),
+the flow at full size through the ECO and GDS, the route check (slack, router
+violations and wiring faults against `signoff/pending`) with its bad case,
+early sign-off on the placed DEF, the floorplan and scan target check, the
+equivalence of the routed netlist with the RTL, and the hand-off views.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make grt`, `make drt`, `make eco` (with the GDS),
-`make pictures`, `make check_floorplan`, `make check_domains`,
+`make handoff`, `make check_route`, `make pictures`, `make check_floorplan`, `make check_domains`,
 `make equivalence`, `make early`, `make bench`. The project's own netlist
 checks, which the sign-off command does not make, are `make own_checks`
 (scan shift through all 18 chains, four-state reset, seeder-off simulation
@@ -86,17 +100,32 @@ tools listed in tools/README.rst, OpenROAD, Verilator, KLayout and Python 3,
 with the IHP SG13G2 kit in `$PDK_ROOT`. `build/` holds every result and is
 not committed.
 
+## Hand-off
+
+`make handoff` fills `build/handoff/` with the views of the routed block:
+a Liberty timing model for each mode (`func`, `off`, `shift`) at each corner
+(slow, typical, fast), each written in a session of its own from the SDC
+without its driving cell; the LEF abstract with the VDD_AON, VDD_SEED and VSS
+pins; and the GDS, DEF, netlist, SPEF of each corner, SDC and UPF. The
+models leave out the constraints' exceptions with -to (the synchronizer
+bounds), so they are tighter than the block on those paths.
+
 ## Open items
 
-Every open item has a row in `signoff/pending`. In short:
+Nothing is open in `signoff/pending`. Weaknesses that remain:
 
-- Setup at the slow corner is 0.652 ns short. The paths cross the openings of
-  the layer-3 south row, which carry about 1,700 wires where the plan counted
-  520 (design review row LR-1); band placement and wider gaps did not cure
-  it (runs R6 and R9).
-- Six repair buffers exceed 300 fF, and the scan outputs have no port buffer.
-- The outline is still the plan's first figure; placed utilization is 57.7%
-  against 62%, to be fixed with the outline at RTL freeze.
-- No whole run has been recorded in runs/signoff.csv yet.
-- Timing views (Liberty for each mode), the LEF abstract and a hand-off
-  target are not written yet.
+- Mutant control coverage is exactly at its bar, 14 of 20. The survivors of
+  run R15 are `u_port_out.next_event` never reset, the `bist_start` arm of
+  `u_mbist.bist_hold`, bit 4 of the merger's round-robin mask, the lanes'
+  `~p1_keep` in `p1_done`, a lane clock gate's reset term and `lane_busy`,
+  the merger's `~trailer_due` in `window_end`, the power controller's status
+  handshake condition, a lane's `current_present` and the sequencer's
+  `w1_bank` increment. None has a sharper test yet.
+- Power is 157.4 mW at full occupancy, 5% above the plan's estimate of 120 to
+  150 mW; no limit applies to it.
+- Clock insertion is 3.12 ns at slow against the plan's 2 ns. The seed tree
+  passes the seed clock gate, a trunk and each unit's own clock gate before
+  its own tree, and the strip's registers are balanced to it. Skew and slew
+  pass.
+- Sign-off notes that its DRC skips the kit's extra rules and density at this
+  size (`[decks] extra_rules = false`).
