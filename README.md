@@ -63,6 +63,8 @@ to the one that sign-off judged.
   power control, resets and concurrent requests.
 - [Implementation plan](doc/plan.rst): units, memories, throughput, clocks,
   power domains, floorplan and budgets.
+- [Integration notes](doc/integration.rst): views, supply pins, clock
+  arrivals and modes for placing the block in the chip.
 - [Design review](doc/design_review.rst): faults found in the plan, their
   fixes and the tests that cover them.
 - [Runs](runs/index.rst): the table of flow runs and their records.
