@@ -63,7 +63,7 @@
       "+test=workload +case=reference",
       "+test=power +case=full_occupancy",
       "+test=random +case=random_1,random_2,random_3,random_4",
-      "+test=backpressure +case=reference,dense_window,random_3",
+      "+test=backpressure +case=reference,dense_window,random_3,dense_lanes",
       "+test=reset_alone +case=small,no_hits",
       "+test=reset_all +case=small",
       "+test=power_down +case=small,reference",
@@ -71,7 +71,7 @@
       "+test=config +case=small,config_b,random_1",
       "+test=bist +case=small",
       "+test=overflow +case=overflow,full_bins",
-      "+test=directed +case=first_slots,wide_windows,far_near"
+      "+test=directed +case=first_slots,wide_windows,busy_banks,far_near"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1138,7 +1138,8 @@ seeds within a window in any order. Its runs are listed below.
    * - backpressure
      - ``seed_ready`` held low mid-window, dense window, seed FIFO credit, no
        hang and no lost seed, at least 12 words in the first 16 cycles after
-       the stall
+       the stall, and after a stall with every seed FIFO full, seeds of
+       LANES different inner hits in turn with no two alike in a row
    * - reset_alone
      - each reset alone at its minimum length in mid-traffic, with an access
        in the first cycle after it ends, bus, commands and traffic under
@@ -1156,14 +1157,18 @@ seeds within a window in any order. Its runs are listed below.
      - apply between events, writes just after apply, each reset alone after
        odd and even numbers of applies
    * - bist
-     - BIST start during traffic, pass of all 16 macros, results in status
+     - BIST start during traffic, pass of all 16 macros, results in status,
+       STATUS read back to back through 16 more runs started one hclk cycle
+       apart, never showing neither running nor done once running was read
    * - overflow
      - bins receiving more than 16 hits on each layer, every bin past 16 in
        both event halves, drop counts and overflow flag
    * - directed
      - last beat into the first slots that window 0 reads, windows of 14 to
-       16 phi bins over sparse bins, lanes alternating between far and near
-       banks, dense window with ``seed_ready`` low
+       16 phi bins over sparse bins, a layer-1 bank draining after
+       ``hit_last`` at every offset against the inner-hit reads of the event
+       before, lanes alternating between far and near banks, dense window
+       with ``seed_ready`` low
 
 Assertions in the RTL check that each grant returns exactly four cycles
 later, that the reads in flight are zero at each trailer, that window numbers
@@ -1204,6 +1209,49 @@ sign-off command.
        layers of the placed design, also run in CI
    * - Clock tree
      - skew and insertion delay of each clock on the final layout
+
+14.3 Mutants without a test
+---------------------------
+
+A mutant that survives the sign-off mutation check is answered with a
+sharper test, never with a change to the RTL. The mutants below survive
+because no behaviour at the ports or registers separates them from the
+design, so they have no test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``next_event`` of the output stage without reset
+     - The seed reset follows ``rst_core_n`` at once and loads the record from
+       ``first_event`` on every edge of the reset, so the record differs only
+       until the first clk_core edge. A status snapshot taken on that edge
+       shows the number from before the reset, which is within the status lag
+       of 16 hclk cycles.
+   * - ``bist_hold`` never set
+     - The strip closes both ports from the BIST command until BIST running
+       falls, and BIST starts only when both port stages are empty, so no beat
+       or word reaches the seeder while the hold would be set.
+   * - An empty layer-3 bin waits for room in the bin queue
+     - The bin is never queued, so the reads, the seeds and their order are
+       unchanged. Only the walker of the lane waits, while its request
+       generator still has the two queued bins to read.
+   * - A lane clock gate closed during reset
+     - Every lane flop that is read before it is written has an asynchronous
+       reset, so the lane leaves reset in the same state with or without
+       clock edges.
+   * - A lane clock gate always open
+     - The gate saves power only. An idle lane holds no valid entry, so extra
+       clock edges change no output.
+   * - ``window_end`` of the merger without ``trailer_due``
+     - While the trailer is due no mark is taken and every mark flag is
+       clear, so the window cannot end in either form.
+   * - ``current_present`` of lane 0 stuck at 1
+     - Lane 0 is dealt first in every round, and only the lanes after the
+       last inner hit of a window are dealt an empty slot, so lane 0 always
+       holds an inner hit while second-layer hits are broadcast.
 
 15 Sign-off
 ===========

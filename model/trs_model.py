@@ -857,6 +857,52 @@ def wide_windows_case():
                     for columns, z_upper in zip(WIDE_COLUMNS, (1, 2, 3))]
 
 
+# Every lane holds an inner hit in each of the two rounds at five lanes, and
+# each pair matches all layer-3 hits, so every seed FIFO fills in a stall.
+def dense_lanes_event(rng, config, phi_bin, inner_count):
+    centre = 256 * phi_bin + 192
+    inner = [offset_hit(rng, 0, centre, -300, 60, 200) for _ in range(inner_count)]
+    second = ([offset_hit(rng, 1, centre, -20, 10, 10) for _ in range(SLOTS)]
+              + [offset_hit(rng, 1, centre, 20, 10, 10) for _ in range(SLOTS)])
+    layer3 = [offset_hit(rng, 2, centre, 0, 2, 10) for _ in range(SLOTS)]
+    window = Window((phi_bin, phi_bin), (1, 1), (phi_bin, phi_bin), (1, 2))
+    return Event(shuffled(rng, inner + second + layer3), [window])
+
+
+def dense_lanes_case():
+    rng = random.Random(37)
+    config = STRAIGHT_CONFIG
+    return config, [dense_lanes_event(rng, config, 4, 10), dense_lanes_event(rng, config, 11, 10)]
+
+
+# Hits per layer-1 z bin of the window. The last hit of each bin lands in
+# bank 1, and these four hits close the event, so bank 1 alone drains after
+# hit_last. The event's window is repeated, so the previous event reads its
+# inner hits again and again while this one is binned.
+BUSY_INNER_HITS = (2, 1, 4, 3)
+BUSY_EVENTS = 120
+BUSY_WINDOWS = 6
+
+
+def busy_banks_event(rng, config, phi_bin, lead_beats):
+    centre = 256 * phi_bin + 192
+    inner = [[offset_hit(rng, 0, centre, Z_MIN + 1024 * z + 512, 60, 400) for _ in range(count)]
+             for z, count in enumerate(BUSY_INNER_HITS)]
+    second = [offset_hit(rng, 1, centre, 600, 10, 40) for _ in range(4)]
+    layer3 = [offset_hit(rng, 2, centre, 600, 2, 10)]
+    head = [EMPTY_SLOT] * (2 * lead_beats) + [hit for hits in inner for hit in hits[:-1]] + second + layer3
+    head += [EMPTY_SLOT] * (4 + len(head) % 2)
+    window = Window((phi_bin, phi_bin), (0, 3), (phi_bin, phi_bin), (2, 2))
+    return Event(head + [hits[-1] for hits in inner], [window] * BUSY_WINDOWS)
+
+
+def busy_banks_case():
+    rng = random.Random(41)
+    config = STRAIGHT_CONFIG
+    return config, [busy_banks_event(rng, config, number % L12_PHI_BINS, number)
+                    for number in range(BUSY_EVENTS)]
+
+
 def no_hits_case():
     return DEFAULT_CONFIG, [Event([], [Window((0, 0), (1, 0), (0, 0), (1, 0))]),
                             Event([], [Window((0, 15), (0, 3), (0, 15), (0, 3))])]
@@ -875,6 +921,8 @@ CASES = {
     "full_bins": full_bins_case,
     "wide_windows": wide_windows_case,
     "no_hits": no_hits_case,
+    "dense_lanes": dense_lanes_case,
+    "busy_banks": busy_banks_case,
 }
 
 
@@ -1078,6 +1126,12 @@ wide_windows    Three events with one hit in each of a few layer-1 and layer-2 b
                 read by windows that span 14 to 16 phi bins from every first phi
                 bin, so the bin walks step between bins at every position.
 no_hits         Two events with no hits, for long runs of event numbers.
+dense_lanes     Two events of one window with 10 inner hits, every pair of which
+                matches all 16 layer-3 hits, so every lane fills its seed FIFO.
+busy_banks      120 events of six equal windows whose last beats write layer-1
+                bank 1 only. Each event starts with one more beat of empty slots
+                than the one before, so the drain of bank 1 after hit_last meets
+                the inner-hit reads of the previous event at every offset.
 =============== =====================================================================
 
 4 Reference event

@@ -512,6 +512,24 @@ module tb_woodbridge_trs;
   realtime     ready_first_high;
   bit          burst_armed;
   int unsigned burst_base;
+  bit          rotation_armed;
+  logic [9:0]  rotation_q[$];
+
+  // The merger takes the lanes in turn, and each lane holds one inner hit of
+  // the window, so the words after the stall cycle through LANES inner hits.
+  function automatic void check_rotation();
+    int unsigned distinct[logic [9:0]];
+    for (int i = 1; i < rotation_q.size(); i++)
+      if (rotation_q[i] == rotation_q[i-1])
+        fail($sformatf("seeds %0d and %0d after the stall share layer-1 hit %h while every lane holds seeds",
+                       i - 1, i, rotation_q[i]));
+    for (int i = 0; i < trs_pkg::LANES; i++) distinct[rotation_q[i]] = 1;
+    note($sformatf("%0d layer-1 hits in the first %0d seeds after the stall", distinct.num(),
+                   trs_pkg::LANES));
+    if (distinct.num() != trs_pkg::LANES)
+      fail($sformatf("the first %0d seeds after the stall carry %0d layer-1 hits, want one from each lane",
+                     trs_pkg::LANES, distinct.num()));
+  endfunction
 
   always @(negedge rst_core_n) reset_since = 1;
 
@@ -553,6 +571,15 @@ module tb_woodbridge_trs;
         if (words_out - burst_base < BURST_MIN_WORDS)
           fail($sformatf("%0d words in the first %0d cycles of seed_ready after a long stall, want %0d",
                          words_out - burst_base, BURST_CYCLES, BURST_MIN_WORDS));
+      end
+
+      // lane rotation after a stall with every seed FIFO full
+      if (rotation_armed && rst_core_n && seed_valid === 1'b1 && seed_ready === 1'b1 && !seed_data[63]) begin
+        rotation_q.push_back(seed_data[62:53]);
+        if (rotation_q.size() == 2 * trs_pkg::LANES) begin
+          rotation_armed = 0;
+          check_rotation();
+        end
       end
     end
     reset_since = !rst_core_n;
@@ -1015,6 +1042,31 @@ module tb_woodbridge_trs;
       fail($sformatf("%s: BIST done %b pass %b fail mask %h, want 1, 1, 0000", what, st[6], st[7], st[31:16]));
   endtask
 
+  // STATUS is read back to back through a BIST. Each snapshot is taken at
+  // one instant, so once BIST running has been read, every read shows running
+  // or done until the next command.
+  task automatic watch_bist(string what);
+    logic [31:0] st;
+    bit          seen_running;
+    longint      start;
+    command(CMD_BIST, what);
+    start = cycle;
+    seen_running = 0;
+    forever begin
+      reg_read(REG_STATUS, st);
+      if (st[5]) seen_running = 1;
+      else if (seen_running) break;
+      if (cycle - start > 40000) begin
+        fail($sformatf("%s: BIST not over %0d cycles after the command, STATUS %h", what, cycle - start, st));
+        return;
+      end
+    end
+    if (!st[6])
+      fail($sformatf("%s: STATUS %h shows neither BIST running nor BIST done after running", what, st));
+    else if (!st[7] || st[31:16] != 16'h0)
+      fail($sformatf("%s: BIST pass %b fail mask %h, want 1, 0000", what, st[7], st[31:16]));
+  endtask
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -1106,6 +1158,24 @@ module tb_woodbridge_trs;
   endtask
 
   // ---------------------------------------------------------------- backpressure
+  // The open window still owes many seeds to at least LANES inner hits, so
+  // each lane's seed FIFO is full of that window when the stall ends.
+  function automatic bit lanes_full_at_stall();
+    int     owed[logic [9:0]];
+    int     first;
+    int     busy_hits;
+    tb_event e;
+    if (exp_q.size() == 0) return 0;
+    e = exp_q[0];
+    if (e.window >= e.window_end.size()) return 0;
+    first = (e.window == 0) ? 0 : e.window_end[e.window - 1];
+    for (int i = first; i < e.window_end[e.window]; i++)
+      if (!e.seed_taken[i]) owed[e.seed_word[i][62:53]]++;
+    busy_hits = 0;
+    foreach (owed[a]) if (owed[a] >= 4 * BURST_CYCLES) busy_hits++;
+    return busy_hits >= trs_pkg::LANES;
+  endfunction
+
   task automatic test_backpressure();
     int unsigned target;
     if (case_list.size() == 0) case_list.push_back("dense_window");
@@ -1121,7 +1191,12 @@ module tb_woodbridge_trs;
       ready_low_until = cycle + 500;
       burst_armed = (exp_q.size() != 0) &&
                     (exp_q[0].seed_word.size() - exp_q[0].seeds_seen >= 2 * BURST_CYCLES);
+      rotation_q.delete();
+      rotation_armed = lanes_full_at_stall();
       wait_idle({case_list[c], " with seed_ready held low"});
+      if (rotation_armed) fail($sformatf("%s: fewer than %0d seeds after the stall", case_list[c],
+                                         2 * trs_pkg::LANES));
+      rotation_armed = 0;
 
       // random seed_ready and gaps
       set_traffic(15, 25, 30);
@@ -1633,6 +1708,14 @@ module tb_woodbridge_trs;
     run_bist("BIST during traffic");
     wait_idle("traffic across BIST");
     check_events_register("after BIST");
+
+    // watched BISTs at moving phases of the status transfer
+    for (int i = 0; i < 16; i++) begin
+      hcycles(i);
+      watch_bist($sformatf("watched BIST %0d", i));
+    end
+    push_case();
+    wait_idle("traffic after the watched BISTs");
   endtask
 
   // ---------------------------------------------------------------- overflow
