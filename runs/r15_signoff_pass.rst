@@ -84,7 +84,11 @@ ECO round 1     +0.512       +0.064       2,637 cells, 4,669 nets again
 5 Left open
 ===========
 
-Mutant control coverage is exactly at its bar (14 of 20). The survivors
-named by the report are listed in the README. The timing views of
+Mutant control coverage was exactly at its bar (14 of 20). The bench of
+commit 33b8755 catches three of the ten survivors (the merger's round-robin
+mask, the status snapshot of BIST running and the layer-1 walker's bank),
+each check seen failing on its mutant. The whole sign-off run R16 on the same
+layout then passed again with 27 of 30 and 16 of 20, every other figure as
+above. The seven left are argued in section 14.3 of the implementation plan. The timing views of
 ``make handoff`` leave out the exceptions with -to (the synchronizer bounds),
 so they are tighter than the block.

@@ -17,9 +17,10 @@ ECO's DEF), with cells coloured by placement density: the layer-1 and layer-2
 bank columns at the west and east edges, the two layer-3 rows, the lane band
 between them and the always-on strip at the bottom.
 
-**Status: signed off.** The whole sign-off run on the routed layout (run R15)
-ends in SIGNOFF PASS in `func`, `off` and `shift` at the slow, typical and
-fast corners, and its figures are recorded in runs/signoff.csv. `make`
+**Status: signed off.** The whole sign-off runs on the routed layout (run
+R15, and run R16 with the final bench of commit 33b8755) end in SIGNOFF PASS
+in `func`, `off` and `shift` at the slow, typical and fast corners, and their
+figures are recorded in runs/signoff.csv. `make`
 builds that layout at full size from RTL to a routed, ECO-repaired GDS, and
 `make handoff` writes the views for chip integration. `signoff/pending` has
 no open row.
@@ -50,7 +51,7 @@ Figures are from the run and commit named; runs/index.rst has every run.
 | Scan | every chain shifts, one clock and one domain each | 18 chains of up to 1,125 flops shift; met | R15 | c41b03d |
 | DRC, LVS, routing, antennas | clean | clean | R15 | c41b03d |
 | Equivalence | routed netlist equals the RTL | proved by sign-off and by eqcheck | R15 | c41b03d |
-| Bench, coverage, mutants | every run; 90%; 85% and 70% | 12 runs pass; 99.1% lines, 98.6% branches; 26 of 30 and 14 of 20 | R15 | c41b03d |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 12 runs pass; 99.1% lines, 98.6% branches; 27 of 30 and 16 of 20 | R16 | 33b8755 |
 | Clock tree | plan: 2 ns insertion | 3.12 ns latency, 0.321 ns skew, 55 ps slew at typical | R15 | c41b03d |
 
 The own checks (scan, four-state reset, seeder off, clamps, BIST, clock
@@ -116,13 +117,14 @@ bounds), so they are tighter than the block on those paths.
 
 Nothing is open in `signoff/pending`. Weaknesses that remain:
 
-- Mutant control coverage is exactly at its bar, 14 of 20. The survivors of
-  run R15 are `u_port_out.next_event` never reset, the `bist_start` arm of
-  `u_mbist.bist_hold`, bit 4 of the merger's round-robin mask, the lanes'
-  `~p1_keep` in `p1_done`, a lane clock gate's reset term and `lane_busy`,
-  the merger's `~trailer_due` in `window_end`, the power controller's status
-  handshake condition, a lane's `current_present` and the sequencer's
-  `w1_bank` increment. None has a sharper test yet.
+- Seven mutants survive the mutation check of run R16: `u_port_out.next_event`
+  never reset, the `bist_start` arm of `u_mbist.bist_hold`, the lanes'
+  `~p1_keep` in `p1_done`, a lane clock gate's reset term and its
+  `lane_busy` term, the merger's `~trailer_due` in `window_end` and lane 0's
+  `current_present`. Section 14.3 of the implementation plan gives, for each,
+  why no behaviour at the ports or registers tells it from the design; the
+  two clock-gate arguments and the `p1_keep` one rest on reasoning, not on a
+  proof.
 - Power is 157.4 mW at full occupancy, 5% above the plan's estimate of 120 to
   150 mW; no limit applies to it.
 - Clock insertion is 3.12 ns at slow against the plan's 2 ns. The seed tree
