@@ -946,7 +946,9 @@ cross at 6 lanes, counted from the interfaces of section 2, are below.
 
 The openings hold about 2,000 vertical tracks on Metal2 and Metal4 at the
 0.48 um pitch, so the crossings use about 38% of them. The budget is 40%, and
-the congestion of the first global route is read at the openings.
+the congestion of every global route is read at the openings. The global route
+of run R15 counts 884 wires there, 44% of the tracks, with the west end the
+busiest at 61%.
 
 11.5 Power grid and taps
 ------------------------
