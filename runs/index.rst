@@ -29,7 +29,7 @@ R12  a94e133    sign-off  -0.652    -79.2     +0.039 n/a       0     103,780    
 R13  a94e133    sign-off  +0.075    0.00      +0.092 n/a       0     103,780     flow at sign-off's wire corners
 R14  3d5e12e    sign-off  +0.438    0.00      +0.044 n/a       0     103,964     per-layer counts, 62% outline  
 R15  3d5e12e    sign-off  +0.324    0.00      +0.121 n/a       0     103,948     whole sign-off, PASS           
-R16  3d5e12e    sign-off  +0.324    0.00      +0.121 n/a       0     103,948     whole sign-off, sharper bench  
+R16  3d5e12e    sign-off  +0.324    0.00      +0.121 n/a       0     103,948     sharper bench                  
 ==== ========== ========= ========= ========= ====== ========= ===== =========== ================================
 
 R1 is at six lanes, on the working copy before commit 5534d65 with LANES = 6,
@@ -43,4 +43,4 @@ working copy of commit c41b03d before the clamps were marked do-not-touch.
 Both were judged by sign-off's slack and electrical checks alone. R15 is
 the flow of commit c41b03d, whose layout the later commits rebuild unchanged.
 R16 is the whole sign-off of the same layout with the bench of commit
-33b8755, which catches three more mutants (section 5 of record R15).
+33b8755, which catches three more mutants.
