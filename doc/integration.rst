@@ -442,6 +442,7 @@ The limitations below stand at the release.
   150 mW.
 - The whole sign-off runs the kit's DRC without its extra rules and
   density at this size. The extra rules were run once on the release
-  layout, and density is left to the chip, which adds the fill.
+  layout and found no marker. Density is left to the chip, which adds the
+  fill.
 - The models hold the block's derates, so the chip must not derate the
   block's instance again (section 9.3).

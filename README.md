@@ -40,7 +40,7 @@ Each row names the run and commit of its figures; runs/index.rst has every run.
 | Clamps | every crossing passes a clamp | 106 clamps, each crossing through one; met | R18 | 384e203 |
 | BIST on the final netlist | all 16 macros pass | pass, fail mask 0; met | R18 | 384e203 |
 | Scan | every chain shifts, one clock and one domain each | 18 chains of up to 1,125 flops shift; met | R18 | 384e203 |
-| DRC, LVS, routing, antennas | clean | clean with the main rules (met); the kit's extra rules did not finish (open) | R18, R19 | 384e203 (R19: same DEF, built from 666bcbc) |
+| DRC, LVS, routing, antennas | clean | clean; the kit's extra rules, run once, 0 markers; met | R18, R19 | 384e203 (R19: same layout, built from 666bcbc) |
 | Equivalence | routed netlist equals the RTL | proved by sign-off and by the equivalence checker; met | R18, CI of 384e203 | 384e203 |
 | Bench, coverage, mutants | every run; 90%; 85% and 70% | 12 runs pass; 99.1% lines, 98.6% branches; 28 of 30 and 18 of 20 (28 and 16 by the main bench alone); met | R18 | 384e203 |
 | Clock tree | plan: 2 ns insertion | 3.12 ns latency, 0.321 ns skew, 55 ps slew at typical; plan exceeded (open, no limit) | R18 | 384e203 |
@@ -106,7 +106,11 @@ SPEF of each corner. The integration notes give the results.
 
 Closed at this release: the whole sign-off, the own checks and the hand-off
 read-backs as above; the second review's cases SR-4 to SR-6; the lane clock
-gate's rule, specified and checked by the bench.
+gate's rule, specified and checked by the bench; the kit's DRC with its extra
+rules, run once on the release layout (run R19,
+`signoff/woodbridge_trs_full_drc.toml`, `--only drc`): 0 markers in 5 h 35
+min. The whole sign-off leaves those rules out at this size, and density is
+left to the chip, which adds the fill.
 
 Open, none of them in `signoff/pending`:
 
@@ -138,9 +142,3 @@ Open, none of them in `signoff/pending`:
 - Power is 157.4 mW at full occupancy, 5% above the plan's estimate of 120 to
   150 mW; no limit applies to it. Clock insertion is 3.12 ns at slow against
   the plan's 2 ns; skew and slew pass.
-- The kit's extra DRC rules, which the whole sign-off leaves out at this
-  size, were started once on the release layout (run R19,
-  `signoff/woodbridge_trs_full_drc.toml`). Its main, wells and back-end
-  rules found no marker; the extra rules, which run on one core, had not
-  ended when this release was recorded, so they are not signed off. Density
-  is left to the chip, which adds the fill.
