@@ -390,6 +390,55 @@ check_domains: $(CHECK_DB)
 
 include checks/checks.mk
 
+# ------------------------------------------------------------------ formal proofs
+
+# Each proof of formal/ runs in a folder of its own on a copy of the RTL.
+# The RTL's own assertions use implications that the formal frontend cannot
+# read, so their lines are blanked in the copy and every other line keeps
+# its number. A bad case edits the copy with the sed scripts of its folder,
+# each named after the RTL file that it edits, and must end in FAIL. Every
+# run of the prover takes two threads, so the proofs run one at a time.
+FORMAL_DIR     := $(BUILD)/formal
+FORMAL_PROOFS  := merger_trailer lane0_current bist_hold
+FORMAL_BUDGET  ?= 900
+FORMAL_STRIP   := /^[ \t]*a_[a-z0-9_]+[ \t]*:[ \t]*assert property/ { skip = 1 } \
+                  { if (skip) { print "" ; if ($$0 ~ /\);[ \t]*$$/) skip = 0 } else print }
+
+.PHONY: formal formal_bad
+.NOTPARALLEL: formal formal_bad
+bad_cases: formal_bad
+
+formal: $(addprefix formal_,$(FORMAL_PROOFS))
+formal_bad: $(addsuffix _bad,$(addprefix formal_,$(FORMAL_PROOFS)))
+
+# $(1) folder, $(2) proof, $(3) folder of the bad case
+define formal_run
+	rm -rf $(1) && mkdir -p $(1)/rtl
+	for file in $(RTL_FILES) ; do awk '$(FORMAL_STRIP)' $$file > $(1)/rtl/$$(basename $$file) ; done
+	$(if $(3),for edit in $(3)/*.sed ; do \
+	    target=$(1)/rtl/$$(basename $$edit .sed).sv ; cp $$target $$target.orig ; sed -i -f $$edit $$target ; \
+	    ! cmp -s $$target $$target.orig || { echo "formal_$(2): $$edit changes nothing" ; exit 1 ; } ; done)
+	cp formal/$(2).sby formal/$(2).sv formal/kit_cells.sv $(1)/
+	cd $(1) && timeout $(FORMAL_BUDGET) sby -f $(2).sby > run.log 2>&1 || true
+	grep -h "summary: \(engine_0 \|successful\|  failed\|Elapsed clock\)\|DONE" $(1)/run.log | sed 's/^SBY [0-9:]* //'
+endef
+
+define formal_rule
+.PHONY: formal_$(1) formal_$(1)_bad
+
+formal_$(1):
+	$$(call formal_run,$(FORMAL_DIR)/$(1),$(1),)
+	grep -q "DONE (PASS, rc=0)" $(FORMAL_DIR)/$(1)/run.log \
+	    || { echo "formal_$(1): no PASS, see $(FORMAL_DIR)/$(1)/run.log" ; exit 1 ; }
+
+formal_$(1)_bad:
+	$$(call formal_run,$(FORMAL_DIR)/bad/$(1),$(1),$(CASES)/formal_bad/$(1))
+	grep -q "DONE (FAIL, rc=2)" $(FORMAL_DIR)/bad/$(1)/run.log \
+	    || { echo "formal_$(1): no FAIL on a bad case, see $(FORMAL_DIR)/bad/$(1)/run.log" ; exit 1 ; }
+	$$(call pnr_fails,formal_$(1),$(FORMAL_DIR)/bad/$(1)/run.log,$(CASES)/formal_bad/$(1)/expected.txt)
+endef
+$(foreach proof,$(FORMAL_PROOFS),$(eval $(call formal_rule,$(proof))))
+
 # ------------------------------------------------------------------ sign-off
 
 early: $(BUILD)/place/$(DESIGN).def

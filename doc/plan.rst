@@ -1274,9 +1274,10 @@ Three of them now fail a run, as listed below.
      - reset_all and cut of ``tb_lane_clock``
      - the gate enable is still high in the second idle cycle of the lane
 
-The other four have no test, because no behaviour at the ports or registers
-separates them from the design. The table gives the reason for each and what
-the reason rests on.
+The other four have no test. Three of them cannot be told from the design at
+the ports or registers, and a property proved on the RTL shows why. The fourth
+changes only the cycle in which some words leave, which the specification
+leaves free. The table gives the reason for each and what the reason rests on.
 
 .. list-table::
    :header-rows: 1
@@ -1286,29 +1287,125 @@ the reason rests on.
      - Reason
      - Rests on
    * - ``bist_hold`` never set
-     - The strip closes both ports from the BIST command until BIST running
-       falls, and BIST starts only when both port stages are empty, so no beat
-       or word reaches the seeder while the hold would be set.
-     - reasoning; the bist run checks at the ports that no input is ready
-       while BIST runs
+     - The hold reaches only the ready registers of the binner and the
+       sequencer. The strip closes both ports from the BIST command until BIST
+       running falls, and BIST starts only when both port stages are empty, so
+       no beat or word is offered to the seeder while either register could
+       differ.
+     - proof ``bist_hold``, with the assumptions below
    * - An empty layer-3 bin waits for room in the bin queue
      - The bin is never queued, so the reads, the seeds and their order are
-       unchanged. Only the walker of the lane waits, while its request
-       generator still has the two queued bins to read, so at most the cycle
-       count changes. The specification bounds the event time of the
-       reference event alone.
-     - reasoning; the overflow run meets an empty bin with a full bin queue
-       in every lane and passes with the mutant
+       unchanged, but a later read or the end-of-window mark of lane 4 can
+       issue a cycle late. The specification fixes no output timing apart
+       from the reference event's throughput, and in the reference event no
+       lane meets an empty bin with a full bin queue.
+     - simulation of the design and the mutant, below
    * - ``window_end`` of the merger without ``trailer_due``
      - While the trailer is due no mark is taken, and every mark flag was
        cleared by the window end that set it, so the window cannot end in
        either form.
-     - reasoning
+     - proof ``merger_trailer``
    * - ``current_present`` of lane 0 stuck at 1
-     - Lane 0 is dealt first in every round, and only the lanes after the
-       last inner hit of a window are dealt an empty slot, so lane 0 always
-       holds an inner hit while second-layer hits are broadcast.
-     - reasoning
+     - Lane 0 is dealt first in every round, and only the lanes after the last
+       inner hit of a window are dealt an empty slot, so lane 0 always holds an
+       inner hit while second-layer hits are broadcast.
+     - proof ``lane0_current``
+
+The proofs are in ``formal/``, and ``make formal`` runs them with SymbiYosys by
+k-induction on the SMT solver Yices. Each keeps the units listed below whole
+and cuts every other unit away, so that the cut outputs may take any value in
+any cycle. The merger has one clock, so its proof counts that clock's cycles
+and holds for any gating of it. The other two take every clock edge, the kit's
+clock gate being modelled by its Liberty function, a latch open while the
+clock is low, and count their depth in steps, two to a clock cycle at the
+fastest. A proof passes only when base case and induction both pass at the
+depth given. The proofs and their results are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 32 16 12
+
+   * - Proof
+     - Units
+     - Property
+     - Depth
+     - Time
+   * - ``merger_trailer``
+     - merger
+     - every mark flag is clear while the trailer is due, so ``&marks_now``
+       is never high with ``trailer_due``
+     - 8 cycles
+     - under 1 s
+   * - ``lane0_current``
+     - sequencer, lane 0 with its activity cut apart from the sequencer's
+       buses
+     - a broadcast hit without ``bc_first`` always finds
+       ``current_present`` set in lane 0, with 20 invariants of the
+       broadcast order, the deal-out and the buffer counts
+     - 40 steps
+     - about 2 min
+   * - ``bist_hold``
+     - port stages, power control, BIST engine, clamps, reset synchronizers
+       and clock gates
+     - while the ready registers' last sample of ``bist_hold`` is high,
+       neither port stage offers the seeder a beat or word, with 14
+       invariants of the ports, the power states and the engine
+     - 60 steps
+     - about 20 s
+
+Every proof starts in reset, and the first two assume nothing else. The BIST
+proof assumes that scan_mode is low, as in ``func`` and ``off``. With
+scan_mode held high the clamps stay open and the seed reset follows
+rst_core_n, and a bounded run then finds a forced power down at the start of
+BIST that lets one beat into the seeder while the engine holds, 45 steps after
+reset. That difference is reachable only in scan test, whose behaviour beyond
+the chains the specification does not define. The proof also assumes that
+the completed events of the two ports never differ by exactly 32,768. A port
+closes on a signed 16-bit lead over the other, and at that difference a
+closed port's lead wraps and the port reopens during BIST. The binner takes a
+beat only for a released half and the sequencer takes the windows of an event
+only after its hits are binned (sections 1.3 and 3.3), so the ports stay a few
+events apart, but this is not proved on the RTL.
+
+``make formal_bad`` runs each proof on a copy of the RTL edited by its bad
+case in ``tests/cases/formal_bad/``, and passes only when the proof fails with
+the expected assertion. The results are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 26 12
+
+   * - Proof
+     - Edit
+     - Failing assertion
+     - Step
+   * - ``merger_trailer``
+     - the window end keeps the marks it has taken
+     - ``a_no_window_end``, ``a_marks_clear``
+     - 3
+   * - ``lane0_current``
+     - an empty deal reaches every lane, lane 0 included
+     - ``a_deal_present``
+     - 29
+   * - ``bist_hold``
+     - the ports reopen once BIST has started
+     - ``a_active_closed``
+     - 45
+
+The empty-bin mutant was simulated against the design on a copy of the RTL
+with the mutation in lane 4. Its seed and trailer words leave in the same
+cycles as the design's in all twelve bench runs. In the overflow case lane 4
+meets an empty bin with a full bin queue 113 times, and the mutant waits there
+for 2,419 cycles in all without a change at the ports. Two events were then
+made for it, each with one window of five inner hits and one second-layer hit,
+in which only lane 4 forms a doublet. Its prediction at phi 1024 and z 0
+overlaps four layer-3 bins of 2, 1, 1 and 0 hits, none of which match. The
+mutant sends the two trailers 1 and 4 cycles later than the design, so it is
+not equivalent, but it changes nothing apart from timing. The rate of one read
+a cycle in section 1.2 does not separate them either, because the design
+itself leaves a cycle without a request when an empty bin lies between bins of
+one hit. A test that kills it needs a timing rule for empty bins, which the
+specification does not give.
 
 15 Sign-off
 ===========

@@ -79,8 +79,9 @@ their read-back checks.
 and then the own checks: scan shift through all 18 chains, four-state reset,
 seeder-off simulation with every VDD_SEED output unknown, the clamp trace,
 BIST of all 16 macros, clock and utilization figures (`make own_checks`).
-`make bad_cases` shows each own check and each view check failing on its
-own bad input. Other targets: `make synth`, `floorplan`, `pdn`, `place`,
+`make formal` runs the proofs of `formal/` on the RTL, and `make bad_cases`
+shows each own check, each view check and each proof failing on its own bad
+input. Other targets: `make synth`, `floorplan`, `pdn`, `place`,
 `cts`, `grt`, `drt`, `eco` (with the GDS), `handoff`, `check_route`,
 `check_floorplan`, `check_domains`, `equivalence`, `early`, `bench`,
 `pictures`, `pin_table` and `tap_currents`. The reference model is
@@ -117,9 +118,11 @@ Open, none of them in `signoff/pending`:
 - Four mutants survive the mutation check: the `bist_start` arm of
   `u_mbist.bist_hold`, the lanes' `~p1_keep` in `p1_done`, the merger's
   `~trailer_due` in `window_end` and lane 0's `current_present`. Section
-  14.3 of the implementation plan gives, for each, why no behaviour at the
-  ports or registers tells it from the design; all four arguments rest on
-  reasoning, not on a proof.
+  14.3 of the implementation plan gives the reason for each. Three of them
+  rest on proofs (`make formal`). The BIST proof assumes scan_mode low and,
+  without a proof, that the two input ports never stand exactly 32,768
+  events apart. The empty-bin mutant changes only output timing, which the
+  specification leaves free.
 - The lane clock-gate rule is checked by a second testbench top, which the
   sign-off command counts for coverage and mutants but not at a release.
   It checks the gates open during `rst_core_n` and closed after 48 empty
