@@ -468,6 +468,7 @@ signoff:
 # equivalence of the last netlist with the RTL.
 ci:
 	$(MAKE) bench BENCH_CHECKS=lock,design,bench,coverage,mutants
+	$(MAKE) formal
 	$(MAKE) $(LAST_STAGE)
 	$(MAKE) check_route
 	$(MAKE) check_route_bad

@@ -434,8 +434,9 @@ reads the whole UPF.
 The limitations below stand at the release.
 
 - Four mutants survive the mutation check. Section 14.3 of the
-  Woodbridge-TRS implementation plan gives the argument for each, which
-  rests on reasoning.
+  Woodbridge-TRS implementation plan gives the reason for each. Three rest
+  on proofs on the RTL, one of them under an assumption on the ports that
+  is not proved. The fourth changes only the timing of some output words.
 - Clock insertion is 3.12 ns at slow against the plan's 2 ns. Skew and slew
   pass, and the chip balances against the arrivals of section 4.
 - Power is 157.4 mW at full occupancy, above the plan's estimate of 120 to

@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command on the bench, coverage and mutants (`signoff
 run signoff/woodbridge_trs.toml --only lock,design,bench,coverage,mutants`),
-the flow at full size through the ECO and GDS, the route check (slack, router
+the proofs of `formal/`, the flow at full size through the ECO and GDS, the route check (slack, router
 violations and wiring faults against `signoff/pending`) with its bad case,
 early sign-off on the placed DEF, the floorplan and scan target check, the
 equivalence of the routed netlist with the RTL, and the hand-off views with
