@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk : simulator command of the netlist checks
+# checks.mk : simulator commands of the netlist checks and the bench
 # ==============================================================================
 
 # ------------------------------------------------------------------ cell models
@@ -21,3 +21,9 @@ SIM_DEFINES    := +define+FUNCTIONAL -nospecify --timescale 1ns/1ps
 SIM_BUDGET     ?= 300
 SIM_RUN         = timeout $(SIM_BUDGET) $(SIM_TOOL) sim --top $(1) --threads $(THREADS) --seed 1 \
                   $(SIM_DEFINES) -I $(2) -I checks $(SIM_CELLS) $(3) checks/$(1).sv > $(2)/sim.log 2>&1
+
+# $(1) bench top, $(2) folder with a patched copy of rtl/, which takes the
+# log, $(3) bench files, $(4) plusargs. The bench runs from the repository
+# root, where it finds its cases.
+BENCH_RUN       = timeout $(SIM_BUDGET) $(SIM_TOOL) sim --top $(1) --threads $(THREADS) --seed 1 \
+                  $(SIM_DEFINES) $(SIM_CELLS) $(patsubst rtl/%,$(2)/rtl/%,$(RTL_FILES)) $(3) $(4) > $(2)/sim.log 2>&1
