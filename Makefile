@@ -400,6 +400,49 @@ BENCH_CHECKS ?= lock,design,bench
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
+# ------------------------------------------------------------------ bench bad cases
+
+# Each case patches a copy of the RTL with one wrong behaviour and runs one
+# test of the bench on it with the simulator. A case passes only when the
+# run ends in BENCH FAIL and shows the line of the case's expected.txt.
+BENCH_BAD_DIR   := $(BUILD)/checks/bench_bad
+BENCH_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+LANE_BENCH_FILES = $(BENCH_FILES) tb/tb_lane_clock.sv
+BENCH_BAD_CASES := lane_gate_late lane_gate_deal lane_gate_marks lane_gate_reset lane_gate_missing state_not_on \
+                    loaded_early soft_restart soft_reset_ignored
+
+# $(1) bench top, $(2) folder, $(3) bench files, $(4) plusargs, $(5) expected line
+bench_fails = $(call BENCH_RUN,$(1),$(2),$(3),$(4)) || true ; \
+	    if grep -q "^BENCH PASS" $(2)/sim.log ; then echo "check_bench: passed on a bad case, see $(2)/sim.log" ; exit 1 ; fi ; \
+	    grep -q "^BENCH FAIL" $(2)/sim.log || { echo "check_bench: no verdict in $(2)/sim.log" ; exit 1 ; } ; \
+	    grep -m 1 -h -F -f $(5) $(2)/sim.log \
+	        || { echo "check_bench: the failure is not the expected one, see $(2)/sim.log" ; exit 1 ; } ; \
+	    echo "check_bench: fails as expected on $(dir $(5))"
+
+# $(1) case, $(2) bench top, $(3) bench files, $(4) plusargs
+define bench_bad
+.PHONY: check_bench_bad_$(1)
+check_bench_bad_$(1):
+	rm -rf $(BENCH_BAD_DIR)/$(1) && mkdir -p $(BENCH_BAD_DIR)/$(1)
+	cp -r rtl $(BENCH_BAD_DIR)/$(1)/rtl
+	patch -s -p1 -d $(BENCH_BAD_DIR)/$(1) < tests/cases/bench_bad/$(1)/rtl.patch
+	$$(call bench_fails,$(2),$(BENCH_BAD_DIR)/$(1),$(3),$(4),tests/cases/bench_bad/$(1)/expected.txt)
+endef
+
+$(eval $(call bench_bad,lane_gate_late,tb_lane_clock,$$(LANE_BENCH_FILES),+test=cut +case=small))
+$(eval $(call bench_bad,lane_gate_deal,tb_lane_clock,$$(LANE_BENCH_FILES),+test=cut +case=small))
+$(eval $(call bench_bad,lane_gate_marks,tb_lane_clock,$$(LANE_BENCH_FILES),+test=cut +case=small))
+$(eval $(call bench_bad,lane_gate_reset,tb_lane_clock,$$(LANE_BENCH_FILES),+test=cut +case=small +max_errors=100))
+$(eval $(call bench_bad,lane_gate_missing,tb_lane_clock,$$(LANE_BENCH_FILES),+test=cut +case=small))
+$(eval $(call bench_bad,state_not_on,tb_woodbridge_trs,$$(BENCH_FILES),+test=reset_all +case=small))
+$(eval $(call bench_bad,loaded_early,tb_woodbridge_trs,$$(BENCH_FILES),+test=reset_alone +case=small))
+$(eval $(call bench_bad,soft_restart,tb_woodbridge_trs,$$(BENCH_FILES),+test=config +case=small))
+$(eval $(call bench_bad,soft_reset_ignored,tb_woodbridge_trs,$$(BENCH_FILES),+test=cut +case=small))
+
+.PHONY: check_bench_bad
+check_bench_bad: $(addprefix check_bench_bad_,$(BENCH_BAD_CASES))
+bad_cases: check_bench_bad
+
 # ------------------------------------------------------------------ sign-off of the routed design
 
 # Rebuilds the design to GDS, runs the sign-off command whole and then the

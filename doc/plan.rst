@@ -1193,20 +1193,98 @@ seeds within a window in any order. Its runs are listed below.
        with ``seed_ready`` low
 
 In reset_alone, reset_all, power_down, cut and config, APPLY is read back to
-back after power-on, after every power-up and after ``rst_core_n``. Each read
-of APPLY [1] as 0 must end more than two hclk cycles after any rise of
-``hit_ready`` or ``win_ready`` since the power-up or reset, and once it reads
-1 the power state must read ON after the status lag.
+back after power-on, after every power-up, soft reset and ``rst_core_n``.
+Each read of APPLY [1] as 0 must end more than two hclk cycles after any rise
+of ``hit_ready`` or ``win_ready`` since the power-up or reset, and once it
+reads 1 the power state must read ON after the status lag. After
+``rst_core_n`` and power-on the first read must show 0. After a soft reset
+the ports may be open until the command is taken, so the watch begins at
+the first read of APPLY [1] as 0, which must come within 100 reads of the
+command. The two-hclk lag that the specification allows a read is also the
+resolution of this check, so a port that opens less than 40 ns before the
+seeder holds its set passes.
 
 The lane clock gates change nothing at the ports, so their rule (section 7)
 is checked by a second top, ``tb_lane_clock``, which wraps the testbench and
-reads the enable pin of every kit clock gate inside a lane. It runs the
-reset_all and cut runs and fails when a lane gate is closed while
-``rst_core_n`` is asserted, or open once the block has been empty and out of
-reset for 48 clk_core cycles. That bound covers the restart after
-``rst_core_n``, so the closing within two idle cycles of one lane is stated
-but checked only this loosely. The sign-off command counts its runs for
+runs its reset_all and cut runs. It judges each lane from the lane's own
+pins of sections 2.4 and 2.6, which carry what the rule names: deals
+(``deal_valid``), broadcast hits (``bc_valid``), end-of-window marks
+(``bc_eow``) and the merger's pop of a mark (``sf_pop`` with ``sf_mark``).
+The seed port cannot serve, because only the trailer shows there that every
+lane has passed the last window, and a single lane's pop is not seen. A lane
+is idle in a cycle when every mark that has reached it has been popped and
+no deal or broadcast hit has reached it since the last mark. A deal in the
+cycle of a mark counts as later. The enable pin of the lane's kit clock gate
+is read in the middle of every clk_core cycle, and the run fails when the
+gate is:
+
+- closed in a cycle in which a deal, a broadcast hit or a mark reaches the
+  lane, or while a mark sent to it has not been popped,
+- open from the second idle cycle of the lane on,
+- closed while the seed reset or ``rst_core_n`` is asserted.
+
+The mutation check of the sign-off command simulates a flattened netlist,
+in which the lane pins have no names. There the top finds only the kit
+gates, notes this in the log and falls back to the rule for the whole
+block: every lane gate closed once the block has been empty and out of
+reset for 48 clk_core cycles, a bound that covers the restart after
+``rst_core_n``. The run fails when it finds fewer lane gates than lanes, or
+the pins of only some lanes. The sign-off command counts these runs for
 coverage and mutants but not for a release.
+
+Each of these checks and each check of the reload watch has a bad case,
+which ``make check_bench_bad`` runs with the simulator. A case patches a
+copy of the RTL with one wrong behaviour and runs one test of the bench,
+which must end in BENCH FAIL with the line that the case expects. The case
+lane_gate_reset also fails the check during ``rst_core_n``, and the rule for
+the whole block fails in the mutation check on a lane gate held open. The
+cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 16 32
+
+   * - Case
+     - Wrong behaviour
+     - Run
+     - Failure
+   * - lane_gate_late
+     - lane 2's gate closes three cycles after its work
+     - cut of ``tb_lane_clock``
+     - lane 2 clock gate 1 in idle cycle 2
+   * - lane_gate_deal
+     - a deal does not open the gate
+     - cut of ``tb_lane_clock``
+     - lane 0 clock gate 0 in the cycle of a deal
+   * - lane_gate_marks
+     - the seed FIFO does not hold the gate open
+     - cut of ``tb_lane_clock``
+     - lane 3 clock gate 0 with 1 end-of-window marks not popped
+   * - lane_gate_reset
+     - the seed reset does not open the gate
+     - cut of ``tb_lane_clock``
+     - lane 0 clock gate 0 during the seed reset
+   * - lane_gate_missing
+     - the clock gates are latches in the RTL, not the kit cell
+     - cut of ``tb_lane_clock``
+     - 0 lane clock gates and the pins of 5 lanes found
+   * - state_not_on
+     - the power state reads RESTARTING in ON
+     - reset_all
+     - power-on, power state once the reload has ended: register 01c reads
+       00000003, want 00000000
+   * - loaded_early
+     - APPLY [1] is kept over a reset of the seeder
+     - reset_alone
+     - rst_core_n alone: APPLY [1] reads 1 at the first read
+   * - soft_restart
+     - the ports open at the clamp release after a soft reset
+     - config
+     - soft reset after apply 3, restart: input ready before the reload
+   * - soft_reset_ignored
+     - the soft reset is ignored in ON
+     - cut
+     - soft reset, hit port ahead: APPLY reads 00000002 after 101 reads
 
 Assertions in the RTL check that each grant returns exactly four cycles
 later, that the reads in flight are zero at each trailer, that window numbers
@@ -1269,10 +1347,11 @@ Three of them now fail a run, as listed below.
        one EVENTS read shows
    * - A lane clock gate closed during reset
      - reset_all and cut of ``tb_lane_clock``
-     - the gate enable is low while the seed reset is asserted
+     - the gate enable is low while ``rst_core_n`` is asserted
    * - A lane clock gate always open
      - reset_all and cut of ``tb_lane_clock``
-     - the gate enable is still high in the second idle cycle of the lane
+     - the gate enable is still high after 48 empty cycles of the block
+       (on the RTL, in the second idle cycle of the lane)
 
 The other four have no test, because no behaviour at the ports or registers
 separates them from the design. The table gives the reason for each and what

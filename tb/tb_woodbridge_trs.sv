@@ -1060,9 +1060,26 @@ module tb_woodbridge_trs;
     cut_window = 0;
   endtask
 
+  // The restart after a soft reset is watched as a power-up is. The ports
+  // may still be open until the command is taken, so the watch begins once
+  // APPLY [1] has read 0, by which time the seed reset has acted.
   task automatic soft_reset(string what);
+    logic [31:0] v;
+    int          reads;
     cut_window = 1;
-    command(CMD_SOFT_RESET, what);
+    command(CMD_SOFT_RESET, what, 0);
+    reads = 0;
+    reg_read(REG_APPLY, v);
+    while (v[1]) begin
+      if (++reads > 100) begin
+        fail($sformatf("%s: APPLY reads %h after %0d reads, the seeder kept its set", what, v, reads));
+        break;
+      end
+      reg_read(REG_APPLY, v);
+    end
+    begin_reload();
+    watch_reload({what, ", restart"}, 0);
+    command_idle(what);
     cut_confirmed(what);
     cut_window = 0;
   endtask

@@ -79,8 +79,10 @@ their read-back checks.
 and then the own checks: scan shift through all 18 chains, four-state reset,
 seeder-off simulation with every VDD_SEED output unknown, the clamp trace,
 BIST of all 16 macros, clock and utilization figures (`make own_checks`).
-`make bad_cases` shows each own check and each view check failing on its
-own bad input. Other targets: `make synth`, `floorplan`, `pdn`, `place`,
+`make bad_cases` shows each own check, each view check and the bench's
+reload and lane clock-gate checks failing on their own bad inputs, and
+`make check_bench_bad` runs the bench's cases alone, from the sources.
+Other targets: `make synth`, `floorplan`, `pdn`, `place`,
 `cts`, `grt`, `drt`, `eco` (with the GDS), `handoff`, `check_route`,
 `check_floorplan`, `check_domains`, `equivalence`, `early`, `bench`,
 `pictures`, `pin_table` and `tap_currents`. The reference model is
@@ -110,7 +112,9 @@ gate's rule, specified and checked by the bench; the kit's DRC with its extra
 rules, run once on the release layout (run R19,
 `signoff/woodbridge_trs_full_drc.toml`, `--only drc`): 0 markers in 5 h 35
 min. The whole sign-off leaves those rules out at this size, and density is
-left to the chip, which adds the fill.
+left to the chip, which adds the fill. Since the release, every sub-check of
+the bench's reload watch and of the lane clock-gate top has been seen to fail
+on a bad case of `make check_bench_bad`.
 
 Open, none of them in `signoff/pending`:
 
@@ -122,14 +126,16 @@ Open, none of them in `signoff/pending`:
   reasoning, not on a proof.
 - The lane clock-gate rule is checked by a second testbench top, which the
   sign-off command counts for coverage and mutants but not at a release.
-  It checks the gates open during `rst_core_n` and closed after 48 empty
-  cycles of the block, looser than the two idle cycles the plan states.
-- Weak spots of the bench: the ready-until-reload check resolves about
-  40 ns, so a port opening less early than that would pass, and the soft
-  reset's restart is not watched; its sub-checks that the state reads ON
-  after the reload and that APPLY [1] first reads 0 have not been seen to
-  fail on a bad input; the gate's opening in the cycle of a lane's first
-  entry is not checked.
+  On the RTL it judges each lane from its own pins as the plan states the
+  rule: open at every deal, broadcast hit and end-of-window mark and while a
+  mark is held, closed from the second idle cycle, and open during the seed
+  reset. The mutation check simulates a flattened netlist in which the lane
+  pins have no names, so there the top falls back to the looser rule of 48
+  empty cycles of the block, and a mutant that keeps one gate open a few
+  cycles too long would survive it.
+- The ready-until-reload check, now also run after each soft reset,
+  resolves two hclk cycles (40 ns), the lag that the specification allows
+  an APPLY read, so a port opening less early than that passes.
 - The timing models were compared with the block where their tables begin
   (no input transition, no load), at slow and fast; at the constraints'
   drive and load they differed by up to 29 ps, and the typical models were
