@@ -224,12 +224,13 @@ VIEW_READBACK   = VIEW_NETLIST=$(HANDOFF)/$(DESIGN).v VIEW_SPEF=$(HANDOFF)/$(DES
 VIEW_SPEF_slow := $(HANDOFF)/$(DESIGN).slow.spef
 VIEW_SPEF_typ  := $(HANDOFF)/$(DESIGN).spef
 VIEW_SPEF_fast := $(HANDOFF)/$(DESIGN).fast.spef
-MODEL_CORNERS  := slow fast
-MODEL_TABLES   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CORNERS),$(foreach side,block model,\
-                  $(VIEW_CHECK_DIR)/models/$(side)_$(mode)_$(corner).tsv)))
+MODEL_CORNERS  := $(VIEW_CORNERS)
+MODEL_CONTEXTS := start drive
+MODEL_TABLES   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CORNERS),$(foreach context,$(MODEL_CONTEXTS),\
+                  $(foreach side,block model,$(VIEW_CHECK_DIR)/models/$(side)_$(mode)_$(corner)_$(context).tsv))))
 
-.PHONY: $(VIEW_CHECKS) $(addsuffix _bad,$(VIEW_CHECKS))
-bad_cases: $(addsuffix _bad,$(VIEW_CHECKS))
+.PHONY: $(VIEW_CHECKS) $(addsuffix _bad,$(VIEW_CHECKS)) check_view_models_drive_bad
+bad_cases: $(addsuffix _bad,$(VIEW_CHECKS)) check_view_models_drive_bad
 
 # Slack of the same layout from the sign-off command, against which the
 # standalone constraints are read back
@@ -267,9 +268,9 @@ check_view_lef_bad: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def checks/vie
 	    > $(VIEW_CHECK_DIR)/lef_bad/run.log 2>&1 ; then echo "check_view_lef: passed on a bad case" ; exit 1 ; fi
 	$(call pnr_fails,check_view_lef,$(VIEW_CHECK_DIR)/lef_bad/run.log,tests/cases/view_lef_bad/expected.txt)
 
-# $(1) side, $(2) mode, $(3) corner, $(4) model, $(5) table
+# $(1) side, $(2) mode, $(3) corner, $(4) model, $(5) table, $(6) context
 define model_table
-VIEW_SIDE=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(HANDOFF)/$(DESIGN)_$(2).sdc \
+VIEW_SIDE=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_CONTEXT=$(6) VIEW_SDC=$(HANDOFF)/$(DESIGN)_$(2).sdc \
 	    LIB=$(word 1,$(VIEW_LIB_$(3))) SRAM_LIB=$(word 2,$(VIEW_LIB_$(3))) \
 	    VIEW_NETLIST=$(HANDOFF)/$(DESIGN).v VIEW_SPEF=$(VIEW_SPEF_$(3)) VIEW_MODEL=$(4) OUT=$(5) \
 	    $(STA_RUN) $(FLOW_DIR)/check_view_model.tcl > $(basename $(5)).log 2>&1 \
@@ -277,26 +278,46 @@ VIEW_SIDE=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(HANDOFF)/$(DESIGN)_$(2
 endef
 
 define model_rule
-$(VIEW_CHECK_DIR)/models/$(1)_$(2)_$(3).tsv: $(HANDOFF)/$(DESIGN)_$(2).sdc $(HANDOFF)/$(DESIGN)_$(2)_$(3).lib \
+$(VIEW_CHECK_DIR)/models/$(1)_$(2)_$(3)_$(4).tsv: $(HANDOFF)/$(DESIGN)_$(2).sdc $(HANDOFF)/$(DESIGN)_$(2)_$(3).lib \
         $(HANDOFF_COPIES) $(FLOW_DIR)/check_view_model.tcl
 	mkdir -p $$(@D)
-	$$(call model_table,$(1),$(2),$(3),$(HANDOFF)/$(DESIGN)_$(2)_$(3).lib,$$@)
+	$$(call model_table,$(1),$(2),$(3),$(HANDOFF)/$(DESIGN)_$(2)_$(3).lib,$$@,$(4))
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CORNERS),$(foreach side,block model,\
-    $(eval $(call model_rule,$(side),$(mode),$(corner))))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CORNERS),$(foreach context,$(MODEL_CONTEXTS),\
+    $(foreach side,block model,$(eval $(call model_rule,$(side),$(mode),$(corner),$(context)))))))
 
 check_view_models: $(MODEL_TABLES) checks/view_models.py
 	python3 checks/view_models.py $(MODEL_TABLES) | tee $(VIEW_CHECK_DIR)/models.log
 
 # The func model at slow with the seed outputs 0.3 ns late must fail there.
-check_view_models_bad: $(VIEW_CHECK_DIR)/models/block_func_slow.tsv $(HANDOFF)/$(DESIGN)_func_slow.lib
+check_view_models_bad: $(VIEW_CHECK_DIR)/models/block_func_slow_start.tsv $(HANDOFF)/$(DESIGN)_func_slow.lib
 	mkdir -p $(VIEW_CHECK_DIR)/models_bad
 	python3 tests/cases/view_models_bad/late_outputs.py seed_ 0.3 $(HANDOFF)/$(DESIGN)_func_slow.lib \
 	    > $(VIEW_CHECK_DIR)/models_bad/$(DESIGN)_func_slow.lib
-	$(call model_table,model,func,slow,$(VIEW_CHECK_DIR)/models_bad/$(DESIGN)_func_slow.lib,$(VIEW_CHECK_DIR)/models_bad/model_func_slow.tsv)
-	if python3 checks/view_models.py $< $(VIEW_CHECK_DIR)/models_bad/model_func_slow.tsv \
+	$(call model_table,model,func,slow,$(VIEW_CHECK_DIR)/models_bad/$(DESIGN)_func_slow.lib,$(VIEW_CHECK_DIR)/models_bad/model_func_slow_start.tsv,start)
+	if python3 checks/view_models.py $< $(VIEW_CHECK_DIR)/models_bad/model_func_slow_start.tsv \
 	    > $(VIEW_CHECK_DIR)/models_bad/run.log 2>&1 ; then echo "check_view_models: passed on a bad case" ; exit 1 ; fi
 	$(call pnr_fails,check_view_models,$(VIEW_CHECK_DIR)/models_bad/run.log,tests/cases/view_models_bad/expected.txt)
+
+# The func model at slow with the capacitance of its input pins cut to
+# 1 fF passes at the table start and must fail at the constraints' drive.
+DRIVE_BAD_DIR  := $(VIEW_CHECK_DIR)/models_drive_bad
+DRIVE_BAD_LIB  := $(DRIVE_BAD_DIR)/$(DESIGN)_func_slow.lib
+
+check_view_models_drive_bad: $(VIEW_CHECK_DIR)/models/block_func_slow_start.tsv \
+        $(VIEW_CHECK_DIR)/models/block_func_slow_drive.tsv $(HANDOFF)/$(DESIGN)_func_slow.lib
+	mkdir -p $(DRIVE_BAD_DIR)
+	python3 tests/cases/view_models_drive_bad/bare_inputs.py 0.001 $(HANDOFF)/$(DESIGN)_func_slow.lib > $(DRIVE_BAD_LIB)
+	$(call model_table,model,func,slow,$(DRIVE_BAD_LIB),$(DRIVE_BAD_DIR)/model_func_slow_start.tsv,start)
+	$(call model_table,model,func,slow,$(DRIVE_BAD_LIB),$(DRIVE_BAD_DIR)/model_func_slow_drive.tsv,drive)
+	python3 checks/view_models.py $(VIEW_CHECK_DIR)/models/block_func_slow_start.tsv \
+	    $(DRIVE_BAD_DIR)/model_func_slow_start.tsv > $(DRIVE_BAD_DIR)/start.log 2>&1 \
+	    || { echo "check_view_models: the bad case fails at the table start too, see $(DRIVE_BAD_DIR)/start.log" ; exit 1 ; }
+	if python3 checks/view_models.py $(VIEW_CHECK_DIR)/models/block_func_slow_start.tsv \
+	    $(VIEW_CHECK_DIR)/models/block_func_slow_drive.tsv \
+	    $(DRIVE_BAD_DIR)/model_func_slow_start.tsv $(DRIVE_BAD_DIR)/model_func_slow_drive.tsv \
+	    > $(DRIVE_BAD_DIR)/run.log 2>&1 ; then echo "check_view_models: passed on a bad case" ; exit 1 ; fi
+	$(call pnr_fails,check_view_models,$(DRIVE_BAD_DIR)/run.log,tests/cases/view_models_drive_bad/expected.txt)
 
 # ------------------------------------------------------------------ UPF read-back
 

@@ -7,34 +7,49 @@
 usage: view_models.py TABLE...
 
 Each table is written by flow/check_view_model.tcl for one side (block or
-model), mode and corner. Rows are paired by mode, corner, port group, clock
-and quantity, and every pair must agree within its limit.
+model), mode, corner and context. Rows are paired by mode, corner, context,
+port group, clock and quantity, and every pair must agree within its limit.
 """
 
 import sys
 from collections import defaultdict
 
-# Both sides are read where the model's tables begin: transition 0 at every
-# input and clock pin, and no load beyond the pin's own capacitance. Every
-# value is then a table entry, so interpolation adds nothing. What is left
-# is rounding (0.1 ps) and the delay calculation of the timer that wrote the
-# model against the one that reads the block, on the same parasitics. That
-# share is held to a tenth of the 5% derate, 0.5% of the delay behind the
-# value: the value itself for clock to output and latency, and the clock's
-# latest latency for setup and hold, which are differences of it.
+# At the table start (context "start") every input has transition 0 and no
+# output a load beyond its pin, so every value is a table entry and
+# interpolation adds nothing. What is left is rounding (0.1 ps) and the delay
+# calculation of the timer that wrote the model against the one that reads
+# the block, on the same parasitics. That share is held to a tenth of the 5%
+# derate, 0.5% of the delay behind the value: the value itself for clock to
+# output and latency, and the clock's latest latency for setup and hold,
+# which are differences of it.
 ROUNDING_NS = 0.0001
 DELAY_SHARE = 0.005
 
+# At the constraints' drive and load (context "drive") the model takes the
+# transition at its pin as a ramp applied there, with the block's input
+# wiring folded into its tables, and puts the load at its pin. The block
+# sees the driving cell's own waveform through that wiring and the load
+# behind its output wiring. Both agree at the table start, and the wiring
+# can move a value by no more than the model's table moves between its start
+# and the entry read, so that change is added to the limit.
+CONTEXTS = ("start", "drive")
+
 
 def limit(key, rows):
-    mode, corner, group, clock, quantity = key
+    mode, corner, context, group, clock, quantity = key
     if quantity in ("setup", "hold"):
-        base = rows.get((mode, corner, "clock", clock, "latency_max"), {}).get("block")
+        base = rows.get((mode, corner, context, "clock", clock, "latency_max"), {}).get("block")
         if base is None:
             fail_input(f"no latency of {clock} for the limit of {' '.join(key)}")
     else:
         base = rows[key]["block"]
-    return ROUNDING_NS + DELAY_SHARE * abs(base)
+    bound = ROUNDING_NS + DELAY_SHARE * abs(base)
+    if context == "drive":
+        start = rows.get((mode, corner, "start", group, clock, quantity), {}).get("model")
+        if start is None:
+            fail_input(f"no table-start value of the model for the limit of {' '.join(key)}")
+        bound += abs(rows[key]["model_table"] - start)
+    return bound
 
 
 def fail_input(text):
@@ -52,17 +67,22 @@ def read_table(path, rows):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 7:
+        if len(fields) != 9:
             fail_input(f"{path} line {number} is not a table row")
-        side, mode, corner, group, clock, quantity, value = fields
+        side, mode, corner, context, group, clock, quantity, value, table = fields
+        if side not in ("block", "model") or context not in CONTEXTS:
+            fail_input(f"{path} line {number} has an unknown side or context")
         try:
             value = float(value)
+            table = float(table) if side == "model" else None
         except ValueError:
             fail_input(f"{path} line {number} has no number")
-        key = (mode, corner, group, clock, quantity)
+        key = (mode, corner, context, group, clock, quantity)
         if side in rows[key]:
             fail_input(f"{path} line {number} repeats {' '.join(key)}")
         rows[key][side] = value
+        if table is not None:
+            rows[key]["model_table"] = table
         found += 1
     if not found:
         fail_input(f"{path} holds no rows")
@@ -77,12 +97,13 @@ def main():
 
     failed = 0
     verdicts = []
-    print(f"{'mode':<6} {'corner':<6} {'group':<6} {'clock':<9} {'quantity':<20} "
+    worst = dict.fromkeys(CONTEXTS, 0.0)
+    print(f"{'mode':<6} {'corner':<6} {'context':<7} {'group':<6} {'clock':<9} {'quantity':<20} "
           f"{'block':>8} {'model':>8} {'diff':>8} {'limit':>7}")
     for key in sorted(rows):
-        sides = rows[key]
-        mode, corner, group, clock, quantity = key
-        label = f"{mode:<6} {corner:<6} {group:<6} {clock:<9} {quantity:<20}"
+        sides = {side: value for side, value in rows[key].items() if side in ("block", "model")}
+        mode, corner, context, group, clock, quantity = key
+        label = f"{mode:<6} {corner:<6} {context:<7} {group:<6} {clock:<9} {quantity:<20}"
         if set(sides) != {"block", "model"}:
             print(f"{label} only on the {' and '.join(sides)} side  FAIL")
             verdicts.append(f"check_view_models: FAIL {' '.join(key)}, only on the {' and '.join(sides)} side")
@@ -92,6 +113,7 @@ def main():
         bound = limit(key, rows)
         passed = abs(difference) <= bound
         failed += not passed
+        worst[context] = max(worst[context], abs(difference))
         print(f"{label} {sides['block']:8.4f} {sides['model']:8.4f} {difference:8.4f} "
               f"{bound:7.4f}  {'PASS' if passed else 'FAIL'}")
         if not passed:
@@ -100,9 +122,10 @@ def main():
 
     for line in verdicts:
         print(line)
-    worst = max((abs(s["model"] - s["block"]) for s in rows.values() if len(s) == 2), default=0.0)
+    found = {key[2] for key in rows}
+    largest = ", ".join(f"{worst[context] * 1000:.2f} ps in {context}" for context in CONTEXTS if context in found)
     print(f"check_view_models: {'passed' if not failed else 'failed'}, {failed} of {len(rows)} rows beyond "
-          f"their limit, largest difference {worst * 1000:.2f} ps")
+          f"their limit, largest difference {largest}")
     sys.exit(1 if failed else 0)
 
 

@@ -321,24 +321,70 @@ Models written with and without the crossing exceptions are identical in
 all three modes at slow, because those bounds act only on paths between
 registers inside the block, which a model does not hold.
 
-Each model at slow and fast is compared with the block (netlist and
-parasitics of the hand-off) in two OpenSTA processes with the same context.
-The clocks are those of the standalone constraints, propagated and without
-uncertainty. Every input and clock pin has transition 0 and every output no
-load beyond its pin, where each table of the model begins, so every value
-read from the model is a table entry and interpolation adds no error. Each
-input gets a delay of 0 to its clock and each output an output delay of 0.
-The block keeps the mode's case analysis, exceptions and derates. Setup and
-hold are required at the port against the clock edge at the clock port, and
-clock to output counts from that edge, each the worst of its port group.
+Each model is compared with the block (netlist and the corner's parasitics
+of the hand-off) at slow, typical and fast, in two OpenSTA processes with
+the same context. Both sides take the clocks of the standalone constraints,
+propagated and without uncertainty, an input delay of 0 to its clock on
+every input and an output delay of 0 on every output. The block keeps the
+mode's case analysis, exceptions and derates. Setup and hold are required at
+the port against the clock edge at the clock port, and clock to output
+counts from that edge, each the worst of its port group. Each comparison is
+made in the two contexts below.
 
-The limit of each comparison is 0.1 ps of rounding plus 0.5% of the delay
-behind the value, a tenth of the 5% derate, for the difference between the
-delay calculation of the timer that wrote the model and that of OpenSTA on
-the same parasitics. The delay behind a clock-to-output or latency value is
-the value itself, and behind setup and hold it is the clock's latest
-latency, since those are differences of it. The largest difference was
-0.36% of its delay (scan_out[17] at slow in shift).
+======= ==================================================================
+Context Inputs and outputs
+======= ==================================================================
+start   transition 0 at every input and clock pin, and no load beyond the
+        output pins, where every table of the model begins
+drive   the sg13g2_buf_4 of the constraints on every input and clock pin,
+        and 20 fF on every output
+======= ==================================================================
+
+At the start every value read from the model is a table entry, so
+interpolation adds no error. The limit there is 0.1 ps of rounding plus
+0.5% of the delay behind the value, a tenth of the 5% derate, for the
+difference between the delay calculation of the timer that wrote the model
+and that of OpenSTA on the same parasitics. The delay behind a
+clock-to-output or latency value is the value itself, and behind setup and
+hold it is the clock's latest latency, since those are differences of it.
+
+The figures from here on are from the hand-off run of the working copy at
+commit 3167510, with the layout stages at four threads. Its table-start
+figures at slow and fast equal those of commit 7f3dc07.
+
+In the drive context the driving cells carry the constraints' derates on
+both sides, and the model's instance has a derate of 1.0, as a chip sets it.
+An earlier comparison in this context derated the block's driving cells
+alone and found differences of up to 29 ps, of which 8 ps came from that.
+
+The rest comes from the wiring between each port and the block's first
+cells. The model holds that wiring in the capacitance of its pin and inside
+its tables, which the writer fills by applying a ramp of each table
+transition at the port. The timer treats a driving cell on the same wiring
+differently. It counts the wire into the cell's own delay and gives the far
+pins nearly the cell's own transition, whereas behind a ramp it adds the
+wire's delay and slows the transition by about twice that delay. The largest
+case is scan_in[8] at slow in func and shift, whose 119 fF are nearly all
+wire. The model reaches its first buffer 12 ps later than the block does and
+with a transition of 0.222 ns against 0.183 ns, which makes that buffer
+14 ps slower, so the model's hold of the scan inputs lies 21 ps below the
+block's. With the same ramps at the ports instead of the driving cells, the
+block's hold agrees with the model's within 0.4 ps. The written model is
+therefore not at fault, and a Liberty pin has no other way to describe the
+wiring. The outputs show the matching effect, since the model puts the 20 fF
+at its pin and the block puts it behind its output wiring.
+
+The limit in the drive context is the same 0.1 ps and 0.5% of the delay
+behind the value, plus the change of the model's own table between its start
+and the entry read. That change is the setup or hold margin read, or the
+clock-to-output or clock tree delay less the driving cell's delay to the
+clock pin, against the model's value at the start. The wiring only changes
+how much of the driver's transition and of the load reaches the first cells,
+so it can move a value by no more than the whole effect that the table gives
+them. At slow the allowance grows by 0.11 to 0.17 ns for clock to output,
+more than half of it from the 20 fF load, and by 9 to 77 ps for the other
+values. The largest difference used 73% of its limit (scan\_ hold against
+clk_core at typical in func and shift).
 
 The full comparison for func at slow is below.
 
@@ -372,21 +418,65 @@ clock  hclk      latency, least          0.4541    0.4542    0.1         2.4
 clock  hclk      latency, most           0.5166    0.5168    0.2         2.7
 ====== ========= ======================= ========= ========= =========== ==========
 
-scan_out is held low in func and off, so it has no clock-to-output arc
-there. The largest difference of each kind in every mode and corner is
-below, out of 152 comparisons that all pass.
+The same comparison at the constraints' drive and load is below.
 
-====== ====== ============ ============ ================= ============
-Mode   Corner Setup (ps)   Hold (ps)    Clock to output   Latency
-                                        (ps)              (ps)
-====== ====== ============ ============ ================= ============
-func   slow   1.1          1.1          11.1              0.3
-func   fast   0.3          0.5          3.5               0.4
-off    slow   1.1          0.6          11.1              0.6
-off    fast   0.3          0.5          3.5               0.1
-shift  slow   1.1          1.1          11.0              0.3
-shift  fast   0.3          0.5          3.5               0.4
-====== ====== ============ ============ ================= ============
+====== ========= ======================= ========= ========= =========== ==========
+Group  Clock     Quantity                Block     Model     Difference  Limit
+                                         (ns)      (ns)      (ps)        (ps)
+====== ========= ======================= ========= ========= =========== ==========
+hit\_  clk_core  setup                   0.1452    0.1422    -3.0        27.8
+hit\_  clk_core  hold                    2.1411    2.1446    3.5         33.7
+hit\_  clk_core  clock to output, late   5.1480    5.1525    4.5         158.3
+hit\_  clk_core  clock to output, early  4.6024    4.6024    0.0         132.4
+win\_  clk_core  setup                   -0.2323   -0.2346   -2.3        25.6
+win\_  clk_core  hold                    2.0773    2.0800    2.7         34.7
+win\_  clk_core  clock to output, late   4.4781    4.4832    5.1         155.3
+win\_  clk_core  clock to output, early  3.9824    3.9831    0.7         127.7
+seed\_ clk_core  setup                   0.7674    0.7640    -3.4        30.0
+seed\_ clk_core  hold                    2.0446    2.0476    3.0         32.5
+seed\_ clk_core  clock to output, late   4.9002    4.9050    4.8         168.4
+seed\_ clk_core  clock to output, early  3.8296    3.8310    1.4         140.6
+ahb\_  hclk      setup                   4.1855    4.1777    -7.8        43.9
+ahb\_  hclk      hold                    0.0979    0.1083    10.4        59.4
+ahb\_  hclk      clock to output, late   7.2201    7.2371    17.0        208.1
+ahb\_  hclk      clock to output, early  1.4031    1.4130    9.9         161.4
+scan\_ clk_core  setup                   -0.4614   -0.4470   14.4        52.5
+scan\_ clk_core  hold                    2.2721    2.2512    -20.9       50.0
+scan\_ hclk      setup                   0.1278    0.1183    -9.5        46.9
+scan\_ hclk      hold                    0.1084    0.1189    10.5        61.0
+clock  clk_core  latency, least          2.4671    2.4706    3.5         48.7
+clock  clk_core  latency, most           3.3649    3.3691    4.2         57.1
+clock  hclk      latency, least          0.6046    0.6148    10.2        71.6
+clock  hclk      latency, most           0.6829    0.6943    11.4        79.2
+====== ========= ======================= ========= ========= =========== ==========
+
+scan_out is held low in func and off, so it has no clock-to-output arc
+there. The largest difference of each kind in every mode, corner and context
+is below, out of 456 comparisons that all pass.
+
+====== ======= ======= ========== ========== ================= ==========
+Mode   Corner  Context Setup (ps) Hold (ps)  Clock to output   Latency
+                                             (ps)              (ps)
+====== ======= ======= ========== ========== ================= ==========
+func   slow    start   1.1        1.1        11.1              0.3
+func   slow    drive   14.4       20.9       17.0              11.4
+func   typical start   1.0        1.2        6.8               0.7
+func   typical drive   11.1       18.9       14.2              9.6
+func   fast    start   0.3        0.5        3.5               0.4
+func   fast    drive   10.0       9.4        10.5              9.4
+off    slow    start   1.1        0.6        11.1              0.6
+off    slow    drive   9.5        10.5       17.0              11.4
+off    typical start   0.3        1.0        6.8               0.3
+off    typical drive   8.6        9.6        14.2              9.6
+off    fast    start   0.3        0.5        3.5               0.1
+off    fast    drive   8.5        9.4        10.5              9.4
+shift  slow    start   1.1        1.1        11.0              0.3
+shift  slow    drive   14.4       20.9       17.0              11.4
+shift  typical start   1.0        1.2        6.9               0.7
+shift  typical drive   11.1       18.9       14.3              9.6
+shift  fast    start   0.3        0.5        3.5               0.4
+shift  fast    drive   9.9        9.4        10.5              9.4
+====== ======= ======= ========== ========== ================= ==========
 
 9.4 Read-back sessions
 ----------------------
@@ -400,8 +490,9 @@ woodbridge_trs_MODE.sdc         OpenSTA (``sta``), one new process a mode, with 
                                 woodbridge_trs.slow.spef and the slow cell and SRAM libraries
 woodbridge_trs.lef              a Python reader of the LEF and woodbridge_trs.def, with the pin
                                 order of the interface specification
-woodbridge_trs_MODE_CORNER.lib  OpenSTA (``sta``), one new process a model at slow and fast in a
-                                wrapper of one instance, against one a mode and corner for the
+woodbridge_trs_MODE_CORNER.lib  OpenSTA (``sta``), one new process a model and context in a
+                                wrapper of one instance, with the corner's cell library for the
+                                driving cell, against one a mode, corner and context for the
                                 block from woodbridge_trs.v and the corner's parasitics
 =============================== =================================================================
 

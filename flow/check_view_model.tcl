@@ -3,24 +3,33 @@
 # ============================================================================
 
 # Run by the timer once on the routed block and once on its timing model,
-# each in the context where the model's tables begin: the clocks of the
-# standalone constraints, propagated, with transition 0 at every input, no
-# load beyond the pins, no clock uncertainty, and every port delay 0 to its
-# clock. The block keeps the mode's case analysis, exceptions and derates.
-# Each row of the table is the worst value of a port group.
-set side   $::env(VIEW_SIDE)
-set mode   $::env(VIEW_MODE)
-set corner $::env(VIEW_CORNER)
+# each with the clocks of the standalone constraints, propagated, no clock
+# uncertainty, and every port delay 0 to its clock. The block keeps the
+# mode's case analysis, exceptions and derates. In the context "start" every
+# input has transition 0 and no output a load beyond its pin, where the
+# model's tables begin. In "drive" both sides take the driving cell and loads
+# of the constraints. Each row of the table is the worst value of a port
+# group.
+set side    $::env(VIEW_SIDE)
+set mode    $::env(VIEW_MODE)
+set corner  $::env(VIEW_CORNER)
+set context $::env(VIEW_CONTEXT)
 set groups {hit_ win_ seed_ ahb_ scan_}
 set clock_ports {clk_core hclk}
 
 proc fail {text} {
-  puts "check_view_model: $::side $::mode $::corner: $text"
+  puts "check_view_model: $::side $::mode $::corner $::context: $text"
   exit 1
 }
 
+if {$context ni {start drive}} {
+  fail "unknown context"
+}
 set needed {VIEW_SDC}
 lappend needed {*}[expr {$side eq "block" ? {LIB SRAM_LIB VIEW_NETLIST VIEW_SPEF} : {VIEW_MODEL}}]
+if {$side eq "model" && $context eq "drive"} {
+  lappend needed LIB
+}
 foreach name $needed {
   if {![info exists ::env($name)] || $::env($name) eq "" || ![file exists $::env($name)]} {
     fail "no file for $name"
@@ -48,6 +57,14 @@ proc sdc_commands {file} {
   return $found
 }
 
+# Commands each side keeps
+set block_dropped {set_input_delay set_output_delay set_driving_cell set_load}
+set model_kept    {create_clock set_propagated_clock}
+if {$context eq "drive"} {
+  set block_dropped {set_input_delay set_output_delay}
+  lappend model_kept set_driving_cell set_load set_timing_derate
+}
+
 # The clock of each port is taken from its budget in the constraints.
 set kept {}
 set port_clocks [dict create]
@@ -62,10 +79,17 @@ foreach command [sdc_commands $::env(VIEW_SDC)] {
       dict lappend port_clocks $port $clock
     }
   }
-  if {$side eq "block" && $name ni {set_input_delay set_output_delay set_driving_cell set_load}} {
+  if {$side eq "block" && $name ni $block_dropped} {
     lappend kept $command
-  } elseif {$side eq "model" && $name in {create_clock set_propagated_clock}} {
+  } elseif {$side eq "model" && $name in $model_kept} {
     lappend kept $command
+  }
+}
+if {$context eq "drive"} {
+  foreach name {set_driving_cell set_load} {
+    if {[lsearch -glob $kept "$name *"] < 0} {
+      fail "the constraints hold no $name"
+    }
   }
 }
 set context_sdc [file rootname $::env(OUT)].sdc
@@ -83,6 +107,9 @@ if {$side eq "block"} {
   set prefix ""
 } else {
   read_liberty $::env(VIEW_MODEL)
+  if {$context eq "drive"} {
+    read_liberty $::env(LIB)
+  }
   set cell [lindex [get_lib_cells */$::env(DESIGN_NAME)] 0]
   if {$cell eq ""} {
     fail "the model holds no cell $::env(DESIGN_NAME)"
@@ -116,10 +143,20 @@ if {$side eq "block"} {
 read_sdc $context_sdc
 set_clock_uncertainty 0 [all_clocks]
 
+# The model already holds the block's derates, so its instance is set to
+# 1.0 while the driving cells keep the constraints' derates, as in the chip.
+if {$side eq "model" && $context eq "drive"} {
+  set_timing_derate -cell_delay -early 1.0 [get_cells u_block]
+  set_timing_derate -cell_delay -late  1.0 [get_cells u_block]
+}
+
+# The last column is the model's own table value behind the row, without the
+# driving cells' delays. The block has none.
 set handle [open $::env(OUT) w]
-puts $handle "# side\tmode\tcorner\tgroup\tclock\tquantity\tns"
-proc write_row {group clock quantity value} {
-  puts $::handle [join [list $::side $::mode $::corner $group $clock $quantity [format %.4f $value]] "\t"]
+puts $handle "# side\tmode\tcorner\tcontext\tgroup\tclock\tquantity\tns\ttable_ns"
+proc write_row {group clock quantity value {table ""}} {
+  set table [expr {$::side eq "block" ? "-" : [format %.4f $table]}]
+  puts $::handle [join [list $::side $::mode $::corner $::context $group $clock $quantity [format %.4f $value] $table] "\t"]
 }
 
 proc worst_path {args} {
@@ -143,6 +180,31 @@ proc set_port_delays {direction} {
   }
 }
 
+# ---------------------------------------------------------------- clock latency
+# Earliest and latest arrival of the rising edge at the clock pins inside,
+# from the clock port. On the model, the clock tree tables give the internal
+# part, and the rest is the driving cell's delay to the clock pin.
+proc clock_latency {clock} {
+  set text ""
+  with_output_to_variable text [list report_clock_latency -clocks [get_clocks $clock] -include_internal_latency -digits 4]
+  set total {}
+  set internal {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+latency$} $line -> early late]} {
+      lappend total $early $late
+    } elseif {[regexp {^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+internal clock latency$} $line -> early late]} {
+      lappend internal $early $late
+    }
+  }
+  if {[llength $total] < 2 || ($::side eq "model" && [llength $internal] < 2)} {
+    fail "no clock latency read for $clock"
+  }
+  if {$::side eq "block"} {
+    set internal $total
+  }
+  return [dict create total [lrange $total 0 1] internal [lrange $internal 0 1]]
+}
+
 # ---------------------------------------------------------------- outputs
 # Clock to output: the latest arrival against an output delay of 0 and the
 # earliest against a hold of 0, from the clock edge at the clock port. The
@@ -154,8 +216,16 @@ foreach clock $clock_ports {
   }
 }
 set_port_delays output
+set latencies [dict create]
+foreach clock $clocks {
+  dict set latencies $clock [clock_latency $clock]
+}
 foreach clock $clocks {
   set period [get_property [get_clocks $clock] period]
+  lassign [dict get $latencies $clock total] total_early total_late
+  lassign [dict get $latencies $clock internal] internal_early internal_late
+  set drive_early [expr {$total_early - $internal_early}]
+  set drive_late  [expr {$total_late - $internal_late}]
   foreach group $groups {
     set outputs [get_ports -quiet ${group}* -filter "direction == output"]
     if {![llength $outputs]} {
@@ -163,11 +233,13 @@ foreach clock $clocks {
     }
     set late [worst_path -from [get_clocks $clock] -to $outputs -path_delay max]
     if {$late ne ""} {
-      write_row $group $clock clock_to_output_max [expr {$period - [sta::time_sta_ui [$late slack]]}]
+      set value [expr {$period - [sta::time_sta_ui [$late slack]]}]
+      write_row $group $clock clock_to_output_max $value [expr {$value - $drive_late}]
     }
     set early [worst_path -from [get_clocks $clock] -to $outputs -path_delay min]
     if {$early ne ""} {
-      write_row $group $clock clock_to_output_min [sta::time_sta_ui [$early slack]]
+      set value [sta::time_sta_ui [$early slack]]
+      write_row $group $clock clock_to_output_min $value [expr {$value - $drive_early}]
     }
   }
 }
@@ -185,35 +257,24 @@ foreach clock $clocks {
     }
     set late [worst_path -from $group_inputs -to [get_clocks $clock] -path_delay max]
     if {$late ne ""} {
-      write_row $group $clock setup [expr {$period - [sta::time_sta_ui [$late slack]]}]
+      write_row $group $clock setup [expr {$period - [sta::time_sta_ui [$late slack]]}] \
+          [sta::time_sta_ui [$late margin]]
     }
     set early [worst_path -from $group_inputs -to [get_clocks $clock] -path_delay min]
     if {$early ne ""} {
-      write_row $group $clock hold [expr {-[sta::time_sta_ui [$early slack]]}]
+      write_row $group $clock hold [expr {-[sta::time_sta_ui [$early slack]]}] \
+          [sta::time_sta_ui [$early margin]]
     }
   }
 }
 
 # ---------------------------------------------------------------- clock latency
-# Earliest and latest arrival of the rising edge at the clock pins inside,
-# from the clock port
-foreach clock $clocks {
-  set text ""
-  with_output_to_variable text [list report_clock_latency -clocks [get_clocks $clock] -include_internal_latency -digits 4]
-
-  set values {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+latency$} $line -> early late]} {
-      lappend values $early $late
-    }
-  }
-  if {[llength $values] < 2} {
-    fail "no clock latency read for $clock"
-  }
-  lassign $values early late
-  write_row clock $clock latency_min $early
-  write_row clock $clock latency_max $late
+dict for {clock latency} $latencies {
+  lassign [dict get $latency total] early late
+  lassign [dict get $latency internal] internal_early internal_late
+  write_row clock $clock latency_min $early $internal_early
+  write_row clock $clock latency_max $late $internal_late
 }
 
 close $handle
-puts "check_view_model: $side $mode $corner: wrote [file tail $::env(OUT)]"
+puts "check_view_model: $side $mode $corner $context: wrote [file tail $::env(OUT)]"

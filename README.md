@@ -96,7 +96,8 @@ result and is not committed.
 `make handoff` fills `build/handoff/` with the views of the routed block and
 reads each back in a session that did not write it: a Liberty timing model
 for each mode (`func`, `off`, `shift`) at each corner, compared with the block
-at slow and fast; standalone constraints for each mode, read with the
+at every corner where its tables begin and at the constraints' drive and
+load; standalone constraints for each mode, read with the
 netlist and slow parasitics; the LEF abstract with VDD_AON, VDD_SEED, VSS and
 the 16 TopMetal1 taps, compared with the routed DEF; the UPF, read by
 OpenROAD and by a recorder of its commands; and the GDS, DEF, netlist and
@@ -130,10 +131,18 @@ Open, none of them in `signoff/pending`:
   after the reload and that APPLY [1] first reads 0 have not been seen to
   fail on a bad input; the gate's opening in the cycle of a lane's first
   entry is not checked.
-- The timing models were compared with the block where their tables begin
-  (no input transition, no load), at slow and fast; at the constraints'
-  drive and load they differed by up to 29 ps, and the typical models were
-  not compared. The models hold the block's derates.
+- The timing models are compared with the block at slow, typical and fast,
+  where their tables begin and at the constraints' drive and load. In the
+  hand-off run of the working copy at commit 3167510 they differ by at most
+  11.1 ps where the tables begin and 20.9 ps at the drive and load, and all
+  456 comparisons pass. Of the 29 ps found before at the drive and load,
+  8 ps were the driving cells' derate, which the comparison now sets as a
+  chip does. The rest comes from the block's input wiring, which a driving cell
+  and the ramp that the model assumes cross differently, so the limit there
+  adds the change of the model's own table (integration notes, section 9.3).
+  That limit rests on reasoning, and for clock to output it is wide, since
+  it takes in the whole effect of the 20 fF load. The models hold the
+  block's derates.
 - No tool on this machine reads the whole UPF. OpenROAD reads its domains
   and clamp strategies; the rest is read by the project's own recorder of
   its commands.
