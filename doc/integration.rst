@@ -349,9 +349,10 @@ clock-to-output or latency value is the value itself, and behind setup and
 hold it is the clock's latest latency, since those are differences of it.
 
 The figures from here on are from the hand-off run of the working copy at
-commit 3167510. Its layout stages ran at four threads and gave a routed DEF
-equal byte for byte to the release's. Its table-start figures at slow and
-fast equal those of commit 7f3dc07.
+commit 3167510, whose layout stages ran at four threads. Its routed DEF
+equals the release's byte for byte, and its table-start figures at slow and
+fast equal those of commit 7f3dc07. The hand-off run of CI on commit
+8f93db8, at eight threads, gave the same largest differences.
 
 In the drive context the driving cells carry the constraints' derates on
 both sides, and the model's instance has a derate of 1.0, as a chip sets it.

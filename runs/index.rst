@@ -33,6 +33,7 @@ R16  3d5e12e    sign-off  +0.324    0.00      +0.121 n/a       0     103,948    
 R17  3d5e12e    sign-off  +0.324    0.00      +0.121 n/a       0     103,948     clean make signoff             
 R18  3d5e12e    sign-off  +0.324    0.00      +0.121 n/a       0     103,948     release sign-off               
 R19  3d5e12e    DRC       n/a       n/a       n/a    n/a       0     103,948     extra DRC rules, 0 markers     
+R20  3d5e12e    sign-off  +0.324    0.00      +0.121 n/a       0     103,948     sign-off of the sharper bench  
 ==== ========== ========= ========= ========= ====== ========= ===== =========== ================================
 
 R1 is at six lanes, on the working copy before commit 5534d65 with LANES = 6,
@@ -50,4 +51,6 @@ R16 is the whole sign-off of the same layout with the bench of commit
 checks on the same build and the worst paths read from its reports. R18 is the
 release: ``make signoff`` and the ``--release`` run on a fresh clone of
 commit 384e203. R19 is the kit's DRC with its
-extra rules on the same layout; it ran to its end in 5 h 35 min.
+extra rules on the same layout; it ran to its end in 5 h 35 min. R20 is
+``make signoff`` on a fresh clone of commit b531d30, which adds the proofs
+and the sharper bench to the release, with the same layout and figures.

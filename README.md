@@ -25,6 +25,12 @@ build, and `signoff run signoff/woodbridge_trs.toml --release` passes on it.
 The figures below come from that run and are recorded in runs/signoff.csv.
 `signoff/pending` has no open row. RTL freeze is at commit 3d5e12e.
 
+Since the release the head has gained proofs of three surviving mutants, a
+sharper bench with its bad cases, and a wider comparison of the timing
+models. `make signoff` from a clean checkout of commit b531d30 (run R20)
+again ends in SIGNOFF PASS with every own check passing, on the same routed
+layout and with the same figures, and CI passed on commit 8f93db8.
+
 ## Targets and results
 
 Each row names the run and commit of its figures; runs/index.rst has every run.
@@ -42,9 +48,9 @@ Each row names the run and commit of its figures; runs/index.rst has every run.
 | Scan | every chain shifts, one clock and one domain each | 18 chains of up to 1,125 flops shift; met | R18 | 384e203 |
 | DRC, LVS, routing, antennas | clean | clean; the kit's extra rules, run once, 0 markers; met | R18, R19 | 384e203 (R19: same layout, built from 666bcbc) |
 | Equivalence | routed netlist equals the RTL | proved by sign-off and by the equivalence checker; met | R18, CI of 384e203 | 384e203 |
-| Bench, coverage, mutants | every run; 90%; 85% and 70% | 12 runs pass; 99.1% lines, 98.6% branches; 28 of 30 and 18 of 20 (28 and 16 by the main bench alone); met | R18 | 384e203 |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 12 runs pass; 99.1% lines, 98.6% branches; 28 of 30 and 18 of 20 (28 and 16 by the main bench alone); met | R18, R20 | 384e203, b531d30 |
 | Clock tree | plan: 2 ns insertion | 3.12 ns latency, 0.321 ns skew, 55 ps slew at typical; plan exceeded (open, no limit) | R18 | 384e203 |
-| Hand-off views | readable alone, true of the layout | standalone SDC, LEF, models and UPF read back; all checks pass; met | CI of 384e203 | 384e203 |
+| Hand-off views | readable alone, true of the layout | standalone SDC, LEF, models (456 comparisons at every corner) and UPF read back; all checks pass; met | CI of 8f93db8 | 8f93db8 |
 
 ## Documents
 
@@ -142,9 +148,9 @@ Open, none of them in `signoff/pending`:
   an APPLY read, so a port opening less early than that passes.
 - The timing models are compared with the block at slow, typical and fast,
   where their tables begin and at the constraints' drive and load. In the
-  hand-off run of the working copy at commit 3167510 they differ by at most
-  11.1 ps where the tables begin and 20.9 ps at the drive and load, and all
-  456 comparisons pass. Of the 29 ps found before at the drive and load,
+  hand-off run of CI on commit 8f93db8 they differ by at most 11.1 ps where
+  the tables begin and 20.9 ps at the drive and load, and all 456
+  comparisons pass. Of the 29 ps found before at the drive and load,
   8 ps were the driving cells' derate, which the comparison now sets as a
   chip does. The rest comes from the block's input wiring, which a driving cell
   and the ramp that the model assumes cross differently, so the limit there
