@@ -50,7 +50,7 @@ names, and there the second top judges by the block-wide rule.
 
 The sign-off folder of this run was emptied afterwards by a ``--release``
 run that was started without its own ``--out`` and stopped after four
-seconds. The verdicts above come from the run's console log, and the
+seconds (section 4 gives the release run proper). The verdicts above come from the run's console log, and the
 figures from runs/signoff.csv, which that run did not touch.
 
 3 CI of the head
@@ -63,3 +63,14 @@ empty HOME in 40.1 minutes. Its proofs ended in PASS (merger_trailer under
 6776b6ea2bc7852e..., and its model check passed 456 of 456 rows, with the
 largest difference 11.10 ps where the tables begin and 20.90 ps at the drive
 and load, as the integration notes give them.
+
+4 Release run
+=============
+
+``signoff run signoff/woodbridge_trs.toml -j 8 --release --out
+build/signoff/release`` then ran on the same build and ended in SIGNOFF PASS
+with 29 passed (lock, frozen, rebuilt, levels and faults not applicable) in
+58.7 minutes. Its record check compared the 26 figures with the
+runs/signoff.csv that R20 wrote and passed. As at R18, its DRC left out the
+kit's extra rules, since the release is over 10,000 cells; R19 ran them on
+the same layout.

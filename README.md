@@ -29,7 +29,8 @@ Since the release the head has gained proofs of three surviving mutants, a
 sharper bench with its bad cases, and a wider comparison of the timing
 models. `make signoff` from a clean checkout of commit b531d30 (run R20)
 again ends in SIGNOFF PASS with every own check passing, on the same routed
-layout and with the same figures, and CI passed on commit 8f93db8.
+layout and with the same figures, `signoff run signoff/woodbridge_trs.toml
+--release` passes on that build, and CI passed on commit 8f93db8.
 
 ## Targets and results
 
