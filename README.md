@@ -42,16 +42,16 @@ Each row names the run and commit of its figures; runs/index.rst has every run.
 | Reference event | 31,200 / LANES cycles (6,240 at 5 lanes) | 6,205 cycles, lane_cycles 31,025; met | R18 | 384e203 |
 | Cells | about 100,000 | 103,948 synthesized at LANES = 5; met | R18 | 384e203 |
 | Outline and utilization | 1.6 to 1, long edge south, 62%; die at most 5,650,000 um2 | 3001.44 x 1878.66 um die (5,638,685 um2), 62.6% routed; met | R18 | 384e203 |
-| Static IR drop | under 2% at 1.25 x full-occupancy power (1.6% at its power) | 0.55% (6.6 mV) at 157.4 mW, 0.69% at 1.25 x; met | R18 | 384e203 |
+| Static IR drop | under 2% at 1.25 x full-occupancy power (1.6% at its power) | 0.55% (6.6 mV) at 157.4 mW, 0.69% at 1.25 x; met (power above the plan's estimate, open, no limit) | R18 | 384e203 |
 | Seeder-off four-state simulation | no unknown at always-on flops or ports | 106 outputs forced unknown, 2,073 always-on register inputs clean; met | R18 | 384e203 |
 | Clamps | every crossing passes a clamp | 106 clamps, each crossing through one; met | R18 | 384e203 |
 | BIST on the final netlist | all 16 macros pass | pass, fail mask 0; met | R18 | 384e203 |
 | Scan | every chain shifts, one clock and one domain each | 18 chains of up to 1,125 flops shift; met | R18 | 384e203 |
 | DRC, LVS, routing, antennas | clean | clean; the kit's extra rules, run once, 0 markers; met | R18, R19 | 384e203 (R19: same layout, built from 666bcbc) |
 | Equivalence | routed netlist equals the RTL | proved by sign-off and by the equivalence checker; met | R18, CI of 384e203 | 384e203 |
-| Bench, coverage, mutants | every run; 90%; 85% and 70% | 12 runs pass; 99.1% lines, 98.6% branches; 28 of 30 and 18 of 20 (28 and 16 by the main bench alone); met | R18, R20 | 384e203, b531d30 |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 12 runs pass; 99.1% lines, 98.6% branches; 28 of 30 and 18 of 20 (28 and 16 by the main bench alone); met, four survivors open (below) | R18, R20 | 384e203, b531d30 |
 | Clock tree | plan: 2 ns insertion | 3.12 ns latency, 0.321 ns skew, 55 ps slew at typical; plan exceeded (open, no limit) | R18 | 384e203 |
-| Hand-off views | readable alone, true of the layout | standalone SDC, LEF, models (456 comparisons at every corner) and UPF read back; all checks pass; met | CI of 8f93db8 | 8f93db8 |
+| Hand-off views | readable alone, true of the layout | standalone SDC, LEF, models (456 comparisons at every corner) and UPF read back; all checks pass; met, drive-and-load model limit rests on reasoning and no tool reads the whole UPF (open, below) | CI of 8f93db8 | 8f93db8 |
 
 ## Documents
 
