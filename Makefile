@@ -57,7 +57,7 @@ export DESIGN_NETLIST := $(SYNTH_NETLIST)
 export FLOW_DIR
 export SIGNOFF_MODE := func
 
-.PHONY: all synth floorplan pdn place cts grt drt eco gds handoff early bench ci signoff pictures readme_picture pin_table tap_currents check_floorplan_bad check_floorplan check_domains check_route check_route_bad check_upf check_upf_bad clean FORCE
+.PHONY: all synth floorplan pdn place cts grt drt eco gds handoff early bench ci signoff pictures readme_picture pin_table tap_currents power_event power_table power_table_bad check_floorplan_bad check_floorplan check_domains check_route check_route_bad check_upf check_upf_bad clean FORCE
 all: $(LAST_STAGE)
 
 include tools/tools.mk
@@ -368,6 +368,34 @@ SIGNOFF_IR ?= $(BUILD)/signoff/$(DESIGN)/ir
 
 tap_currents: $(BUILD)/eco/$(DESIGN).gds
 	python3 $(FLOW_DIR)/tap_currents.py $(BUILD)/eco/$(DESIGN).def $(SIGNOFF_IR)
+
+# ------------------------------------------------------------------ power tables
+
+# The reference event's power comes from its own configuration, run on a
+# routed build with --only power. The tables read each run's power and
+# activity with the routed DEF of the same layout.
+POWER_RUNS     ?= $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN)_event
+POWER_DEF      ?= $(BUILD)/eco/$(DESIGN).def
+POWER_DIR      := $(BUILD)/power
+
+power_event:
+	signoff run signoff/$(DESIGN)_event.toml -j $(THREADS) --only power --out $(BUILD)/signoff/$(DESIGN)_event
+
+power_table:
+	mkdir -p $(POWER_DIR)
+	for run in $(POWER_RUNS) ; do \
+	    python3 $(FLOW_DIR)/power_table.py $$run --def $(POWER_DEF) --out $(POWER_DIR)/$$(basename $$run).rst ; \
+	    echo "power_table: $(POWER_DIR)/$$(basename $$run).rst" ; \
+	done
+
+# A power table cut off in its sixth line must stop the script.
+power_table_bad:
+	mkdir -p $(POWER_DIR)
+	! python3 $(FLOW_DIR)/power_table.py tests/cases/power_table_bad --def $(POWER_DEF) > $(POWER_DIR)/bad.log 2>&1
+	cat $(POWER_DIR)/bad.log
+	grep -qF "$$(cat tests/cases/power_table_bad/expected.txt)" $(POWER_DIR)/bad.log
+
+bad_cases: power_table_bad
 
 # ------------------------------------------------------------------ checks
 

@@ -93,7 +93,10 @@ check_bench_bad` runs the bench's cases alone, from the sources.
 Other targets: `make synth`, `floorplan`, `pdn`, `place`,
 `cts`, `grt`, `drt`, `eco` (with the GDS), `handoff`, `check_route`,
 `check_floorplan`, `check_domains`, `equivalence`, `early`, `bench`,
-`pictures`, `pin_table` and `tap_currents`. The reference model is
+`pictures`, `pin_table`, `tap_currents`, `power_event` (power of the
+reference event, `signoff/woodbridge_trs_event.toml`) and `power_table`
+(power by cell group, unit and rail, and register loads, for both power
+runs). The reference model is
 `python3 model/trs_model.py` (`generate`, `bounds`, `selftest`).
 
 Required tools: the `signoff` command (the project's sign-off), the four flow
