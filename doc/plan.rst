@@ -689,11 +689,42 @@ idleness at the latest, so an idle lane receives no clock edge. While the seed
 reset is asserted every lane gate is open, so that the lane flops see the seed
 clock during reset as they would without the gate.
 
+Register banks that hold their value in most cycles have a clock gate for
+each entry or group, written in the RTL behind ``trs_clock_gate``. Such a
+register loads its input at every edge of its gated clock, so its enable
+becomes the gate's enable and the hold multiplexer disappears. The table
+below lists the gates. Duty is the share of cycles with the enable high in
+the power run of release 1.0 (R18, measured from the registers' hold terms
+in its activity, section 13.3).
+
+=============================== ====== ============ ===================================== ================
+Bank                            Gates  Flops each   Enable                                Duty (R18)
+=============================== ====== ============ ===================================== ================
+Lane doublet entry (walk and    40     33           push to the entry, or seed reset      0.8%
+context)
+Lane seed entry                 40     65           push to the entry, or seed reset      0.8%
+Layer-3 bin counts, 8 bins of   32     40           clear of the half, or a kept hit to   0.3%
+one half                                            a bin of the group
+Layer-3 bank write entry        32     34           push to the entry                     2.4%
+Binner bank write entry         32     40           push of either hit to the entry       2.1%
+=============================== ====== ============ ===================================== ================
+
+The lane's entry gates are clocked by the lane's own gated clock, so they sit
+one level deeper than the lane gate. Like the lane gate they are open while
+the seed reset is asserted, and they are closed whenever the lane is empty,
+since an empty lane pushes nothing. Every gate takes ``scan_en`` on its test
+enable, so that in shift every chain sees every edge of its clock. The gates
+stay in the seeder, because no bank of the strip holds enough flops to pay
+for one.
+
 The kit limits fanout to 8, and the limit holds on clock nets too. About
 21,000 flops and 16 macros on the seed clock need at least five buffer
 levels below the gate, since 8^5 is 32,768, and the strip's roughly 1,300
 clk_core flops need four. The planned insertion delay is about 2 ns at slow
-(estimate). A clock or repair buffer joins the strip only when its signal
+(estimate). A tree is built below every clock gate at any depth, and the
+gated and free branches are balanced to the same latest arrival. Tree and
+leaf buffers are sized for eight loads and the 150 ps clock slew limit with
+margin at the slow corner, not for speed. A clock or repair buffer joins the strip only when its signal
 comes from the strip and reaches a strip cell or a port. Every other new
 cell stays in the seeder, so that a crossing from the seeder still meets its
 clamp in the strip first, and the clamps are do-not-touch for repair. A
@@ -1109,23 +1140,83 @@ of macro power, which would understate the drop.
 
 Static drop is linear in current, so the requirement of 2% at 1.25 times the
 workload's power is met by a limit of 1.6% at the workload's power, 19 mV on
-each rail. A first estimate of the workload's power on VDD_SEED is 120 to
-150 mW. The macros give 72 to 85 mW of it if every bank is accessed in every
-cycle (36 pJ a read and 42 pJ a write at the typical corner and 125 MHz), and
-the logic and clock the rest. The strip draws about 5 mW. The current for
-each tap is derived below, and every figure is an estimate.
+each rail. The first estimate of the workload's power on VDD_SEED was 120 to
+150 mW, with 72 to 85 mW in the macros if every bank were accessed in every
+cycle. Release 1.0 measured 157.4 mW in the power run (R18), of which
+151.5 mW on VDD_SEED and 5.9 mW on VDD_AON. Its macros drew 16.4 mW, since
+the run keeps the layer-3 banks busy in 57.6% of its cycles and a bank
+access costs less than its datasheet figure in this run, and its clock drew
+about 129 mW. The taps below are sized for the measured figure of 1.0, which
+bounds release 1.1 from above.
 
 ========== ===== ============ ============ ============== ================
 Net        Taps  Power (mW)   Current (mA) Per tap (mA)   At 1.25 x (mA)
 ========== ===== ============ ============ ============== ================
-VDD_SEED   6     120 to 150   100 to 125   17 to 21       21 to 26
-VDD_AON    4     about 5      about 4      about 1        about 1.3
-VSS        6     125 to 155   104 to 129   17 to 22       22 to 27
+VDD_SEED   6     151.5        126          21             26
+VDD_AON    4     5.9          4.9          1.2            1.5
+VSS        6     157.4        131          22             27
 ========== ===== ============ ============ ============== ================
 
 The grid must therefore hold the drop between each VDD_SEED tap and the cells
 that it feeds to 19 mV at about 21 mA, an effective resistance of about
 0.9 ohm.
+
+13.3 Measured power of release 1.0
+----------------------------------
+
+``flow/power_table.py`` splits a sign-off power run by cell group, unit and
+rail, and counts the registers that load in an average cycle from the run's
+activity. The table below gives release 1.0 in the power run (R18) and in
+the reference event (R21, the workload run played whole, on the same layout).
+
+=========================== ======= ============== ===============
+Group                       Cells   Power run (mW) Reference (mW)
+=========================== ======= ============== ===============
+Registers                   18,815  80.3           79.3
+Clock buffers               3,574   49.1           47.9
+SRAM macros                 16      16.4           4.5
+Data buffers and inverters  45,397  7.1            4.6
+Other logic                 60,045  4.1            3.5
+Hold delay cells            1,288   0.3            0.2
+Clock gates                 11      0.05           0.05
+Total                       129,146 157.4          140.0
+=========================== ======= ============== ===============
+
+Nearly all register power is drawn by the clock pin, so it follows the
+clocked registers and not the data. In the power run 17,212 of the 18,815
+registers are clocked in an average cycle and about 4,700 load. The lanes'
+doublet and seed entries, the layer-3 bin counts and both write buffers hold
+10,048 flops (53% of the registers) that each load in 0.3 to 2.4% of cycles.
+The clock tree draws 2.85 uW for each clock pin that it clocks, weighted by
+the share of cycles with an edge, against a target of 2.0 uW. Most of its
+buffers are ``buf_8`` and ``buf_16`` (36 mW of the 49 mW), though none
+drives more than eight pins.
+
+13.4 Power plan of release 1.1
+------------------------------
+
+Release 1.1 must draw at most 100 mW in the power run. Each change and its
+estimate at the typical corner are listed below, taken from the figures of
+section 13.3.
+
+================================ ==================================================== ===============
+Change                           Estimate                                             Saving (mW)
+================================ ==================================================== ===============
+Entry and group gates (section   10,048 flops at 4.27 uW each, less 2% still clocked  42
+7)
+Tree below the gated banks       their 53% share of 49 mW of clock buffers, less      22
+                                 the tree to the 176 gate clock pins
+Tree and leaf buffers sized for  8,800 pins still clocked, from 2.85 to 2.0 uW a pin  7
+eight loads
+Hold multiplexers removed        data switching of the banks' inputs                  about 1
+================================ ==================================================== ===============
+
+The estimate for release 1.1 is therefore about 85 mW in the power run, with
+the macros and the lanes' free-running pipelines left as they are. The
+reference event is expected to fall by a similar amount. Port-register skew
+is held within the sign-off bar at every corner, because the alignment chain
+in front of the strip tree can shrink only as the seeder's insertion delay
+shrinks.
 
 14 Verification
 ===============

@@ -54,6 +54,12 @@ workload = "test=power,case=full_occupancy"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 
+# Release 1.1 brings full-occupancy power under 100 mW by register clock
+# gating and a lighter clock tree.
+[[goal]]
+figure = "power_mw"
+max    = 100
+
 # ---------------------------------------------------------------- decks
 
 [decks]
