@@ -466,13 +466,27 @@ module trs_binner
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push[0]) begin
-        entry[wr_ptr] <= new_entry[0];
+    for (genvar j = 0; j < WBUF_DEPTH; j++) begin : g_entry
+      logic        first_here;
+      logic        second_here;
+      logic        entry_clk;
+      logic [39:0] entry_held;
+
+      assign first_here  = push[0] & (wr_ptr == 2'(j));
+      assign second_here = push[1] & (wr_ptr + {1'b0, push[0]} == 2'(j));
+
+      trs_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (first_here | second_here),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_held <= first_here ? new_entry[0] : new_entry[1];
       end
-      if (push[1]) begin
-        entry[wr_ptr + {1'b0, push[0]}] <= new_entry[1];
-      end
+
+      assign entry[j] = entry_held;
     end
 
     // macro port

@@ -7,6 +7,7 @@ module trs_l3_xbar
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // write stream from the binner
   input  logic [1:0]                    l3w_valid,
@@ -47,6 +48,9 @@ module trs_l3_xbar
   localparam int WB_DEPTH = 4;
   localparam int WB_PTR_W = $clog2(WB_DEPTH);
   localparam int WB_CNT_W = $clog2(WB_DEPTH + 1);
+  localparam int GROUP    = 8;
+  localparam int GROUPS   = L3_BINS / GROUP;
+  localparam int GROUP_W  = $clog2(GROUPS);
 
   // ---------------------------------------------------------------- bin counts
 
@@ -117,24 +121,48 @@ module trs_l3_xbar
     drop = head_valid & ~keep;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int h = 0; h < 2; h++) begin
-        for (int b = 0; b < L3_BINS; b++) begin
-          count_q[h][b] <= '0;
-        end
-      end
-    end else begin
-      for (int h = 0; h < 2; h++) begin
-        for (int b = 0; b < L3_BINS; b++) begin
-          if (l3_clear && (l3_clear_half == 1'(h))) begin
-            count_q[h][b] <= '0;
-          end else if (alloc && (head_half == 1'(h)) && keep[1] && (bin[1] == BIN_W'(b))) begin
-            count_q[h][b] <= count[1] + 1'b1;
-          end else if (alloc && (head_half == 1'(h)) && keep[0] && (bin[0] == BIN_W'(b))) begin
-            count_q[h][b] <= count[0] + 1'b1;
+  // Each half's counts are clocked in groups of eight bins, two phi bins
+  // by four z bins, 40 flops behind one gate. An allocation opens at most
+  // two groups, and a finer split would add more gates than it saves.
+  for (genvar h = 0; h < 2; h++) begin : g_count_half
+    for (genvar g = 0; g < GROUPS; g++) begin : g_count_group
+      logic               group_clear;
+      logic               group_write;
+      logic               group_clk;
+      logic [COUNT_W-1:0] group_count [GROUP];
+
+      assign group_clear = l3_clear & (l3_clear_half == 1'(h));
+      assign group_write = alloc & (head_half == 1'(h)) &
+                           ((keep[0] & (bin[0][BIN_W-1 -: GROUP_W] == GROUP_W'(g))) |
+                            (keep[1] & (bin[1][BIN_W-1 -: GROUP_W] == GROUP_W'(g))));
+
+      trs_clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (group_clear | group_write),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          for (int b = 0; b < GROUP; b++) begin
+            group_count[b] <= '0;
+          end
+        end else begin
+          for (int b = 0; b < GROUP; b++) begin
+            if (group_clear) begin
+              group_count[b] <= '0;
+            end else if (alloc && (head_half == 1'(h)) && keep[1] && (bin[1] == BIN_W'(GROUP * g + b))) begin
+              group_count[b] <= count[1] + 1'b1;
+            end else if (alloc && (head_half == 1'(h)) && keep[0] && (bin[0] == BIN_W'(GROUP * g + b))) begin
+              group_count[b] <= count[0] + 1'b1;
+            end
           end
         end
+      end
+
+      for (genvar b = 0; b < GROUP; b++) begin : g_bin
+        assign count_q[h][GROUP * g + b] = group_count[b];
       end
     end
   end
@@ -286,11 +314,28 @@ module trs_l3_xbar
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push) begin
-        wb_row[wb_wr_ptr]  <= push_row;
-        wb_data[wb_wr_ptr] <= push_data;
+    for (genvar j = 0; j < WB_DEPTH; j++) begin : g_entry
+      logic        entry_write;
+      logic        entry_clk;
+      logic [1:0]  row_held;
+      logic [31:0] data_held;
+
+      assign entry_write = push & (wb_wr_ptr == WB_PTR_W'(j));
+
+      trs_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_write),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        row_held  <= push_row;
+        data_held <= push_data;
       end
+
+      assign wb_row[j]  = row_held;
+      assign wb_data[j] = data_held;
     end
 
     assign write_row  = wb_row[wb_rd_ptr];

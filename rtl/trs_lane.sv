@@ -343,11 +343,30 @@ module trs_lane
 
   assign df_push = s3_valid;
 
-  always_ff @(posedge lane_clk) begin
-    if (df_push) begin
-      walk_q[df_wr_ptr]    <= walk_in;
-      context_q[df_wr_ptr] <= context_in;
+  // The entry gates are held open during reset like the lane gate, because
+  // the lane clock rule covers every gate inside a lane.
+  for (genvar i = 0; i < DOUBLET_DEPTH; i++) begin : g_doublet_entry
+    logic     entry_write;
+    logic     entry_clk;
+    walk_t    walk_held;
+    context_t context_held;
+
+    assign entry_write = df_push & (df_wr_ptr == DF_PTR_W'(i));
+
+    trs_clock_gate u_entry_gate (
+      .clk         (lane_clk),
+      .enable      (entry_write | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      walk_held    <= walk_in;
+      context_held <= context_in;
     end
+
+    assign walk_q[i]    = walk_held;
+    assign context_q[i] = context_held;
   end
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -649,6 +668,7 @@ module trs_lane
   // ---------------------------------------------------------------- seed FIFO
 
   seed_entry_t         seed_q [SEED_DEPTH];
+  seed_entry_t         seed_in;
   seed_entry_t         seed_head;
   logic [SF_PTR_W-1:0] sf_wr_ptr;
   logic [SF_PTR_W-1:0] sf_rd_ptr;
@@ -657,14 +677,30 @@ module trs_lane
   logic                sf_push;
 
   assign sf_push = push_seed | push_mark;
+  assign seed_in = '{mark: push_mark,
+                     last: match_ctx.last,
+                     word: {match_ctx.addr1, match_ctx.addr2, d_addr3[L3_LATENCY-1],
+                            match_ctx.z0, match_ctx.phi1, match_ctx.bend}};
 
-  always_ff @(posedge lane_clk) begin
-    if (sf_push) begin
-      seed_q[sf_wr_ptr] <= '{mark: push_mark,
-                             last: match_ctx.last,
-                             word: {match_ctx.addr1, match_ctx.addr2, d_addr3[L3_LATENCY-1],
-                                    match_ctx.z0, match_ctx.phi1, match_ctx.bend}};
+  for (genvar i = 0; i < SEED_DEPTH; i++) begin : g_seed_entry
+    logic        entry_write;
+    logic        entry_clk;
+    seed_entry_t seed_held;
+
+    assign entry_write = sf_push & (sf_wr_ptr == SF_PTR_W'(i));
+
+    trs_clock_gate u_entry_gate (
+      .clk         (lane_clk),
+      .enable      (entry_write | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      seed_held <= seed_in;
     end
+
+    assign seed_q[i] = seed_held;
   end
 
   // Credits are the free seed entries not yet promised to a raised

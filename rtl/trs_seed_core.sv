@@ -311,6 +311,7 @@ module trs_seed_core
   trs_l3_xbar u_l3_xbar (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .l3w_valid     (l3w_valid),
     .l3w_hit       (l3w_hit),
     .l3w_half      (l3w_half),
