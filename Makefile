@@ -448,7 +448,7 @@ include checks/checks.mk
 # each named after the RTL file that it edits, and must end in FAIL. Every
 # run of the prover takes two threads, so the proofs run one at a time.
 FORMAL_DIR     := $(BUILD)/formal
-FORMAL_PROOFS  := merger_trailer lane0_current bist_hold
+FORMAL_PROOFS  := merger_trailer lane0_current bist_hold l3_write_entry
 FORMAL_BUDGET  ?= 900
 FORMAL_STRIP   := /^[ \t]*a_[a-z0-9_]+[ \t]*:[ \t]*assert property/ { skip = 1 } \
                   { if (skip) { print "" ; if ($$0 ~ /\);[ \t]*$$/) skip = 0 } else print }
