@@ -11,7 +11,10 @@ work began. Concrete cases were worked through it cycle by cycle, and its
 area, track, timing and IR budgets were recomputed. Findings DR-1 to DR-12
 came from that check. Findings SR-1 to SR-6 came from a second reading
 and concern cases that the plan allowed. LR-1 came from the first layout runs
-at size. Every fix stands in the
+at size. PR-1 to PR-9 came from a check of the register clock gates of
+release 1.1 (plan, sections 7, 10 and 13.4) by an engineer who had no part
+in them, who worked each case through the plan and the RTL and ran the
+testbench on it. Every fix stands in the
 Woodbridge-TRS implementation plan or the Woodbridge-TRS interface
 specification, and the last column names the testbench run or the check that
 covers it.
@@ -242,3 +245,82 @@ The findings are listed below.
        62% outline and meets setup at sign-off.
      - crossing report of the global-route stage (runs R6 and R9), whole
        sign-off run R15
+   * - PR-1
+     - The clock-tree script hung every seeder gate on two feeders of at
+       most eight pins each and built no tree below a nested gate. The 96
+       new gates on the seed clock stop it, and the 80 lane entry gates
+       would drive 65 to 95 flops each without a tree.
+     - high
+     - The clock-tree script takes gates at any depth and in any number and
+       builds a tree below each within the fanout limit. It landed with
+       the gates, before any layout of release 1.1.
+     - clock-tree stage of every layout, fanout and slew in the sign-off
+       timing, ``make signoff`` of release 1.1
+   * - PR-2
+     - A free register writes each gated entry, mostly with no logic
+       between, and the capture clock passes one more gate (two in a lane).
+       The hold multiplexer that added delay is gone, and 1.0's worst hold
+       was +0.12 ns at the fast corner.
+     - high
+     - Each gate is taken from a point of the tree whose arrival, with the
+       gate and its own tree, matches the free registers beside it, and is
+       placed beside its bank. Hold repair works at the fast corner in
+       every mode (plan, section 13.4).
+     - hold at the fast corner in func, off and shift in the sign-off
+       timing of release 1.1
+   * - PR-3
+     - The power plan counted 33 flops per doublet entry (95 in the RTL),
+       register power per register rather than per clocked register, and
+       neither the gates' own power nor the lanes' clocked share.
+     - medium
+     - Section 13.4 corrected. The estimate is about 80 mW rather than
+       85 mW.
+     - power run of release 1.1 with ``flow/power_table.py``
+   * - PR-4
+     - The plan said that the strip's alignment chain could shrink, but a
+       tree sized for power rather than speed lengthens the seeder's
+       insertion delay, and the chain must then grow.
+     - medium
+     - Section 13.4 states port-register skew as a target measured after
+       the tree at every corner.
+     - port skew in the sign-off timing, clock figures of the own checks
+   * - PR-5
+     - A mutant that loads a layer-3 write entry whenever the write pointer
+       points at it survives the testbench. The entry holds data still to
+       be written only when the buffer is full, and a full buffer writes
+       that head to the macro in the same cycle.
+     - low
+     - Equivalent in function, so no fix. Proved on the RTL: the count
+       stays within four, the pointers differ by the count, and a full
+       buffer drains its head.
+     - proof ``l3_write_entry`` (``make formal``) and its bad case
+   * - PR-6
+     - In capture a gated entry keeps its shifted value unless the pattern
+       sets the gate's enable. The plan did not say so.
+     - low
+     - Section 10 describes shift and capture through the gates.
+     - scan shift simulation through every chain (own check)
+   * - PR-7
+     - Equivalence pairs registers by name and relies on the gates being
+       kept. A resized or cloned gate would break the pairing.
+     - low
+     - The gate cell is excluded from repair and sizing, so layout keeps
+       each gate as synthesized.
+     - equivalence of the routed netlist with the RTL (``make
+       equivalence``), the sign-off equivalence check
+   * - PR-8
+     - The testbench's rule that lane gates close on an empty block never
+       samples an entry gate, because the entry gates' clock stops with
+       the lane gate. The layer-3 count gates have no reset term, unlike
+       the binner's count gates.
+     - none
+     - An entry gate opens only on a push, which an empty lane never makes.
+       The count flops have an asynchronous reset, so their gates need no
+       reset term.
+     - lane clock rule runs on the RTL and the netlist
+   * - PR-9
+     - The clock section still gave about 21,000 flops on the seed clock,
+       against 18,815 registers in the design.
+     - low
+     - Corrected to about 17,500 on the seed clock.
+     - none needed

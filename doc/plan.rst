@@ -700,7 +700,7 @@ in its activity, section 13.3).
 =============================== ====== ============ ===================================== ================
 Bank                            Gates  Flops each   Enable                                Duty (R18)
 =============================== ====== ============ ===================================== ================
-Lane doublet entry (walk and    40     33           push to the entry, or seed reset      0.8%
+Lane doublet entry (walk and    40     95           push to the entry, or seed reset      0.8%
 context)
 Lane seed entry                 40     65           push to the entry, or seed reset      0.8%
 Layer-3 bin counts, 8 bins of   32     40           clear of the half, or a kept hit to   0.3%
@@ -718,7 +718,7 @@ stay in the seeder, because no bank of the strip holds enough flops to pay
 for one.
 
 The kit limits fanout to 8, and the limit holds on clock nets too. About
-21,000 flops and 16 macros on the seed clock need at least five buffer
+17,500 flops and 16 macros on the seed clock need at least five buffer
 levels below the gate, since 8^5 is 32,768, and the strip's roughly 1,300
 clk_core flops need four. The planned insertion delay is about 2 ns at slow
 (estimate). A tree is built below every clock gate at any depth, and the
@@ -838,6 +838,13 @@ chain 16 is on clk_core in the strip and chain 17 on hclk. A chain never ends on
 the first stage of a synchronizer. The seed chains' outputs pass clamps like
 other seeder outputs, and every ``scan_out`` is gated by ``scan_mode``, so it is
 constant in ``func`` and ``off``.
+
+Every register clock gate is open while ``scan_en`` is high, so each chain
+shifts on every edge of its clock. In capture (``scan_en`` low with
+``scan_mode`` high) each gate follows its own enable, so a gated entry keeps
+its shifted value unless the pattern sets that enable, and a lane entry also
+needs the lane gate open. The test enable pins are held constant by case
+analysis in every mode, so a change of ``scan_en`` at them is not timed.
 
 The BIST engine runs March C- on all 16 macros in parallel through their BIST
 ports, on the seed clock. It is started and read through the registers
@@ -1197,26 +1204,41 @@ drives more than eight pins.
 
 Release 1.1 must draw at most 100 mW in the power run. Each change and its
 estimate at the typical corner are listed below, taken from the figures of
-section 13.3.
+section 13.3. A clocked register draws 80.3 mW / 17,212 = 4.67 uW. The gated
+banks hold 10,048 flops, of which the lane entries are clocked in 92% of the
+cycles of the power run, and they take 58% of the clocked pins and so of the
+tree's 49.1 mW. About 7,960 clock pins stay clocked.
 
 ================================ ==================================================== ===============
 Change                           Estimate                                             Saving (mW)
 ================================ ==================================================== ===============
-Entry and group gates (section   10,048 flops at 4.27 uW each, less 2% still clocked  42
-7)
-Tree below the gated banks       their 53% share of 49 mW of clock buffers, less      22
-                                 the tree to the 176 gate clock pins
-Tree and leaf buffers sized for  8,800 pins still clocked, from 2.85 to 2.0 uW a pin  7
+Entry and group gates (section   9,400 clocked flops at 4.67 uW, less 2% still        44
+7)                               clocked
+Tree below the gated banks       58% of 49.1 mW, less 176 gate clock pins at 2.85 uW  27
+Tree and leaf buffers sized for  7,960 pins still clocked, from 2.85 to 2.0 uW a pin  7
 eight loads
 Hold multiplexers removed        data switching of the banks' inputs                  about 1
+The 176 gates themselves         about 4.5 uW a gate                                  -0.8
 ================================ ==================================================== ===============
 
-The estimate for release 1.1 is therefore about 85 mW in the power run, with
-the macros and the lanes' free-running pipelines left as they are. The
-reference event is expected to fall by a similar amount. Port-register skew
-is held within the sign-off bar at every corner, because the alignment chain
-in front of the strip tree can shrink only as the seeder's insertion delay
-shrinks.
+The estimate for release 1.1 is therefore about 80 mW in the power run, with
+the macros and the lanes' free-running pipelines left as they are. The hold
+cells that the gated branches may need at the fast corner are not counted.
+The reference event is expected to fall by a similar amount.
+
+A lighter tree is slower, so the seeder's insertion delay may grow. The
+alignment chain in front of the strip tree then grows with it, because the
+port registers are aligned to the seeder's mean arrival. Port-register skew
+and the insertion delay at every corner are measured after the clock tree
+and kept within the sign-off bar.
+
+Hold between a free register and the gated entry that it writes is the new
+timing hazard. Most of these paths have no logic between the registers, the
+hold multiplexer is gone, and the gated branch is one gate deeper (two in a
+lane). The tree therefore takes each gate from a point whose arrival, plus
+the gate and its own tree, matches the free registers beside it, and each
+gate is placed beside its bank so that the shared path is long. Hold is
+judged at the fast corner in every mode by the sign-off timing.
 
 14 Verification
 ===============
