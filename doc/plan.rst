@@ -664,11 +664,16 @@ each way.
 7 Clock structure
 =================
 
-clk_core enters at the centre of the south edge. A root buffer in the strip
+clk_core enters at the centre of the south edge. Its tree in the strip
 drives the strip's registers and the seed clock gate, which also sits in the
-strip. The gated clock runs north up the centre of the front band to a trunk
-along the lane band, with branches to the layer-1 and layer-2 columns. hclk
-stays inside the strip.
+strip under the centre of the front band. The seeder's tree starts at the
+seed clock gate and reaches every register, clock gate and macro of the
+seeder. hclk stays inside the strip. Release 1.0 built its own trunk up the
+centre of the front band to the lane band and hung the seeder's clock gates
+on two feeders. Release 1.1 lets the tree builder take both clocks from
+their ports, because it builds a tree below every clock gate at any depth
+and balances each gated branch, with the delay of its gate and its own
+tree, against the free registers beside it.
 
 The SRAM clock pins hang on the register tree rather than on a tree of their
 own. They are balanced to arrive about 0.3 ns before the clock pins of the
@@ -721,10 +726,9 @@ The kit limits fanout to 8, and the limit holds on clock nets too. About
 17,500 flops and 16 macros on the seed clock need at least five buffer
 levels below the gate, since 8^5 is 32,768, and the strip's roughly 1,300
 clk_core flops need four. The planned insertion delay is about 2 ns at slow
-(estimate). A tree is built below every clock gate at any depth, and the
-gated and free branches are balanced to the same latest arrival. Tree and
-leaf buffers are sized for eight loads and the 150 ps clock slew limit with
-margin at the slow corner, not for speed. A clock or repair buffer joins the strip only when its signal
+(estimate). Tree and leaf buffers are sized for eight loads and the 150 ps
+clock slew limit with margin at the slow corner, not for speed, so the
+largest buffer (sg13g2_buf_16) is used only at the root of each tree. A clock or repair buffer joins the strip only when its signal
 comes from the strip and reaches a strip cell or a port. Every other new
 cell stays in the seeder, so that a crossing from the seeder still meets its
 clamp in the strip first, and the clamps are do-not-touch for repair. A

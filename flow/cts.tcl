@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock trunk, clock trees, SRAM clocks and timing repair
+# cts.tcl : clock trees, SRAM clocks and timing repair
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
@@ -36,13 +36,6 @@ proc place_at {inst x y} {
   set y [expr {$core_margin_y + [snap_down $y $row_height]}]
   $inst setLocation [to_dbu $x] [to_dbu $y]
   $inst setPlacementStatus PLACED
-}
-
-proc core_xy {inst} {
-  global core_margin_x core_margin_y dbu
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - $core_margin_x}] \
-               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - $core_margin_y}]]
 }
 
 # A clock buffer from a net, at a place in core coordinates. Its output net
@@ -155,248 +148,136 @@ foreach inst [$block getInsts] {
 }
 puts "cts: clock pins of [llength $macros] macros taken off the tree"
 
-# ---------------------------------------------------------------- trunk
-# Root buffer and seed clock gate sit in the strip under the centre of the
-# front band. The gated clock runs north from the spine buffer above the
-# gate, up the centre of the front band and through the middle gap of the
-# layer-3 south row, to a trunk along the middle of the lane band. Each
-# lower bank pair of a column opens onto the front band and takes its
-# branch from there; each upper pair opens onto the lane band and takes its
-# branch from the end of the trunk. Taps carry the registers, feeders the
-# clock gates of the seeder. The lane clock gates sit on the lane band's
-# centre buffer itself, because their trees are the deepest.
-set spine_x         [expr {$core_width / 2}]
-set strip_y         [expr {$strip_height / 2}]
-set gate_y          [expr {$strip_height - 2 * $row_height}]
-set spine_y         [expr {$strip_height + ($domain_gap_rows + 0.5) * $row_height}]
-set front_y         [expr {$strip_height + $front_band_height / 2}]
-set lane_y          [expr {($l3_south_y + $macro_height + $l3_north_y) / 2}]
-set mouth_x         [expr {$column_width + $macro_halo + $trunk_mouth_offset}]
-set channel_x       [expr {$column_width / 2}]
-set lower_channel_y [expr {$column_bottom + $macro_height + $channel_width / 2}]
-set upper_channel_y [expr {$column_bottom + $pair_height + $pair_gap + $macro_height + $channel_width / 2}]
-set front_step      [expr {2 * ($spine_x - $column_width) / 3}]
-set lane_step       [expr {$trunk_lane_share * $core_width}]
-
-#   node                 parent      x                                     y                 kind
-set trunk_nodes [list \
-  [list root             port        $spine_x                              $strip_y          trunk] \
-  [list strip            root        $spine_x                              $strip_y          strip] \
-  [list spine            gate        $spine_x                              $spine_y          trunk] \
-  [list front            spine       $spine_x                              $front_y          trunk] \
-  [list front_gates      front       $spine_x                              $front_y          feeder] \
-  [list front_west       front       [expr {$spine_x - $front_step}]       $front_y          tap] \
-  [list front_centre     front       $spine_x                              $front_y          tap] \
-  [list front_east       front       [expr {$spine_x + $front_step}]       $front_y          tap] \
-  [list l1_lower         front       $channel_x                            $lower_channel_y  tap] \
-  [list l2_lower         front       [expr {$core_width - $channel_x}]     $lower_channel_y  tap] \
-  [list centre           spine       $spine_x                              $lane_y           feeder] \
-  [list lane             centre      $spine_x                              $lane_y           trunk] \
-  [list lane_centre      lane        $spine_x                              $lane_y           tap] \
-  [list west             lane        [expr {$spine_x - $lane_step}]        $lane_y           trunk] \
-  [list lane_west        west        [expr {$spine_x - $lane_step}]        $lane_y           tap] \
-  [list west_end         west        $mouth_x                              $lane_y           trunk] \
-  [list lane_west_end    west_end    $mouth_x                              $lane_y           tap] \
-  [list l1_upper         west_end    $channel_x                            $upper_channel_y  tap] \
-  [list east             lane        [expr {$spine_x + $lane_step}]        $lane_y           trunk] \
-  [list lane_east        east        [expr {$spine_x + $lane_step}]        $lane_y           tap] \
-  [list east_end         east        [expr {$core_width - $mouth_x}]       $lane_y           trunk] \
-  [list lane_east_end    east_end    [expr {$core_width - $mouth_x}]       $lane_y           tap] \
-  [list l2_upper         east_end    [expr {$core_width - $channel_x}]     $upper_channel_y  tap] \
-]
-
-set port_net  [[$block findBTerm $core_clock] getNet]
-set seed_gate [$block findInst $seed_gate_name]
-if {$seed_gate eq "NULL"} {
-  error "cts: no seed clock gate $seed_gate_name"
-}
-set gated_net [[$seed_gate findITerm GCLK] getNet]
-place_at $seed_gate $spine_x $gate_y
-
-# Loads as they stand: strip registers on the port, seeder registers and
-# clock gates behind the seed clock gate
-set loads(strip)  {}
-set loads(seed)   {}
-set loads(feeder) {}
-foreach side {strip seed} net [list $port_net $gated_net] {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] eq $seed_gate} {
-      continue
-    }
-    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
-      lappend loads(feeder) $iterm
-    } else {
-      lappend loads($side) $iterm
-    }
-  }
+# ---------------------------------------------------------------- clock gates
+# Every cell with a GCLK pin is a clock gate, at any depth. A gate behind
+# the seed clock gate belongs to the seeder. Any other gate, on clk_core
+# ahead of the seed gate or on hclk, stays in the strip with its tree.
+proc is_gate {inst} {
+  return [expr {[$inst findITerm GCLK] ne "NULL"}]
 }
 
-set node_net(port) $port_net
-set node_net(gate) $gated_net
-set trunk_cells {}
-foreach kind {strip tap feeder} {
-  set ends($kind) {}
-}
-foreach node $trunk_nodes {
-  lassign $node name parent x y kind
-  set inst [clock_buffer clk_$name $trunk_buffer $node_net($parent) $x $y]
-  set node_net($name) [output_net $inst]
-  lappend trunk_cells $inst
-  if {$kind ne "trunk"} {
-    lappend ends($kind) [list $name $x $y $node_net($name)]
-  }
-}
-[$seed_gate findITerm CLK] connect $node_net(root)
-
-# ---------------------------------------------------------------- sinks
-# Every clock pin moves to the nearest end of its kind on its own side of
-# the layer-3 south row, since no clock wire should cross the row twice.
-set band_split_y [expr {$l3_south_y + $macro_height / 2}]
-proc nearest_end {candidates inst} {
-  lassign [core_xy $inst] x y
-  set best ""
-  set best_distance 0
-  foreach candidate $candidates {
-    lassign $candidate name end_x end_y net
-    if {[llength $candidates] > 1 && ($y < $::band_split_y) != ($end_y < $::band_split_y)} {
-      continue
-    }
-    set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-foreach side {strip seed feeder} kind {strip tap feeder} {
-  foreach iterm $loads($side) {
-    set net [nearest_end $ends($kind) [$iterm getInst]]
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-foreach kind {strip tap feeder} {
-  foreach end $ends($kind) {
-    lassign $end name x y net
-    set fanout [expr {[llength [$net getITerms]] - 1}]
-    if {$kind eq "feeder" && $fanout > $tree_fanout} {
-      error "cts: feeder $name drives $fanout clock pins"
-    }
-    puts [format "cts: %-6s %-14s at %8.2f %8.2f with %5d clock pins" $kind $name $x $y $fanout]
-  }
-}
-
-# Trees grow below every tap and every clock gate of the seeder, and on
-# hclk in the strip. The trunk is kept as built.
-set tree_nets {}
-set tree_roots {}
-foreach kind {strip tap} {
-  foreach end $ends($kind) {
-    lappend tree_nets [[lindex $end 3] getName]
-    lappend tree_roots [$block findInst clk_[lindex $end 0]]
-  }
-}
-foreach end $ends(feeder) {
-  foreach iterm [[lindex $end 3] getITerms] {
-    set gate [$iterm getInst]
-    if {[$iterm isInputSignal] && [$gate findITerm GCLK] ne "NULL"} {
-      lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
-      lappend tree_roots $gate
-    }
-  }
-}
-set bus_net [[$block findBTerm $bus_clock] getNet]
-lappend tree_nets [$bus_net getName]
-
-join_domains
-detailed_placement
-foreach inst $trunk_cells {
-  $inst setPlacementStatus FIRM
-}
-
-# ---------------------------------------------------------------- tree
-estimate_parasitics -placement
-clock_tree_synthesis \
-  -clk_nets             $tree_nets \
-  -buf_list             $tree_buffers \
-  -sink_clustering_size $tree_fanout \
-  -max_skew             $tree_max_skew
-
-# ---------------------------------------------------------------- balance
-# The builder balances each tree on its own, so the roots of the trees are
-# evened out here: each one is delayed by a chain of buffers in front of
-# its input until its latest register comes as late as the latest of all.
-proc cone_sinks {net} {
-  set sinks {}
+proc clock_loads {net} {
+  set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     set out  [output_net $inst]
-    if {$out ne "NULL" && [$inst findITerm CLK] eq "NULL"} {
-      lappend sinks {*}[cone_sinks $out]
+    if {$out ne "NULL" && [$inst findITerm CLK] eq "NULL" && [[$inst getMaster] isBlock] == 0} {
+      lappend loads {*}[clock_loads $out]
     } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set port_net  [[$block findBTerm $core_clock] getNet]
+set bus_net   [[$block findBTerm $bus_clock] getNet]
+set seed_gate [$block findInst $seed_gate_name]
+if {$seed_gate eq "NULL"} {
+  error "cts: no seed clock gate $seed_gate_name"
+}
+set gated_net [[$seed_gate findITerm GCLK] getNet]
+
+# Each gate is kept as: instance, parent gate, depth, side and clock
+set gates {}
+proc find_gates {net parent depth side clock} {
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {![is_gate $inst] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set gate_side [expr {$inst eq $::seed_gate ? "seed" : $side}]
+    lappend ::gates [list $inst $parent $depth $gate_side $clock]
+    find_gates [[$inst findITerm GCLK] getNet] $inst [expr {$depth + 1}] $gate_side $clock
+  }
+}
+find_gates $port_net "" 1 strip $core_clock
+find_gates $bus_net  "" 1 strip $bus_clock
+foreach clock [list $core_clock $bus_clock] {
+  foreach side {strip seed} {
+    set gate_count [llength [lsearch -all -index 3 [lsearch -all -inline -index 4 $gates $clock] $side]]
+    set deepest 0
+    foreach gate $gates {
+      if {[lindex $gate 4] eq $clock && [lindex $gate 3] eq $side} {
+        set deepest [expr {max($deepest, [lindex $gate 2])}]
+      }
+    }
+    if {$gate_count} {
+      puts "cts: $gate_count clock gates on $clock in the [expr {$side eq "seed" ? "seeder" : "strip"}], up to $deepest deep"
+    }
+  }
+}
+
+# ---------------------------------------------------------------- tree
+# The seed clock gate sits in the strip under the centre of the front band.
+# The builder takes both clocks from their ports and builds a tree below
+# every clock gate, balancing the branches behind gates against the rest
+# with the delay of each gate and its own tree. Leaves and inner nodes are
+# sized for eight pins and the slew aim, not for speed. The clock slew limit
+# and the kit's fanout limit are set for the layout alone, so that the
+# builder keeps the inner nets of the tree within them too.
+set spine_x [expr {$core_width / 2}]
+set gate_y  [expr {$strip_height - 2 * $row_height}]
+place_at $seed_gate $spine_x $gate_y
+join_domains
+detailed_placement
+
+set_max_transition $clock_slew_limit -clock_path [all_clocks]
+set_max_fanout $tree_fanout [current_design]
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf             $root_buffer \
+  -buf_list             $tree_buffers \
+  -sink_clustering_size $tree_fanout \
+  -max_slew             $tree_max_slew \
+  -max_skew             $tree_max_skew
+join_domains
+detailed_placement
+
+proc cone_registers {net {through_gates 0}} {
+  set sinks {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      if {$through_gates} {
+        lappend sinks {*}[cone_registers [[$inst findITerm GCLK] getNet] 1]
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
       lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
   return $sinks
 }
 
-proc latest_arrival {pins} {
-  set latest 0.0
+# Registers that no clock reaches in this mode (behind a gate held shut)
+# have no arrival and are left out.
+proc arrivals {pins} {
+  set values {}
   foreach pin $pins {
-    set latest [expr {max($latest, [get_property -object_type pin $pin arrival_max_rise])}]
-  }
-  return $latest
-}
-
-foreach root $tree_roots {
-  set cone([$root getName]) [cone_sinks [output_net $root]]
-}
-
-set pad_count 0
-for {set round 1} {$round <= $balance_rounds} {incr round} {
-  estimate_parasitics -placement
-  set target 0.0
-  foreach root $tree_roots {
-    set late([$root getName]) [latest_arrival $cone([$root getName])]
-    set target [expr {max($target, $late([$root getName]))}]
-  }
-  set worst 0.0
-  set added 0
-  foreach root $tree_roots {
-    set name [$root getName]
-    set short [expr {$target - $late($name)}]
-    set worst [expr {max($worst, $short)}]
-    set pads [expr {int($short / $balance_step)}]
-    lassign [core_xy $root] x y
-    for {set index 0} {$index < $pads} {incr index} {
-      set input [clock_input $root]
-      set upstream [$input getNet]
-      $input disconnect
-      set pad [clock_buffer clk_pad_$pad_count $balance_buffer $upstream $x $y]
-      $input connect [output_net $pad]
-      incr pad_count
-      incr added
+    set arrival [get_property -object_type pin $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend values $arrival
     }
   }
-  puts [format "cts: balance round %d, latest register %.3f ns, widest gap %.3f ns, %d buffers added" \
-    $round $target $worst $added]
-  if {$added == 0} {
-    break
-  }
-  join_domains
-  detailed_placement
+  return $values
 }
+
+proc latest_arrival {pins} {
+  set values [arrivals $pins]
+  return [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}]
+}
+
 
 # ---------------------------------------------------------------- SRAM clocks
 # Each macro is hung on the tree of its own read data registers. Every net
 # above those registers is a candidate, taken directly or through one new
 # buffer beside the macro, and the one whose clock comes nearest the
-# planned lead is used. Drivers at the fanout limit are passed over.
+# planned lead is used. Drivers at the fanout limit are passed over, and
+# the macro pins go straight onto a net only where a large buffer drives
+# it, because their load took a smaller one over the slew limit.
 proc input_net {inst} {
   set iterm [clock_input $inst]
   return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
@@ -442,12 +323,15 @@ foreach macro $macros {
     set at [get_property -object_type pin "[$inst getName]/[[$driver getMTerm] getName]" arrival_max_rise]
     set room [expr {$tree_fanout - ([llength [$net getITerms]] - 1)}]
     foreach way {direct buffered} need [list $macro_pin_count 1] delay [list 0.0 $macro_buffer_delay] {
+      if {$way eq "direct" && [[$inst getMaster] getName] ni $macro_direct_drivers} {
+        continue
+      }
       set error [expr {abs($at + $delay - $wanted)}]
       if {$room >= $need && ($best eq "" || $error < [lindex $best 0])} {
         set best [list $error $net $way]
       }
     }
-    if {$at < $wanted - $macro_buffer_delay || [lsearch -exact $trunk_cells $inst] >= 0} {
+    if {$at < $wanted - $macro_buffer_delay} {
       break
     }
     set net [input_net $inst]
@@ -498,24 +382,119 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- report
 # Latency is the late arrival of the clock at each register at the slow
-# corner, and skew the spread of those arrivals within each clock.
+# corner, and skew the spread of those arrivals within each clock. Depth
+# counts the clock gates between the port and the register, the seed
+# clock gate included.
+proc arrival_line {label arrivals} {
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [format "%s at %d registers, latency %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
+    $label [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+set depth_of [dict create]
+proc gate_depth {net} {
+  global depth_of
+  set key [$net getName]
+  if {[dict exists $depth_of $key]} {
+    return [dict get $depth_of $key]
+  }
+  set depth 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set input [clock_input $driver]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set depth [expr {[gate_depth [$input getNet]] + [is_gate $driver]}]
+    }
+  }
+  dict set depth_of $key $depth
+  return $depth
+}
+
 foreach clock [list $core_clock $bus_clock] {
   set arrivals {}
+  array unset by_depth
   foreach inst [$block getInsts] {
     set clk [$inst findITerm CLK]
-    if {$clk eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clk getNet] eq "NULL"} {
+    if {$clk eq "NULL" || [is_gate $inst] || [$clk getNet] eq "NULL"} {
       continue
     }
     if {[trace_clock [$clk getNet]] eq $clock} {
-      lappend arrivals [get_property -object_type pin "[$inst getName]/CLK" arrival_max_rise]
+      set arrival [arrivals [list "[$inst getName]/CLK"]]
+      if {[llength $arrival]} {
+        lappend arrivals $arrival
+        lappend by_depth([gate_depth [$clk getNet]]) $arrival
+      }
     }
   }
-  set arrivals [lsort -real $arrivals]
-  set register_count [llength $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $register_count}]
-  puts [format "cts: %s at %d registers, latency %.3f to %.3f ns (mean %.3f), skew %.3f ns" \
-    $clock $register_count [lindex $arrivals 0] [lindex $arrivals end] $mean [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  puts "cts: [arrival_line $clock $arrivals]"
+  foreach depth [lsort -integer [array names by_depth]] {
+    puts "cts: [arrival_line "$clock behind $depth gates" $by_depth($depth)]"
+  }
 }
+
+# Latest and mean arrival of each gate's own registers
+foreach gate $gates {
+  set inst [lindex $gate 0]
+  set pins [cone_registers [[$inst findITerm GCLK] getNet]]
+  if {$inst eq $seed_gate || ![llength $pins]} {
+    continue
+  }
+  set arrivals [arrivals $pins]
+  if {![llength $arrivals]} {
+    continue
+  }
+  lappend gate_late [tcl::mathfunc::max {*}$arrivals]
+  lappend gate_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+if {[info exists gate_late]} {
+  puts [format "cts: %d gates with registers, latest register %.3f to %.3f ns, mean %.3f to %.3f ns" \
+    [llength $gate_late] [tcl::mathfunc::min {*}$gate_late] [tcl::mathfunc::max {*}$gate_late] \
+    [tcl::mathfunc::min {*}$gate_mean] [tcl::mathfunc::max {*}$gate_mean]]
+}
+
+# Registers that launch or capture port paths, whose mean arrival the
+# port budgets count from. Scan ports reach every scan register, so they
+# are left out, as are the clocks.
+set inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni [list $core_clock $bus_clock] && ![string match scan_* $name]} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend outputs $port
+  }
+}
+set port_registers {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                     [get_fanin -to $outputs -startpoints_only -only_cells]] {
+  lappend port_registers [get_full_name $cell]
+}
+foreach clock [list $core_clock $bus_clock] {
+  set arrivals {}
+  foreach name [lsort -unique $port_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [is_gate $inst] || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+      continue
+    }
+    if {[trace_clock [[$inst findITerm CLK] getNet]] eq $clock} {
+      lappend arrivals {*}[arrivals [list "$name/CLK"]]
+    }
+  }
+  if {[llength $arrivals]} {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set furthest [expr {max($mean - [tcl::mathfunc::min {*}$arrivals], [tcl::mathfunc::max {*}$arrivals] - $mean)}]
+    puts [format "cts: %s, furthest %.3f ns from the mean" [arrival_line "$clock port" $arrivals] $furthest]
+  }
+}
+
 set longest 0
 foreach chain [buffer_chains 2] {
   set longest [expr {max($longest, [llength $chain])}]

@@ -202,28 +202,25 @@ set utilization_margin   0.04
 set utilization_limit    [expr {$target_utilization + $utilization_margin}]
 
 # ---------------------------------------------------------------- clock tree
-# The kit's fanout limit of 8 holds on clock nets too. The trunk is built
-# of the strongest buffer, and the trees below its taps of the buffers
-# listed, with a bound on skew so that the builder does not trade it for
-# data-path slack.
-set seed_gate_name       u_seed_clock_gate.u_cell
-set macro_clock_pins     {A_CLK A_BIST_CLK}
-set trunk_buffer         sg13g2_buf_16
-set trunk_mouth_offset   10.0
-set trunk_lane_share     0.2
-set tree_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set tree_fanout          8
-set tree_max_skew        0.15
-set chain_limit          6
+# The kit's fanout limit of 8 holds on clock nets too. Tree buffers are
+# sized for eight pins and the slew aim rather than for speed. The aim is
+# set at the slow corner, 30 ps under the 150 ps clock slew limit that
+# sign-off applies at the typical corner.
+set seed_gate_name       u_seed_clock_gate.u_cell              ;# root of the seeder's clock
+set macro_clock_pins     {A_CLK A_BIST_CLK}                    ;# hung on the register tree
+set root_buffer          sg13g2_buf_16                         ;# root of each tree
+set tree_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} ;# leaves and inner nodes
+set tree_fanout          8                                     ;# kit fanout limit
+set tree_max_slew        0.12                                  ;# slew aim at register pins
+set clock_slew_limit     0.15                                  ;# limit on every clock net
+set tree_max_skew        0.15                                  ;# keeps skew from being spent on slack
+set chain_limit          6                                     ;# repair chains taken out
 
-# Tree roots are evened out by chains of small buffers, and each macro
-# clock is planned 0.3 ns ahead of its read data registers.
-set balance_buffer       sg13g2_buf_2
-set balance_step         0.09
-set balance_rounds       4
-set macro_clock_lead     0.3
-set macro_clock_buffer   sg13g2_buf_4
-set macro_buffer_delay   0.1
+# Each macro clock is planned 0.3 ns ahead of its read data registers.
+set macro_clock_lead     0.3                                   ;# macro clock ahead of its registers
+set macro_clock_buffer   sg13g2_buf_4                          ;# buffer beside a macro
+set macro_buffer_delay   0.1                                   ;# its delay
+set macro_direct_drivers {sg13g2_buf_8 sg13g2_buf_16}          ;# may take macro pins directly
 
 # ---------------------------------------------------------------- timing repair
 set hold_uncertainty     0.05
