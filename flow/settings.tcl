@@ -28,10 +28,11 @@ set tie_low_cell         sg13g2_tielo
 set clamp_cell           sg13g2_and2_1
 
 # ---------------------------------------------------------------- outline
-# The core is sized from the placed area after scan, tree and repair
-# (standard cells 2.17 mm2 and macros 1.28 mm2 in run R13) at the target
-# utilization, rows first, so that the width takes the rounding.
-set placed_area          3.45e6
+# The core is sized from the placed area after scan, tree and repair at the
+# target utilization, rows first, so that the width takes the rounding.
+# Release 1.1's register clock gates took the standard cells from 2.17 to
+# 2.05 mm2 (macros 1.28 mm2), so its core is smaller than 1.0's.
+set placed_area          3.31e6
 set target_utilization   0.62
 set aspect_ratio         1.6
 set core_area            [expr {$placed_area / $target_utilization}]
