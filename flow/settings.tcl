@@ -206,7 +206,10 @@ set utilization_limit    [expr {$target_utilization + $utilization_margin}]
 # The kit's fanout limit of 8 holds on clock nets too. Tree buffers are
 # sized for eight pins and the slew aim rather than for speed. The aim is
 # set at the slow corner, 30 ps under the 150 ps clock slew limit that
-# sign-off applies at the typical corner.
+# sign-off applies at the typical corner. Trees of buf_2 and buf_4 alone
+# came out deeper and drew more (run R22). A skew bound of 0.30 ns lets the
+# free branches end a little before the deepest gated ones instead of
+# being delayed to them, which saved about 3 mW of tree.
 set seed_gate_name       u_seed_clock_gate.u_cell              ;# root of the seeder's clock
 set macro_clock_pins     {A_CLK A_BIST_CLK}                    ;# hung on the register tree
 set root_buffer          sg13g2_buf_16                         ;# root of each tree
@@ -214,7 +217,7 @@ set tree_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} ;# leaves and 
 set tree_fanout          8                                     ;# kit fanout limit
 set tree_max_slew        0.12                                  ;# slew aim at register pins
 set clock_slew_limit     0.15                                  ;# limit on every clock net
-set tree_max_skew        0.15                                  ;# keeps skew from being spent on slack
+set tree_max_skew        0.30                                  ;# lets free branches trail the deepest gates
 set chain_limit          6                                     ;# repair chains taken out
 
 # Each macro clock is planned 0.3 ns ahead of its read data registers.
@@ -226,7 +229,7 @@ set macro_direct_drivers {sg13g2_buf_8 sg13g2_buf_16}          ;# may take macro
 # ---------------------------------------------------------------- timing repair
 set hold_uncertainty     0.05
 set setup_margin         0.0
-set hold_margin          0.03
+set hold_margin          0.08                                  ;# 0.03 left 14 ps at sign-off
 set macro_hold_margin    0.1
 
 # ---------------------------------------------------------------- route
