@@ -230,7 +230,7 @@ MODEL_TABLES   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CORNERS)
                   $(foreach side,block model,$(VIEW_CHECK_DIR)/models/$(side)_$(mode)_$(corner)_$(context).tsv))))
 
 .PHONY: $(VIEW_CHECKS) $(addsuffix _bad,$(VIEW_CHECKS)) check_view_models_drive_bad
-bad_cases: $(addsuffix _bad,$(VIEW_CHECKS)) check_view_models_drive_bad
+bad_cases: $(addsuffix _bad,$(VIEW_CHECKS)) check_view_models_drive_bad check_view_models_stale_bad
 
 # Slack of the same layout from the sign-off command, against which the
 # standalone constraints are read back
@@ -298,6 +298,14 @@ check_view_models_bad: $(VIEW_CHECK_DIR)/models/block_func_slow_start.tsv $(HAND
 	if python3 checks/view_models.py $< $(VIEW_CHECK_DIR)/models_bad/model_func_slow_start.tsv \
 	    > $(VIEW_CHECK_DIR)/models_bad/run.log 2>&1 ; then echo "check_view_models: passed on a bad case" ; exit 1 ; fi
 	$(call pnr_fails,check_view_models,$(VIEW_CHECK_DIR)/models_bad/run.log,tests/cases/view_models_bad/expected.txt)
+
+# A listed miss under which no row fails must fail the check.
+check_view_models_stale_bad: $(VIEW_CHECK_DIR)/models/block_func_slow_start.tsv \
+        $(VIEW_CHECK_DIR)/models/model_func_slow_start.tsv
+	mkdir -p $(VIEW_CHECK_DIR)/models_stale
+	if PENDING_FILE=tests/cases/view_models_stale/pending python3 checks/view_models.py $^ \
+	    > $(VIEW_CHECK_DIR)/models_stale/run.log 2>&1 ; then echo "check_view_models: passed on a bad case" ; exit 1 ; fi
+	$(call pnr_fails,check_view_models,$(VIEW_CHECK_DIR)/models_stale/run.log,tests/cases/view_models_stale/expected.txt)
 
 # The func model at slow with the capacitance of its input pins cut to
 # 1 fF passes at the table start and must fail at the constraints' drive.

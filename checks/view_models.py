@@ -11,6 +11,8 @@ model), mode, corner and context. Rows are paired by mode, corner, context,
 port group, clock and quantity, and every pair must agree within its limit.
 """
 
+import os
+import re
 import sys
 from collections import defaultdict
 
@@ -33,6 +35,26 @@ DELAY_SHARE = 0.005
 # can move a value by no more than the model's table moves between its start
 # and the entry read, so that change is added to the limit.
 CONTEXTS = ("start", "drive")
+
+# A miss that is understood and listed in the pending file, as
+# "view_models:GROUP:CLOCK:QUANTITY  reason", is reported as open and does
+# not fail the check. A listed row under which nothing fails does.
+PENDING_FILE = os.environ.get("PENDING_FILE", "signoff/pending")
+
+
+def read_pending():
+    listed = {}
+    if not os.path.isfile(PENDING_FILE):
+        return listed
+    for line in open(PENDING_FILE):
+        match = re.match(r"view_models:(\S+)\s+(.+)", line.strip())
+        if not match:
+            continue
+        parts = match.group(1).split(":")
+        if len(parts) != 3 or len(match.group(2).split()) < 3:
+            fail_input(f"{PENDING_FILE}: {match.group(1)} needs GROUP:CLOCK:QUANTITY and a reason")
+        listed[tuple(parts)] = match.group(2)
+    return listed
 
 
 def limit(key, rows):
@@ -96,7 +118,10 @@ def main():
         read_table(path, rows)
 
     failed = 0
+    opened = 0
     verdicts = []
+    listed = read_pending()
+    used = set()
     worst = dict.fromkeys(CONTEXTS, 0.0)
     print(f"{'mode':<6} {'corner':<6} {'context':<7} {'group':<6} {'clock':<9} {'quantity':<20} "
           f"{'block':>8} {'model':>8} {'diff':>8} {'limit':>7}")
@@ -112,20 +137,28 @@ def main():
         difference = sides["model"] - sides["block"]
         bound = limit(key, rows)
         passed = abs(difference) <= bound
-        failed += not passed
+        open_row = not passed and (group, clock, quantity) in listed
+        failed += not passed and not open_row
+        opened += open_row
         worst[context] = max(worst[context], abs(difference))
+        verdict = "PASS" if passed else "open" if open_row else "FAIL"
         print(f"{label} {sides['block']:8.4f} {sides['model']:8.4f} {difference:8.4f} "
-              f"{bound:7.4f}  {'PASS' if passed else 'FAIL'}")
+              f"{bound:7.4f}  {verdict}")
         if not passed:
-            verdicts.append(f"check_view_models: FAIL {' '.join(key)}, model {difference:+.4f} ns "
+            if open_row:
+                used.add((group, clock, quantity))
+            verdicts.append(f"check_view_models: {verdict} {' '.join(key)}, model {difference:+.4f} ns "
                             f"from the block, limit {bound:.4f} ns")
 
     for line in verdicts:
         print(line)
+    for row in sorted(set(listed) - used):
+        print(f"check_view_models: FAIL, the listed row view_models:{':'.join(row)} covers no failing row")
+        failed += 1
     found = {key[2] for key in rows}
     largest = ", ".join(f"{worst[context] * 1000:.2f} ps in {context}" for context in CONTEXTS if context in found)
     print(f"check_view_models: {'passed' if not failed else 'failed'}, {failed} of {len(rows)} rows beyond "
-          f"their limit, largest difference {largest}")
+          f"their limit and not listed, {opened} listed as open in {PENDING_FILE}, largest difference {largest}")
     sys.exit(1 if failed else 0)
 
 
