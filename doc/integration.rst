@@ -9,7 +9,7 @@ Woodbridge-TRS integration notes
 1 Block
 =======
 
-``woodbridge_trs`` is one hardened block of 3001.44 by 1878.66 um. All 303
+``woodbridge_trs`` is one hardened block of 2939.52 by 1840.86 um. All 303
 signal pins are on Metal2 along the south edge. Signals inside use Metal1 to
 Metal5, and TopMetal1 carries the block's power grid and supply pins.
 TopMetal2 is free for the chip over the whole block.
@@ -21,8 +21,10 @@ and may be removed by the board while the block is OFF. VSS is common. The
 clamps between the two domains are inside the block and are enabled by its
 own power controller, so the chip adds no isolation cell.
 
-The figures in these notes come from the whole sign-off run R17 on the
-layout that ``make`` builds, unless a section names another run.
+The figures in these notes are those of release 1.1 and come from the whole
+sign-off run R23 on the layout that ``make`` builds, unless a section names
+another run. Release 1.0 (commit 384e203, run R18) had a die of 3001.44 by
+1878.66 um with the same pins, taps and chains in the same order.
 
 2 Pins
 ======
@@ -38,37 +40,39 @@ south edge at y = 0. Buses run with their bit 0 to the west.
 
 Each supply pin is a 6 by 10 um TopMetal1 shape on a grid strap. The chip
 connects to them from TopMetal2. The current through each pin is below, at
-the full-occupancy workload of the typical corner (157.4 mW) and at 1.25
-times that power, from the static drop analysis of run R17 with every pin
+the full-occupancy workload of the typical corner (90.0 mW) and at 1.25
+times that power, from the static drop analysis of run R23 with every pin
 an ideal source.
 
 ======== ========== ========== ========== ============= ==================
 Net      Layer      x (um)     y (um)     Current (mA)  At 1.25 x (mA)
 ======== ========== ========== ========== ============= ==================
-VDD_AON  TopMetal1  385.68     49.14      1.29          1.61
-VDD_AON  TopMetal1  1111.44    49.14      1.26          1.58
-VDD_AON  TopMetal1  1897.68    49.14      1.44          1.80
-VDD_AON  TopMetal1  2623.44    49.14      0.89          1.12
-VDD_SEED TopMetal1  506.64     659.80     20.23         25.29
-VDD_SEED TopMetal1  1474.32    659.80     21.71         27.14
-VDD_SEED TopMetal1  2502.48    659.80     17.07         21.34
-VDD_SEED TopMetal1  506.64     1405.21    22.86         28.57
-VDD_SEED TopMetal1  1474.32    1405.21    26.92         33.65
-VDD_SEED TopMetal1  2502.48    1405.21    17.44         21.81
-VSS      TopMetal1  536.88     659.80     21.65         27.06
-VSS      TopMetal1  1504.56    659.80     22.02         27.53
-VSS      TopMetal1  2532.72    659.80     16.54         20.67
-VSS      TopMetal1  536.88     1405.21    24.75         30.94
-VSS      TopMetal1  1504.56    1405.21    28.14         35.17
-VSS      TopMetal1  2532.72    1405.21    18.05         22.56
+VDD_AON  TopMetal1  385.68     49.14      1.33          1.67
+VDD_AON  TopMetal1  1111.44    49.14      1.12          1.41
+VDD_AON  TopMetal1  1837.20    49.14      1.15          1.44
+VDD_AON  TopMetal1  2562.96    49.14      1.01          1.26
+VDD_SEED TopMetal1  506.64     646.57     11.04         13.80
+VDD_SEED TopMetal1  1474.32    646.57     12.41         15.52
+VDD_SEED TopMetal1  2442.00    646.57     8.87          11.09
+VDD_SEED TopMetal1  506.64     1376.87    13.67         17.08
+VDD_SEED TopMetal1  1474.32    1376.87    15.45         19.32
+VDD_SEED TopMetal1  2442.00    1376.87    8.96          11.20
+VSS      TopMetal1  536.88     646.57     11.68         14.60
+VSS      TopMetal1  1504.56    646.57     14.76         18.45
+VSS      TopMetal1  2472.24    646.57     8.81          11.01
+VSS      TopMetal1  536.88     1376.87    15.04         18.81
+VSS      TopMetal1  1504.56    1376.87    15.87         19.84
+VSS      TopMetal1  2472.24    1376.87    8.85          11.06
 ======== ========== ========== ========== ============= ==================
 
-The rails carry 4.89 mA (VDD_AON), 126.24 mA (VDD_SEED) and 131.15 mA (VSS)
-in all. Each pin's current is the sum over the grid segments that cross its
-outline (``make tap_currents``), and the figures at 1.25 times are scaled,
-since the static analysis is linear. With the block fed at exactly these
-pins, the static drop is 0.15% on VDD_AON, 0.53% on VDD_SEED and 0.55% on
-VSS, 0.69% at 1.25 times. The chip's own grid drop comes on top.
+The rails carry 4.63 mA (VDD_AON), 70.40 mA (VDD_SEED) and 75.02 mA (VSS)
+in all, against 4.89, 126.24 and 131.15 mA at release 1.0. Each pin's
+current is the sum over the grid segments that cross its outline (``make
+tap_currents``), and the figures at 1.25 times are scaled, since the static
+analysis is linear. With the block fed at exactly these pins, the static
+drop is 0.13% on VDD_AON, 0.30% on VDD_SEED and 0.34% on VSS, 0.42% at 1.25
+times. The chip's own grid drop comes on top. A chip that sizes its supply
+for release 1.0's currents also serves release 1.1.
 
 4 Clocks
 ========
@@ -80,27 +84,31 @@ asynchronous and every signal between them passes a synchronizer or a
 four-phase handshake, so the chip need hold no skew or phase between the
 clk_core and hclk pins.
 
-The mean clock arrival at the port registers in each mode and corner is
-below. The port budgets count from these arrivals, and the chip balances
-its own registers at the block's ports against them.
+The clock arrival at the port budgets' reference register in each mode and
+corner is below, from the timing reports of run R23. The sign-off command
+takes as reference the port register nearest the mean arrival of the port
+registers, and the port budgets count from it, so the chip balances its own
+registers at the block's ports against these arrivals.
 
 ====== ========= ========== ============= ==========
 Mode   Clock     Slow (ns)  Typical (ns)  Fast (ns)
 ====== ========= ========== ============= ==========
-func   clk_core  2.982      1.895         1.284
-func   hclk      0.640      0.405         0.267
-off    clk_core  3.124      1.964         1.342
-off    hclk      0.640      0.405         0.267
-shift  clk_core  2.982      1.895         1.284
-shift  hclk      0.640      0.405         0.267
+func   clk_core  2.881      1.791         1.172
+func   hclk      0.790      0.493         0.330
+off    clk_core  2.931      1.809         1.197
+off    hclk      0.790      0.493         0.330
+shift  clk_core  2.881      1.791         1.172
+shift  hclk      0.790      0.493         0.330
 ====== ========= ========== ============= ==========
 
-In off the seeder's port registers have no clock, so the mean covers the
-strip's registers alone and lies 0.14 ns later at slow. The clk_core
-arrivals at the port registers spread over 0.155 ns at slow in func and
-shift and over 0.013 ns in off, and those of hclk over 0.008 ns. Across
-every register and macro of the block, clk_core arrives from 2.403 to
-3.294 ns at slow and hclk from 0.454 to 0.517 ns (section 9.3).
+In off the seeder's port registers have no clock, so the reference is a
+strip register and lies 0.05 ns later at slow. The clk_core arrivals at the
+port registers spread over 0.134 ns at slow (the sign-off's port skew).
+Across every register and macro of the block, clk_core arrives from 2.576 to
+3.250 ns at slow (mean 3.030 ns) and hclk from 0.820 to 0.848 ns, by the
+project's clock check on the routed design with extracted parasitics.
+Release 1.0's references lay at 2.982 ns (func) and 3.124 ns (off) for
+clk_core and 0.640 ns for hclk at slow.
 
 5 Modes and port budgets
 ========================
@@ -187,7 +195,7 @@ start of an event (section 7 of the interface specification).
 ======
 
 The block has 18 scan chains of sg13g2 scan flops, each within one clock
-and one power domain. They are listed below, with the lengths of run R17.
+and one power domain. They are listed below, with the lengths of run R23.
 
 ========== =========== ========= ========= ================================
 Chains     Flops each  Clock     Domain    Ports
@@ -218,9 +226,8 @@ macro.
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
 routed design and then reads each of them back in a session that did not
-write it. The figures in this section are from ``make handoff`` on commit
-7f3dc07, whose layout is that of run R17, and the sign-off figures are from
-a slack run of the sign-off command on the same DEF.
+write it. The figures in this section are from ``make handoff`` on the build of run
+R23 (commit c31f690), and the sign-off figures are from that run.
 
 The views are listed below.
 
@@ -288,7 +295,7 @@ and all 14 pass.
 =================== ====================================================================
 Point               Requirement
 =================== ====================================================================
-size                3001.44 by 1878.66 um, the die of the DEF
+size                2939.52 by 1840.86 um, the die of the DEF
 supply pins         VDD_AON and VDD_SEED with USE POWER, VSS with USE GROUND
 taps                one TopMetal1 shape at each tap of the DEF, at its coordinates
                     (4 VDD_AON, 6 VDD_SEED, 6 VSS), and no other shape

@@ -861,31 +861,40 @@ ports, on the seed clock. It is started and read through the registers
 ------------
 
 The outline is sized from the placed area after scan insertion, clock tree
-and repair, not from synthesis. It was fixed at RTL freeze from the area
-measured in run R13, as given below.
+and repair, not from synthesis. Release 1.0 fixed it at RTL freeze from the
+area measured in run R13. Release 1.1's register clock gates removed the
+hold multiplexers of 10,048 flops, so its outline was sized again from the
+area of its first routed trial (run R22), as given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 25 25
 
    * - Item
-     - Area
-   * - Standard cells from synthesis, 103,964 cells
-     - 1.69 mm2
-   * - Standard cells after scan, clock tree and repair (run R13)
-     - 2.17 mm2
+     - Release 1.0
+     - Release 1.1
+   * - Standard cells from synthesis
+     - 1.69 mm2 (103,964 cells)
+     - 1.53 mm2 (84,425 cells)
+   * - Standard cells after scan, clock tree and repair
+     - 2.17 mm2 (run R13)
+     - 2.05 mm2 (run R22)
    * - 16 macros of 416.64 by 191.34 um
+     - 1.28 mm2
      - 1.28 mm2
    * - Placed area
      - 3.45 mm2
+     - 3.31 mm2
    * - Core at 62% utilization
      - 5.56 mm2
+     - 5.34 mm2
 
-At 1.6 to 1 with the long edge south this gives a core of 2986.08 by 1863.54
-um, which is 6221 sites of 0.48 um by 493 rows of 3.78 um. The die adds 16
-sites at the west and east edges and two rows at the south and north edges,
-so the core's corner stays on the site and track grids, and measures 3001.44
-by 1878.66 um. The routed design fills 62.3% of the core.
+At 1.6 to 1 with the long edge south, release 1.1's core measures 2924.16
+by 1825.74 um, which is 6092 sites of 0.48 um by 483 rows of 3.78 um. The
+die adds 16 sites at the west and east edges and two rows at the south and
+north edges, so the core's corner stays on the site and track grids, and
+measures 2939.52 by 1840.86 um. Release 1.0's die measured 3001.44 by
+1878.66 um.
 
 11.2 Bands
 ----------
@@ -1470,8 +1479,9 @@ Three of them now fail a run, as listed below.
      - the gate enable is still high after 48 empty cycles of the block
        (on the RTL, in the second idle cycle of the lane)
 
-The other four have no test. Three of them cannot be told from the design at
-the ports or registers, and a property proved on the RTL shows why. The fourth
+The other four have no test, and release 1.1's register clock gates added a
+fifth (run R23). Four of them cannot be told from the design at the ports or
+registers, and a property proved on the RTL shows why. The fourth
 changes only the cycle in which some words leave, which the specification
 leaves free. The table gives the reason for each and what the reason rests on.
 
@@ -1506,12 +1516,18 @@ leaves free. The table gives the reason for each and what the reason rests on.
        inner hit of a window are dealt an empty slot, so lane 0 always holds an
        inner hit while second-layer hits are broadcast.
      - proof ``lane0_current``
+   * - ``push`` stuck at 1 in the gate enable of one layer-3 write entry
+     - The entry then loads whenever the write pointer points at it. It holds
+       data still to be written only when the buffer is full, and a full
+       buffer writes that head to the macro in the same cycle, so the entry
+       is overwritten at the edge that frees it. Only power changes.
+     - proof ``l3_write_entry``
 
 The proofs are in ``formal/``, and ``make formal`` runs them with SymbiYosys by
 k-induction on the SMT solver Yices. Each keeps the units listed below whole
 and cuts every other unit away, so that the cut outputs may take any value in
 any cycle. The merger has one clock, so its proof counts that clock's cycles
-and holds for any gating of it. The other two take every clock edge, the kit's
+and holds for any gating of it. The others take every clock edge, the kit's
 clock gate being modelled by its Liberty function, a latch open while the
 clock is low, and count their depth in steps, two to a clock cycle at the
 fastest. A proof passes only when base case and induction both pass at the
@@ -1548,8 +1564,14 @@ depth given. The proofs and their results are below.
        invariants of the ports, the power states and the engine
      - 60 steps
      - about 20 s
+   * - ``l3_write_entry``
+     - layer-3 crossbar with its eight banks and their entry gates
+     - in every bank the count stays within four, the write pointer leads
+       the read pointer by the count, and a full buffer writes its head
+     - 30 steps
+     - about 2 min
 
-Every proof starts in reset, and the first two assume nothing else. The BIST
+Every proof starts in reset, and the first two and ``l3_write_entry`` assume nothing else. The BIST
 proof assumes that scan_mode is low, as in ``func`` and ``off``. With
 scan_mode held high the clamps stay open and the seed reset follows
 rst_core_n, and a bounded run then finds a forced power down at the start of
@@ -1587,6 +1609,10 @@ the expected assertion. The results are below.
      - the ports reopen once BIST has started
      - ``a_active_closed``
      - 45
+   * - ``l3_write_entry``
+     - a read request holds off the drain of a full buffer
+     - ``a_full_drains``
+     - within 30
 
 The empty-bin mutant was simulated against the design on a copy of the RTL
 with the mutation in lane 4. Its seed and trailer words leave in the same

@@ -6,52 +6,63 @@ regions of interest one at a time, pairs layer-1 and layer-2 hits inside
 each, extrapolates every pair that passes the doublet cuts to the beamline and
 to layer 3, and sends one seed for every layer-3 hit in the predicted window.
 It is one flat block, `woodbridge_trs`, in IHP SG13G2 at 125 MHz, with about
-104,000 cells, five doublet lanes and 16 SRAM macros. The seeding core is on a
+84,000 cells, five doublet lanes and 16 SRAM macros. The seeding core is on a
 switched rail (VDD_SEED); ports, registers and clamps sit in an always-on
 strip along the south edge.
 
 ![Routed layout](doc/images/woodbridge_trs_eco.png)
 
-The picture is the routed design (`make readme_picture` on the ECO's DEF,
-drawn at run R15; R18's DEF is byte for byte the same),
-with cells coloured by placement density: the layer-1 and layer-2 bank
-columns at the west and east edges, the two layer-3 rows, the lane band
-between them and the always-on strip at the bottom.
+The picture is the routed design of release 1.1 (`make readme_picture` on
+the ECO's DEF of run R23), with cells coloured by placement density: the
+layer-1 and layer-2 bank columns at the west and east edges, the two
+layer-3 rows, the lane band between them and the always-on strip at the
+bottom.
 
-**Release 1.0, commit 384e203.** `make signoff` from a clean checkout
-of that commit (run R18) ends in SIGNOFF PASS in `func`, `off` and `shift`
-at the slow, typical and fast corners, every own check passes on the same
-build, and `signoff run signoff/woodbridge_trs.toml --release` passes on it.
-The figures below come from that run and are recorded in runs/signoff.csv.
-`signoff/pending` has no open row. RTL freeze is at commit 3d5e12e.
+**Release 1.1, commit c31f690.** Release 1.1 recovers power by register
+clock gating and a lighter clock tree. 176 clock gates behind
+`trs_clock_gate` now clock the lanes' doublet and seed entries, the layer-3
+bin counts and both write buffers, which load in under 2.5% of cycles, and
+the tree builder takes both clocks from their ports with a tree below every
+gate. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout
+of that commit (run R23) ends in SIGNOFF PASS in `func`, `off` and `shift` at
+the slow, typical and fast corners, with the new goal of at most 100 mW at
+full occupancy, and every own check passes on the same build. `signoff run
+signoff/woodbridge_trs.toml --release --out build/signoff/release` passes on
+it. runs/signoff.csv holds R23's figures. The commits after c31f690 change
+only documents, records and `signoff/pending`, whose one row is the
+project's own target for the clock tree per clocked pin, missed (below).
 
-Since the release the head has gained proofs of three surviving mutants, a
-sharper bench with its bad cases, and a wider comparison of the timing
-models. `make signoff` from a clean checkout of commit b531d30 (run R20)
-again ends in SIGNOFF PASS with every own check passing, on the same routed
-layout and with the same figures, `signoff run signoff/woodbridge_trs.toml
---release` passes on that build, and CI passed on commit 8f93db8.
+**Release 1.0, commit 384e203** (run R18), stays as it was signed off. To
+rebuild it, check out that commit in a clean clone and run `make signoff
+THREADS=8`; its layout is rebuilt byte for byte (runs R17, R18 and R20 gave
+the same routed DEF).
 
 ## Targets and results
 
-Each row names the run and commit of its figures; runs/index.rst has every run.
+Each column names its run and commit; runs/index.rst has every run, and
+runs/r23_release_1_1.rst compares the two releases.
 
-| Target | Requirement | Result | Run | Commit |
-|---|---|---|---|---|
-| Clock | 125 MHz at slow, 5% OCV, 3% uncertainty | setup +0.324 ns (off), +0.473 ns (func), +22.02 ns (shift); hold +0.121 ns; met | R18 | 384e203 |
-| Reference event | 31,200 / LANES cycles (6,240 at 5 lanes) | 6,205 cycles, lane_cycles 31,025; met | R18 | 384e203 |
-| Cells | about 100,000 | 103,948 synthesized at LANES = 5; met | R18 | 384e203 |
-| Outline and utilization | 1.6 to 1, long edge south, 62%; die at most 5,650,000 um2 | 3001.44 x 1878.66 um die (5,638,685 um2), 62.6% routed; met | R18 | 384e203 |
-| Static IR drop | under 2% at 1.25 x full-occupancy power (1.6% at its power) | 0.55% (6.6 mV) at 157.4 mW, 0.69% at 1.25 x; met (power above the plan's estimate, open, no limit) | R18 | 384e203 |
-| Seeder-off four-state simulation | no unknown at always-on flops or ports | 106 outputs forced unknown, 2,073 always-on register inputs clean; met | R18 | 384e203 |
-| Clamps | every crossing passes a clamp | 106 clamps, each crossing through one; met | R18 | 384e203 |
-| BIST on the final netlist | all 16 macros pass | pass, fail mask 0; met | R18 | 384e203 |
-| Scan | every chain shifts, one clock and one domain each | 18 chains of up to 1,125 flops shift; met | R18 | 384e203 |
-| DRC, LVS, routing, antennas | clean | clean; the kit's extra rules, run once, 0 markers; met | R18, R19 | 384e203 (R19: same layout, built from 666bcbc) |
-| Equivalence | routed netlist equals the RTL | proved by sign-off and by the equivalence checker; met | R18, CI of 384e203 | 384e203 |
-| Bench, coverage, mutants | every run; 90%; 85% and 70% | 12 runs pass; 99.1% lines, 98.6% branches; 28 of 30 and 18 of 20 (28 and 16 by the main bench alone); met, four survivors open (below) | R18, R20 | 384e203, b531d30 |
-| Clock tree | plan: 2 ns insertion | 3.12 ns latency, 0.321 ns skew, 55 ps slew at typical; plan exceeded (open, no limit) | R18 | 384e203 |
-| Hand-off views | readable alone, true of the layout | standalone SDC, LEF, models (456 comparisons at every corner) and UPF read back; all checks pass; met, drive-and-load model limit rests on reasoning and no tool reads the whole UPF (open, below) | CI of 8f93db8 | 8f93db8 |
+| Target | Requirement | Release 1.0 (R18, 384e203) | Release 1.1 (R23, c31f690) |
+|---|---|---|---|
+| Clock, setup | 125 MHz at slow, 5% OCV, 3% uncertainty | func +0.473, off +0.324, shift +22.02 ns; met | func +0.396, off +0.401, shift +22.85 ns; met |
+| Clock, hold | every mode at every corner | +0.121 ns (func, off and shift at fast); met | func +0.036, off +0.133, shift +0.036 ns at fast; met |
+| Full-occupancy power | 1.1 goal: at most 100 mW (power run, typical) | 157.4 mW | 90.0 mW; met |
+| Reference event power | reported beside 1.0's | 140.0 mW (R21) | see runs/r23_release_1_1.rst |
+| Clock tree per clocked pin | 1.1 target: at most 2.0 uW | 2.85 uW (R21) | 2.77 uW; open after five trials (R22), in `signoff/pending` |
+| Reference event | 31,200 / LANES cycles (6,240 at 5 lanes) | 6,205 cycles; met | 6,205 cycles; met |
+| Cells | about 100,000 | 103,948 synthesized; met | 84,409 synthesized; met |
+| Outline and utilization | 1.6 to 1, long edge south, 62%; die at most 5,650,000 um2 | 3001.44 x 1878.66 um (5,638,685 um2), 62.6%; met | 2939.52 x 1840.86 um (5,411,245 um2), 62.5%; met |
+| Static IR drop | under 2% at 1.25 x full-occupancy power | 0.55% at 157.4 mW, 0.69% at 1.25 x; met | 0.34% at 90.0 mW, 0.42% at 1.25 x; met |
+| Clock tree, sign-off | port skew within the bar | latency 3.12 ns, clock skew 0.321 ns, port-register skew 0.155 ns | latency 2.93 ns, clock skew 0.377 ns, port-register skew 0.134 ns |
+| Clock tree, own check | all clk_core sinks, slow | 2.727 to 3.365 ns, 0.639 ns apart | 2.576 to 3.250 ns, 0.674 ns apart |
+| Seeder-off four-state simulation | no unknown at always-on flops or ports | 106 outputs unknown, clean; met | 106 outputs unknown, 2,180 always-on inputs clean; met |
+| Clamps | every crossing passes a clamp | 106 clamps; met | 106 clamps; met |
+| BIST on the final netlist | all 16 macros pass | pass; met | pass; met |
+| Scan | every chain shifts, one clock and one domain each | 18 chains of up to 1,125 flops; met | 18 chains of up to 1,125 flops; met |
+| DRC, LVS, routing, antennas | clean | clean; extra rules run once (R19), 0 markers; met | clean; extra rules not run on this layout |
+| Equivalence | routed netlist equals the RTL | proved; met | proved by sign-off; met |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 99.1% / 98.6%; 28 of 30 and 18 of 20; met | 99.1% / 98.6%; 28 of 30 and 17 of 20 (16 by the main bench); met, five survivors (below) |
+| Hand-off views | readable alone, true of the layout | all read-backs pass (CI of 8f93db8) | see runs/r23_release_1_1.rst |
 
 ## Documents
 
@@ -118,55 +129,61 @@ SPEF of each corner. The integration notes give the results.
 
 ## Closed and open
 
-Closed at this release: the whole sign-off, the own checks and the hand-off
-read-backs as above; the second review's cases SR-4 to SR-6; the lane clock
-gate's rule, specified and checked by the bench; the kit's DRC with its extra
-rules, run once on the release layout (run R19,
-`signoff/woodbridge_trs_full_drc.toml`, `--only drc`): 0 markers in 5 h 35
-min. The whole sign-off leaves those rules out at this size, and density is
-left to the chip, which adds the fill. Since the release, every sub-check of
-the bench's reload watch and of the lane clock-gate top has been seen to fail
-on a bad case of `make check_bench_bad`.
+Closed at release 1.1: the whole sign-off with the power goal, the own
+checks, the power table by group, unit and rail with register loads
+(`flow/power_table.py`, runs R21 and R23), the plan's gating and clock-tree
+sections and their review (findings PR-1 to PR-9 in the design review, each
+with its run), and the proof `l3_write_entry` of the new surviving mutant.
+Closed at release 1.0 and unchanged since: the second review's cases SR-4 to
+SR-6; the lane clock gate's rule, specified and checked by the bench, with
+every sub-check of the reload watch and of the lane clock-gate top seen to
+fail on a bad case of `make check_bench_bad`.
 
-Open, none of them in `signoff/pending`:
+Open:
 
-- Four mutants survive the mutation check: the `bist_start` arm of
-  `u_mbist.bist_hold`, the lanes' `~p1_keep` in `p1_done`, the merger's
-  `~trailer_due` in `window_end` and lane 0's `current_present`. Section
-  14.3 of the implementation plan gives the reason for each. Three of them
-  rest on proofs (`make formal`). The BIST proof assumes scan_mode low and,
-  without a proof, that the two input ports never stand exactly 32,768
-  events apart. The empty-bin mutant changes only output timing, which the
-  specification leaves free.
+- The clock tree draws 2.77 uW for each clocked pin against release 1.1's
+  target of 2.0 uW (1.0: 2.85 uW). Five trials of buffer sizes, slew aim,
+  cluster size and skew bound (run R22) found no setting below 2.77; trees
+  of smaller buffers came out deeper and drew more. This is the one row of
+  `signoff/pending`, a row of the project's own that the sign-off command
+  does not read.
+- Hold at the fast corner is +0.036 ns in func and shift, against +0.121 ns
+  at release 1.0. It is met, but the worst paths run into the binner's
+  gated bin counts (from `head` and the sequencer's queue words), and the
+  repair's hold margin of 0.08 ns was not reached on them (the flow's own
+  timer reads +0.029 ns after the ECO). Why the repair stops short there was
+  not found.
+- The kit's extra DRC rules ran once on release 1.0's layout (run R19, 0
+  markers in 5 h 35 min) and not on release 1.1's. The whole sign-off leaves
+  them out at this size, and density is left to the chip, which adds the
+  fill.
+- Five mutants survive the mutation check of release 1.1: the `bist_start`
+  arm of `u_mbist.bist_hold`, the lanes' `~p1_keep` in `p1_done`, the
+  merger's `~trailer_due` in `window_end`, lane 0's `current_present`, and
+  `push` stuck at 1 in one layer-3 write entry's gate enable. Section 14.3
+  of the implementation plan gives the reason for each. Four of them rest on
+  proofs (`make formal`). The BIST proof assumes scan_mode low and, without
+  a proof, that the two input ports never stand exactly 32,768 events apart.
+  The empty-bin mutant changes only output timing, which the specification
+  leaves free.
 - The lane clock-gate rule is checked by a second testbench top, which the
   sign-off command counts for coverage and mutants but not at a release.
   On the RTL it judges each lane from its own pins as the plan states the
-  rule: open at every deal, broadcast hit and end-of-window mark and while a
-  mark is held, closed from the second idle cycle, and open during the seed
-  reset. The mutation check simulates a flattened netlist in which the lane
+  rule. The mutation check simulates a flattened netlist in which the lane
   pins have no names, so there the top falls back to the looser rule of 48
-  empty cycles of the block, and a mutant that keeps one gate open a few
-  cycles too long would survive it.
-- The ready-until-reload check, now also run after each soft reset,
-  resolves two hclk cycles (40 ns), the lag that the specification allows
-  an APPLY read, so a port opening less early than that passes.
-- The timing models are compared with the block at slow, typical and fast,
-  where their tables begin and at the constraints' drive and load. In the
-  hand-off run of CI on commit 8f93db8 they differ by at most 11.1 ps where
-  the tables begin and 20.9 ps at the drive and load, and all 456
-  comparisons pass. Of the 29 ps found before at the drive and load,
-  8 ps were the driving cells' derate, which the comparison now sets as a
-  chip does. The rest comes from the block's input wiring, which a driving cell
-  and the ramp that the model assumes cross differently, so the limit there
-  adds the change of the model's own table (integration notes, section 9.3).
-  That limit rests on reasoning, and for clock to output it is wide, since
-  it takes in the whole effect of the 20 fF load. The models hold the
-  block's derates.
+  empty cycles of the block. The 80 entry gates inside the lanes are judged
+  by that rule and during the seed reset, and never while their lane is
+  idle, because their clock stops with the lane gate.
+- The ready-until-reload check resolves two hclk cycles (40 ns), the lag
+  that the specification allows an APPLY read, so a port opening less early
+  than that passes.
+- The timing models' comparison at the constraints' drive and load rests on
+  a limit derived by reasoning, which is wide for clock to output
+  (integration notes, section 9.3).
 - No tool on this machine reads the whole UPF. OpenROAD reads its domains
   and clamp strategies; the rest is read by the project's own recorder of
   its commands.
 - hresetn and rst_core_n have no port budget; each is bounded inside the
   block by a maximum delay of one clk_core period.
-- Power is 157.4 mW at full occupancy, 5% above the plan's estimate of 120 to
-  150 mW; no limit applies to it. Clock insertion is 3.12 ns at slow against
-  the plan's 2 ns; skew and slew pass.
+- Clock insertion is 2.93 ns at slow against the plan's 2 ns; skew and slew
+  pass, and no limit applies to it.
