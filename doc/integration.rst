@@ -355,11 +355,20 @@ and that of OpenSTA on the same parasitics. The delay behind a
 clock-to-output or latency value is the value itself, and behind setup and
 hold it is the clock's latest latency, since those are differences of it.
 
-The figures from here on are from the hand-off run of the working copy at
-commit 3167510, whose layout stages ran at four threads. Its routed DEF
-equals the release's byte for byte, and its table-start figures at slow and
-fast equal those of commit 7f3dc07. The hand-off run of CI on commit
-8f93db8, at eight threads, gave the same largest differences.
+The figures from here on are from ``make handoff`` on the build of run R23,
+release 1.1's layout. On it 24 of the 456 comparisons exceed their limits,
+all of them hold. The model's hold of seed_ready lies up to 38.7 ps above
+the block's at the table start and 40.9 ps at the drive and load. On its
+hold path the timer that writes the model and OpenSTA give the rise of one
+sg13g2_a22oi_1 33 ps apart at slow (0.0815 against 0.1146 ns, at 4 fF), and
+the timer's own analysis of the block gives the model's value exactly, so
+the model is true to its writer and the two timers disagree on that cell.
+The model is the more pessimistic, so a chip that times against it gives
+the block more hold than it needs. The AHB inputs' hold exceeds its limit by
+up to 0.4 ps at typical and slow, which was not traced to a cell. These rows
+stay failing rows of the comparison and are reported as open, with their
+reasons, from ``signoff/pending``. Release 1.0's models passed all 456
+comparisons.
 
 In the drive context the driving cells carry the constraints' derates on
 both sides, and the model's instance has a derate of 1.0, as a chip sets it.
@@ -372,8 +381,8 @@ its tables, which the writer fills by applying a ramp of each table
 transition at the port. The timer treats a driving cell on the same wiring
 differently. It counts the wire into the cell's own delay and gives the far
 pins nearly the cell's own transition, whereas behind a ramp it adds the
-wire's delay and slows the transition by about twice that delay. The largest
-case is scan_in[8] at slow in func and shift, whose 119 fF are nearly all
+wire's delay and slows the transition by about twice that delay. At release 1.0 the largest
+case was scan_in[8] at slow in func and shift, whose 119 fF are nearly all
 wire. The model reaches its first buffer 12 ps later than the block does and
 with a transition of 0.222 ns against 0.183 ns, which makes that buffer
 14 ps slower, so the model's hold of the scan inputs lies 21 ps below the
@@ -392,39 +401,40 @@ how much of the driver's transition and of the load reaches the first cells,
 so it can move a value by no more than the whole effect that the table gives
 them. At slow the allowance grows by 0.11 to 0.17 ns for clock to output,
 more than half of it from the 20 fF load, and by 9 to 77 ps for the other
-values. The largest difference used 73% of its limit (scan\_ hold against
-clk_core at typical in func and shift).
+values. Apart from the listed hold rows, the largest difference used 73% of
+its limit at release 1.0.
 
-The full comparison for func at slow is below.
+The full comparison for func at slow is below. Rows marked open are listed
+in ``signoff/pending``.
 
 ====== ========= ======================= ========= ========= =========== ==========
 Group  Clock     Quantity                Block     Model     Difference  Limit
                                          (ns)      (ns)      (ps)        (ps)
 ====== ========= ======================= ========= ========= =========== ==========
-hit\_  clk_core  setup                   0.1691    0.1687    -0.4        16.6
-hit\_  clk_core  hold                    2.1074    2.1080    0.6         16.6
-hit\_  clk_core  clock to output, late   4.9813    4.9857    4.4         25.0
-hit\_  clk_core  clock to output, early  4.4617    4.4620    0.3         22.4
-win\_  clk_core  setup                   -0.2136   -0.2137   -0.1        16.6
-win\_  clk_core  hold                    2.0441    2.0444    0.3         16.6
-win\_  clk_core  clock to output, late   4.3122    4.3161    3.9         21.7
-win\_  clk_core  clock to output, early  3.8433    3.8443    1.0         19.3
-seed\_ clk_core  setup                   0.7931    0.7920    -1.1        16.6
-seed\_ clk_core  hold                    2.0141    2.0143    0.2         16.6
-seed\_ clk_core  clock to output, late   4.7254    4.7269    1.5         23.7
-seed\_ clk_core  clock to output, early  3.6776    3.6785    0.9         18.5
-ahb\_  hclk      setup                   4.2898    4.2908    1.0         2.7
-ahb\_  hclk      hold                    -0.0349   -0.0346   0.3         2.7
-ahb\_  hclk      clock to output, late   6.9523    6.9634    11.1        34.9
-ahb\_  hclk      clock to output, early  1.1664    1.1666    0.2         5.9
-scan\_ clk_core  setup                   -0.4961   -0.4958   0.3         16.6
-scan\_ clk_core  hold                    2.3703    2.3714    1.1         16.6
-scan\_ hclk      setup                   0.2383    0.2387    0.4         2.7
-scan\_ hclk      hold                    -0.0287   -0.0285   0.2         2.7
-clock  clk_core  latency, least          2.4032    2.4032    0.0         12.1
-clock  clk_core  latency, most           3.2943    3.2946    0.3         16.6
-clock  hclk      latency, least          0.4541    0.4542    0.1         2.4
-clock  hclk      latency, most           0.5166    0.5168    0.2         2.7
+hit\_  clk_core  setup                   0.1654    0.1655    0.1         15.9
+hit\_  clk_core  hold                    2.1007    2.1041    3.4         15.9
+hit\_  clk_core  clock to output, late   4.7746    4.7788    4.2         24.0
+hit\_  clk_core  clock to output, early  4.1582    4.1583    0.1         20.9
+win\_  clk_core  setup                   -0.0871   -0.0866   0.5         15.9
+win\_  clk_core  hold                    2.1215    2.1213    -0.2        15.9
+win\_  clk_core  clock to output, late   4.0311    4.0355    4.4         20.3
+win\_  clk_core  clock to output, early  3.6076    3.6077    0.1         18.1
+seed\_ clk_core  setup                   1.0107    1.0105    -0.2        15.9
+seed\_ clk_core  hold                    2.0145    2.0532    38.7        15.9 (open)
+seed\_ clk_core  clock to output, late   4.7617    4.7626    0.9         23.9
+seed\_ clk_core  clock to output, early  3.4307    3.4308    0.1         17.3
+ahb\_  hclk      setup                   3.3690    3.3705    1.5         3.9
+ahb\_  hclk      hold                    0.2311    0.2354    4.3         3.9 (open)
+ahb\_  hclk      clock to output, late   6.3411    6.3521    11.0        31.8
+ahb\_  hclk      clock to output, early  1.4720    1.4723    0.3         7.5
+scan\_ clk_core  setup                   -0.3140   -0.3138   0.2         15.9
+scan\_ clk_core  hold                    2.1799    2.1805    0.6         15.9
+scan\_ hclk      setup                   0.0950    0.0957    0.7         3.9
+scan\_ hclk      hold                    0.1614    0.1609    -0.5        3.9
+clock  clk_core  latency, least          2.2571    2.2567    -0.4        11.4
+clock  clk_core  latency, most           3.1682    3.1680    -0.2        15.9
+clock  hclk      latency, least          0.6713    0.6714    0.1         3.5
+clock  hclk      latency, most           0.7699    0.7699    0.0         3.9
 ====== ========= ======================= ========= ========= =========== ==========
 
 The same comparison at the constraints' drive and load is below.
@@ -433,58 +443,58 @@ The same comparison at the constraints' drive and load is below.
 Group  Clock     Quantity                Block     Model     Difference  Limit
                                          (ns)      (ns)      (ps)        (ps)
 ====== ========= ======================= ========= ========= =========== ==========
-hit\_  clk_core  setup                   0.1452    0.1422    -3.0        27.8
-hit\_  clk_core  hold                    2.1411    2.1446    3.5         33.7
-hit\_  clk_core  clock to output, late   5.1480    5.1525    4.5         158.3
-hit\_  clk_core  clock to output, early  4.6024    4.6024    0.0         132.4
-win\_  clk_core  setup                   -0.2323   -0.2346   -2.3        25.6
-win\_  clk_core  hold                    2.0773    2.0800    2.7         34.7
-win\_  clk_core  clock to output, late   4.4781    4.4832    5.1         155.3
-win\_  clk_core  clock to output, early  3.9824    3.9831    0.7         127.7
-seed\_ clk_core  setup                   0.7674    0.7640    -3.4        30.0
-seed\_ clk_core  hold                    2.0446    2.0476    3.0         32.5
-seed\_ clk_core  clock to output, late   4.9002    4.9050    4.8         168.4
-seed\_ clk_core  clock to output, early  3.8296    3.8310    1.4         140.6
-ahb\_  hclk      setup                   4.1855    4.1777    -7.8        43.9
-ahb\_  hclk      hold                    0.0979    0.1083    10.4        59.4
-ahb\_  hclk      clock to output, late   7.2201    7.2371    17.0        208.1
-ahb\_  hclk      clock to output, early  1.4031    1.4130    9.9         161.4
-scan\_ clk_core  setup                   -0.4614   -0.4470   14.4        52.5
-scan\_ clk_core  hold                    2.2721    2.2512    -20.9       50.0
-scan\_ hclk      setup                   0.1278    0.1183    -9.5        46.9
-scan\_ hclk      hold                    0.1084    0.1189    10.5        61.0
-clock  clk_core  latency, least          2.4671    2.4706    3.5         48.7
-clock  clk_core  latency, most           3.3649    3.3691    4.2         57.1
-clock  hclk      latency, least          0.6046    0.6148    10.2        71.6
-clock  hclk      latency, most           0.6829    0.6943    11.4        79.2
+hit\_  clk_core  setup                   0.1422    0.1400    -2.2        24.8
+hit\_  clk_core  hold                    2.1429    2.1497    6.8         36.8
+hit\_  clk_core  clock to output, late   4.9555    4.9601    4.6         164.5
+hit\_  clk_core  clock to output, early  4.3110    4.3131    2.1         138.8
+win\_  clk_core  setup                   -0.1064   -0.1083   -1.9        24.2
+win\_  clk_core  hold                    2.1664    2.1695    3.1         40.4
+win\_  clk_core  clock to output, late   4.2099    4.2149    5.0         158.8
+win\_  clk_core  clock to output, early  3.7582    3.7594    1.2         132.9
+seed\_ clk_core  setup                   0.9850    0.9829    -2.1        30.0
+seed\_ clk_core  hold                    2.0422    2.0831    40.9        29.4 (open)
+seed\_ clk_core  clock to output, late   4.9466    4.9511    4.5         171.6
+seed\_ clk_core  clock to output, early  3.5812    3.5844    3.2         133.9
+ahb\_  hclk      setup                   3.3443    3.3432    -1.1        15.6
+ahb\_  hclk      hold                    0.2687    0.2762    7.5         23.0
+ahb\_  hclk      clock to output, late   6.5171    6.5230    5.9         164.5
+ahb\_  hclk      clock to output, early  1.6291    1.6326    3.5         133.1
+scan\_ clk_core  setup                   -0.2006   -0.1786   22.0        51.5
+scan\_ clk_core  hold                    2.1612    2.1561    -5.1        19.1
+scan\_ hclk      setup                   0.0641    0.0619    -2.2        18.2
+scan\_ hclk      hold                    0.2098    0.2129    3.1         29.4
+clock  clk_core  latency, least          2.3313    2.3350    3.7         52.4
+clock  clk_core  latency, most           3.2502    3.2545    4.3         61.2
+clock  hclk      latency, least          0.7421    0.7461    4.0         43.1
+clock  hclk      latency, most           0.8481    0.8525    4.4         47.8
 ====== ========= ======================= ========= ========= =========== ==========
 
 scan_out is held low in func and off, so it has no clock-to-output arc
 there. The largest difference of each kind in every mode, corner and context
-is below, out of 456 comparisons that all pass.
+is below, out of 456 comparisons, 24 of them open.
 
 ====== ======= ======= ========== ========== ================= ==========
 Mode   Corner  Context Setup (ps) Hold (ps)  Clock to output   Latency
                                              (ps)              (ps)
 ====== ======= ======= ========== ========== ================= ==========
-func   slow    start   1.1        1.1        11.1              0.3
-func   slow    drive   14.4       20.9       17.0              11.4
-func   typical start   1.0        1.2        6.8               0.7
-func   typical drive   11.1       18.9       14.2              9.6
-func   fast    start   0.3        0.5        3.5               0.4
-func   fast    drive   10.0       9.4        10.5              9.4
-off    slow    start   1.1        0.6        11.1              0.6
-off    slow    drive   9.5        10.5       17.0              11.4
-off    typical start   0.3        1.0        6.8               0.3
-off    typical drive   8.6        9.6        14.2              9.6
-off    fast    start   0.3        0.5        3.5               0.1
-off    fast    drive   8.5        9.4        10.5              9.4
-shift  slow    start   1.1        1.1        11.0              0.3
-shift  slow    drive   14.4       20.9       17.0              11.4
-shift  typical start   1.0        1.2        6.9               0.7
-shift  typical drive   11.1       18.9       14.3              9.6
-shift  fast    start   0.3        0.5        3.5               0.4
-shift  fast    drive   9.9        9.4        10.5              9.4
+func   slow    start   1.5        38.7       11.0              0.4
+func   slow    drive   22.0       40.9       5.9               4.4
+func   typical start   1.2        24.9       4.2               0.3
+func   typical drive   20.4       27.1       5.0               4.1
+func   fast    start   0.6        15.9       2.5               0.2
+func   fast    drive   12.6       17.7       3.9               3.2
+off    slow    start   1.5        38.7       11.0              0.1
+off    slow    drive   3.3        40.9       5.9               4.7
+off    typical start   0.3        24.9       4.2               0.2
+off    typical drive   2.8        27.1       5.0               4.1
+off    fast    start   0.3        15.9       2.5               0.1
+off    fast    drive   2.2        17.7       3.9               3.0
+shift  slow    start   1.5        38.7       11.1              0.4
+shift  slow    drive   22.0       40.9       12.8              4.4
+shift  typical start   1.2        24.8       4.1               0.3
+shift  typical drive   20.4       27.0       6.8               4.1
+shift  fast    start   0.6        15.9       2.9               0.2
+shift  fast    drive   12.6       17.7       4.0               3.2
 ====== ======= ======= ========== ========== ================= ==========
 
 9.4 Read-back sessions
@@ -531,19 +541,25 @@ reads the whole UPF.
 10 Known limitations
 ====================
 
-The limitations below stand at the release.
+The limitations below stand at release 1.1.
 
-- Four mutants survive the mutation check. Section 14.3 of the
-  Woodbridge-TRS implementation plan gives the reason for each. Three rest
+- Five mutants survive the mutation check. Section 14.3 of the
+  Woodbridge-TRS implementation plan gives the reason for each. Four rest
   on proofs on the RTL, one of them under an assumption on the ports that
-  is not proved. The fourth changes only the timing of some output words.
-- Clock insertion is 3.12 ns at slow against the plan's 2 ns. Skew and slew
+  is not proved. The fifth changes only the timing of some output words.
+- The timing models' hold of seed_ready is up to 40.9 ps more pessimistic
+  than the block's, and the AHB hold up to 0.4 ps beyond its limit, because
+  two timers disagree on a cell (section 9.3). These rows are listed as open.
+- Hold at the fast corner is +0.036 ns in func and shift, against +0.121 ns
+  at release 1.0.
+- Clock insertion is 2.93 ns at slow against the plan's 2 ns. Skew and slew
   pass, and the chip balances against the arrivals of section 4.
-- Power is 157.4 mW at full occupancy, above the plan's estimate of 120 to
-  150 mW.
+- The clock tree draws 2.77 uW for each clocked pin against the target of
+  2.0 uW. Power is 90.0 mW at full occupancy and 73.6 mW in the reference
+  event, against 157.4 and 140.0 mW at release 1.0.
 - The whole sign-off runs the kit's DRC without its extra rules and
-  density at this size. The extra rules were run once on the release
-  layout and found no marker. Density is left to the chip, which adds the
-  fill.
+  density at this size. The extra rules were run once on release 1.0's
+  layout and found no marker, and not on release 1.1's. Density is left to
+  the chip, which adds the fill.
 - The models hold the block's derates, so the chip must not derate the
   block's instance again (section 9.3).

@@ -1253,6 +1253,30 @@ the gate and its own tree, matches the free registers beside it, and each
 gate is placed beside its bank so that the shared path is long. Hold is
 judged at the fast corner in every mode by the sign-off timing.
 
+13.5 Measured power of release 1.1
+----------------------------------
+
+Release 1.1 draws 90.0 mW in the power run and 73.6 mW in the reference
+event (run R23), against the estimate of about 80 mW. The groups are below.
+
+=========================== ======= ============== ===============
+Group                       Cells   Power run (mW) Reference (mW)
+=========================== ======= ============== ===============
+Registers                   18,815  41.5           40.9
+Clock buffers               5,646   20.8           20.2
+SRAM macros                 16      16.4           4.5
+Data buffers and inverters  36,943  6.9            4.3
+Other logic                 49,648  3.8            3.4
+Clock gates                 187     0.4            0.4
+Hold delay cells            736     0.2            0.1
+Total                       111,991 90.0           73.6
+=========================== ======= ============== ===============
+
+The registers and the tree fell by 38.8 and 28.3 mW, close to the
+estimates of 44 and 27 mW. The tree draws 2.77 uW for each clocked pin, so
+the sizing step saved nothing: trees of smaller buffers came out deeper
+(run R22). VDD_SEED carries 84.5 mW and VDD_AON 5.6 mW.
+
 14 Verification
 ===============
 

@@ -47,7 +47,7 @@ runs/r23_release_1_1.rst compares the two releases.
 | Clock, setup | 125 MHz at slow, 5% OCV, 3% uncertainty | func +0.473, off +0.324, shift +22.02 ns; met | func +0.396, off +0.401, shift +22.85 ns; met |
 | Clock, hold | every mode at every corner | +0.121 ns (func, off and shift at fast); met | func +0.036, off +0.133, shift +0.036 ns at fast; met |
 | Full-occupancy power | 1.1 goal: at most 100 mW (power run, typical) | 157.4 mW | 90.0 mW; met |
-| Reference event power | reported beside 1.0's | 140.0 mW (R21) | see runs/r23_release_1_1.rst |
+| Reference event power | reported beside 1.0's | 140.0 mW (R21) | 73.6 mW (R23) |
 | Clock tree per clocked pin | 1.1 target: at most 2.0 uW | 2.85 uW (R21) | 2.77 uW; open after five trials (R22), in `signoff/pending` |
 | Reference event | 31,200 / LANES cycles (6,240 at 5 lanes) | 6,205 cycles; met | 6,205 cycles; met |
 | Cells | about 100,000 | 103,948 synthesized; met | 84,409 synthesized; met |
@@ -62,7 +62,7 @@ runs/r23_release_1_1.rst compares the two releases.
 | DRC, LVS, routing, antennas | clean | clean; extra rules run once (R19), 0 markers; met | clean; extra rules not run on this layout |
 | Equivalence | routed netlist equals the RTL | proved; met | proved by sign-off; met |
 | Bench, coverage, mutants | every run; 90%; 85% and 70% | 99.1% / 98.6%; 28 of 30 and 18 of 20; met | 99.1% / 98.6%; 28 of 30 and 17 of 20 (16 by the main bench); met, five survivors (below) |
-| Hand-off views | readable alone, true of the layout | all read-backs pass (CI of 8f93db8) | see runs/r23_release_1_1.rst |
+| Hand-off views | readable alone, true of the layout | all read-backs pass (CI of 8f93db8) | read-backs pass, with 24 of 456 model rows (seed_ and AHB hold) beyond their limits and listed open |
 
 ## Documents
 
