@@ -34,6 +34,9 @@ R17  3d5e12e    sign-off  +0.324    0.00      +0.121 n/a       0     103,948    
 R18  3d5e12e    sign-off  +0.324    0.00      +0.121 n/a       0     103,948     release sign-off               
 R19  3d5e12e    DRC       n/a       n/a       n/a    n/a       0     103,948     extra DRC rules, 0 markers     
 R20  3d5e12e    sign-off  +0.324    0.00      +0.121 n/a       0     103,948     sign-off of the sharper bench  
+R21  3d5e12e    power     n/a       n/a       n/a    n/a       n/a   103,948     power of 1.0 by group and unit 
+R22  c3add47    power     n/a       n/a       n/a    0 short   0     84,409      clock tree trials of 1.1       
+R23  c31f690    sign-off  +0.396    0.00      +0.036 n/a       0     84,409      release 1.1 sign-off           
 ==== ========== ========= ========= ========= ====== ========= ===== =========== ================================
 
 R1 is at six lanes, on the working copy before commit 5534d65 with LANES = 6,
@@ -53,4 +56,8 @@ release: ``make signoff`` and the ``--release`` run on a fresh clone of
 commit 384e203. R19 is the kit's DRC with its
 extra rules on the same layout; it ran to its end in 5 h 35 min. R20 is
 ``make signoff`` on a fresh clone of commit b531d30, which adds the proofs
-and the sharper bench to the release, with the same layout and figures.
+and the sharper bench to the release, with the same layout and figures. R21 reads R18's power run and a run of the
+reference event on the same build. R22 holds the clock-tree trials of
+release 1.1, each through the routed ECO and a power run, on the RTL of
+commit c3add47 with the flow of later commits. R23 is release 1.1: ``make
+signoff`` and the ``--release`` run on a fresh clone of commit c31f690.

@@ -29,8 +29,9 @@ the slow, typical and fast corners, with the new goal of at most 100 mW at
 full occupancy, and every own check passes on the same build. `signoff run
 signoff/woodbridge_trs.toml --release --out build/signoff/release` passes on
 it. runs/signoff.csv holds R23's figures. The commits after c31f690 change
-only documents, records and `signoff/pending`, whose one row is the
-project's own target for the clock tree per clocked pin, missed (below).
+only documents, records, `signoff/pending` and the model comparison's
+reading of it (listed misses are reported as open). CI of commit 0205a04
+(clean clone, empty HOME) passed in 44 minutes.
 
 **Release 1.0, commit 384e203** (run R18), stays as it was signed off. To
 rebuild it, check out that commit in a clean clone and run `make signoff
