@@ -152,14 +152,16 @@ def main():
 
     for line in verdicts:
         print(line)
-    for row in sorted(set(listed) - used):
+    stale = sorted(set(listed) - used)
+    for row in stale:
         print(f"check_view_models: FAIL, the listed row view_models:{':'.join(row)} covers no failing row")
-        failed += 1
     found = {key[2] for key in rows}
     largest = ", ".join(f"{worst[context] * 1000:.2f} ps in {context}" for context in CONTEXTS if context in found)
-    print(f"check_view_models: {'passed' if not failed else 'failed'}, {failed} of {len(rows)} rows beyond "
-          f"their limit and not listed, {opened} listed as open in {PENDING_FILE}, largest difference {largest}")
-    sys.exit(1 if failed else 0)
+    passed = not failed and not stale
+    print(f"check_view_models: {'passed' if passed else 'failed'}, {failed} of {len(rows)} rows beyond "
+          f"their limit and not listed, {opened} listed as open and {len(stale)} listed rows covering "
+          f"no failing row in {PENDING_FILE}, largest difference {largest}")
+    sys.exit(0 if passed else 1)
 
 
 if __name__ == "__main__":

@@ -24,6 +24,14 @@ set ::clock_tree_built  1
 read_sdc $::env(SDC_FILE)
 
 # ---------------------------------------------------------------- write
+# The router's timer by default times two inputs of a gate that carry one
+# signal as switching together, which makes such a gate faster on early
+# paths. The sign-off's timer and OpenSTA, which a chip reads the model
+# with, time each input alone. The model is written as the sign-off times
+# the block: at its default, seed_ready's hold read up to 41 ps above the
+# block's, through one sg13g2_a22oi_1 whose rise took 0.0807 ns for
+# 0.1138 ns (integration notes, section 9.3).
+set_joint_inputs 0
 set name ${design_name}_${mode}_${corner}
 set model $::env(OUT_DIR)/$name.lib
 write_timing_model -library_name $name -cell_name $design_name $model
