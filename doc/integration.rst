@@ -226,8 +226,9 @@ macro.
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
 routed design and then reads each of them back in a session that did not
-write it. The figures in this section are from ``make handoff`` on the build of run
-R23 (commit c31f690), and the sign-off figures are from that run.
+write it. The figures in this section are from ``make handoff`` of commit
+0bb698e on the build of run R24, whose layout is release 1.1's, and the
+sign-off figures are from run R23.
 
 The views are listed below.
 
@@ -271,14 +272,14 @@ netlist, the slow libraries and the slow parasitics. The results are below.
 Mode   Period   Unconstrained Held by    Worst setup   Sign-off     Difference Limit
        (ns)     endpoints     the mode   read (ns)     (ns)         (ns)       (ns)
 ====== ======== ============= ========== ============= ============ ========== ========
-func   8.0      0             0          +0.446        +0.473       0.026      0.160
-off    8.0      0             36,944     +0.283        +0.324       0.041      0.160
-shift  50.0     0             0          +21.956       +22.021      0.065      1.000
+func   8.0      0             0          +0.408        +0.396       0.012      0.160
+off    8.0      0             37,040     +0.369        +0.401       0.032      0.160
+shift  50.0     0             0          +22.816       +22.855      0.038      1.000
 ====== ======== ============= ========== ============= ============ ========== ========
 
-The limit is 2% of the clk_core period. The read-back lies below sign-off in
-every mode because the sign-off command extracts the parasitics again with
-its own rules. In off, 36,944 endpoints lie on seeder registers whose clock
+The limit is 2% of the clk_core period. The read-back differs from sign-off
+in every mode because the sign-off command extracts the parasitics again with
+its own rules. In off, 37,040 endpoints lie on seeder registers whose clock
 the closed seed clock gate holds. hresetn and rst_core_n have no input delay
 in any mode and are timed by their set_max_delay bound alone.
 
@@ -304,7 +305,7 @@ south edge          every signal pin touches the south edge
 pin order           west to east as in section 2.3 of the interface specification
 Metal1 to Metal5    blocked over the whole die
 TopMetal1           blocked over every grid shape of the DEF, nowhere else, and not
-                    over a tap (263 rectangles over 247 grid shapes)
+                    over a tap (258 rectangles over 242 grid shapes)
 TopMetal2           not named anywhere in the abstract
 =================== ====================================================================
 
@@ -312,8 +313,18 @@ TopMetal2           not named anywhere in the abstract
 -----------------
 
 The models are written by the router's timer, one session a corner, from the
-constraints without their driving cell. That writer puts the derates into
-the setup and hold arcs but left them out of the clock-to-output and clock
+constraints without their driving cell, and with each input of a gate timed
+alone, as the sign-off's timer (OpenSTA) times the block. At its default the
+router's timer times two inputs of a gate that carry one signal as
+switching together, which speeds such a gate on an early path: written so,
+release 1.1's models read the hold of seed_ready up to 41 ps above the
+block's and that of the AHB inputs up to 4.3 ps above (run R23). On the hold
+path of seed_ready one sg13g2_a22oi_1, whose A1 and B2 come from one select
+signal, took 0.0807 ns in the router's timer and 0.1138 ns in OpenSTA at
+slow; with each input timed alone the router's timer gives 0.1138 ns too
+(run R24). Which reading is nearer the silicon was not established.
+
+The writer puts the derates into the setup and hold arcs but left them out of the clock-to-output and clock
 tree delays, which then read 5% short at late and 5% long at early against
 the signed-off block (0.24 ns on hit_ready at slow). The hand-off step now
 scales those delays by the constraints' factors, 1.05 on the late tables
@@ -355,20 +366,11 @@ and that of OpenSTA on the same parasitics. The delay behind a
 clock-to-output or latency value is the value itself, and behind setup and
 hold it is the clock's latest latency, since those are differences of it.
 
-The figures from here on are from ``make handoff`` on the build of run R23,
-release 1.1's layout. On it 24 of the 456 comparisons exceed their limits,
-all of them hold. The model's hold of seed_ready lies up to 38.7 ps above
-the block's at the table start and 40.9 ps at the drive and load. On its
-hold path the timer that writes the model and OpenSTA give the rise of one
-sg13g2_a22oi_1 33 ps apart at slow (0.0815 against 0.1146 ns, at 4 fF), and
-the timer's own analysis of the block gives the model's value exactly, so
-the model is true to its writer and the two timers disagree on that cell.
-The model is the more pessimistic, so a chip that times against it gives
-the block more hold than it needs. The AHB inputs' hold exceeds its limit by
-up to 0.4 ps at typical and slow, which was not traced to a cell. These rows
-stay failing rows of the comparison and are reported as open, with their
-reasons, from ``signoff/pending``. Release 1.0's models passed all 456
-comparisons.
+With the models of run R24 all 456 comparisons pass. The largest
+difference is 11.1 ps at the table start (the AHB clock to output at slow)
+and 22.0 ps at the drive and load (the scan setup on clk_core at slow).
+Release 1.0's models also passed all 456; release 1.1's first models, at
+the router's default, failed 24 hold rows (run R23).
 
 In the drive context the driving cells carry the constraints' derates on
 both sides, and the model's instance has a derate of 1.0, as a chip sets it.
@@ -401,18 +403,18 @@ how much of the driver's transition and of the load reaches the first cells,
 so it can move a value by no more than the whole effect that the table gives
 them. At slow the allowance grows by 0.11 to 0.17 ns for clock to output,
 more than half of it from the 20 fF load, and by 9 to 77 ps for the other
-values. Apart from the listed hold rows, the largest difference used 73% of
-its limit at release 1.0.
+values. The largest difference used 91% of its limit (the scan outputs'
+clock to output on hclk at slow in shift, 9.0 of 9.9 ps), against 73% at
+release 1.0.
 
-The full comparison for func at slow is below. Rows marked open are listed
-in ``signoff/pending``.
+The full comparison for func at slow is below.
 
 ====== ========= ======================= ========= ========= =========== ==========
 Group  Clock     Quantity                Block     Model     Difference  Limit
                                          (ns)      (ns)      (ps)        (ps)
 ====== ========= ======================= ========= ========= =========== ==========
 hit\_  clk_core  setup                   0.1654    0.1655    0.1         15.9
-hit\_  clk_core  hold                    2.1007    2.1041    3.4         15.9
+hit\_  clk_core  hold                    2.1007    2.1008    0.1         15.9
 hit\_  clk_core  clock to output, late   4.7746    4.7788    4.2         24.0
 hit\_  clk_core  clock to output, early  4.1582    4.1583    0.1         20.9
 win\_  clk_core  setup                   -0.0871   -0.0866   0.5         15.9
@@ -420,11 +422,11 @@ win\_  clk_core  hold                    2.1215    2.1213    -0.2        15.9
 win\_  clk_core  clock to output, late   4.0311    4.0355    4.4         20.3
 win\_  clk_core  clock to output, early  3.6076    3.6077    0.1         18.1
 seed\_ clk_core  setup                   1.0107    1.0105    -0.2        15.9
-seed\_ clk_core  hold                    2.0145    2.0532    38.7        15.9 (open)
+seed\_ clk_core  hold                    2.0145    2.0141    -0.4        15.9
 seed\_ clk_core  clock to output, late   4.7617    4.7626    0.9         23.9
 seed\_ clk_core  clock to output, early  3.4307    3.4308    0.1         17.3
 ahb\_  hclk      setup                   3.3690    3.3705    1.5         3.9
-ahb\_  hclk      hold                    0.2311    0.2354    4.3         3.9 (open)
+ahb\_  hclk      hold                    0.2311    0.2311    0.0         3.9
 ahb\_  hclk      clock to output, late   6.3411    6.3521    11.0        31.8
 ahb\_  hclk      clock to output, early  1.4720    1.4723    0.3         7.5
 scan\_ clk_core  setup                   -0.3140   -0.3138   0.2         15.9
@@ -444,7 +446,7 @@ Group  Clock     Quantity                Block     Model     Difference  Limit
                                          (ns)      (ns)      (ps)        (ps)
 ====== ========= ======================= ========= ========= =========== ==========
 hit\_  clk_core  setup                   0.1422    0.1400    -2.2        24.8
-hit\_  clk_core  hold                    2.1429    2.1497    6.8         36.8
+hit\_  clk_core  hold                    2.1429    2.1465    3.6         36.8
 hit\_  clk_core  clock to output, late   4.9555    4.9601    4.6         164.5
 hit\_  clk_core  clock to output, early  4.3110    4.3131    2.1         138.8
 win\_  clk_core  setup                   -0.1064   -0.1083   -1.9        24.2
@@ -452,11 +454,11 @@ win\_  clk_core  hold                    2.1664    2.1695    3.1         40.4
 win\_  clk_core  clock to output, late   4.2099    4.2149    5.0         158.8
 win\_  clk_core  clock to output, early  3.7582    3.7594    1.2         132.9
 seed\_ clk_core  setup                   0.9850    0.9829    -2.1        30.0
-seed\_ clk_core  hold                    2.0422    2.0831    40.9        29.4 (open)
+seed\_ clk_core  hold                    2.0422    2.0440    1.8         29.4
 seed\_ clk_core  clock to output, late   4.9466    4.9511    4.5         171.6
 seed\_ clk_core  clock to output, early  3.5812    3.5844    3.2         133.9
 ahb\_  hclk      setup                   3.3443    3.3432    -1.1        15.6
-ahb\_  hclk      hold                    0.2687    0.2762    7.5         23.0
+ahb\_  hclk      hold                    0.2687    0.2719    3.2         23.1
 ahb\_  hclk      clock to output, late   6.5171    6.5230    5.9         164.5
 ahb\_  hclk      clock to output, early  1.6291    1.6326    3.5         133.1
 scan\_ clk_core  setup                   -0.2006   -0.1786   22.0        51.5
@@ -471,30 +473,30 @@ clock  hclk      latency, most           0.8481    0.8525    4.4         47.8
 
 scan_out is held low in func and off, so it has no clock-to-output arc
 there. The largest difference of each kind in every mode, corner and context
-is below, out of 456 comparisons, 24 of them open.
+is below, out of 456 comparisons, all of which pass.
 
 ====== ======= ======= ========== ========== ================= ==========
 Mode   Corner  Context Setup (ps) Hold (ps)  Clock to output   Latency
                                              (ps)              (ps)
 ====== ======= ======= ========== ========== ================= ==========
-func   slow    start   1.5        38.7       11.0              0.4
-func   slow    drive   22.0       40.9       5.9               4.4
-func   typical start   1.2        24.9       4.2               0.3
-func   typical drive   20.4       27.1       5.0               4.1
-func   fast    start   0.6        15.9       2.5               0.2
-func   fast    drive   12.6       17.7       3.9               3.2
-off    slow    start   1.5        38.7       11.0              0.1
-off    slow    drive   3.3        40.9       5.9               4.7
-off    typical start   0.3        24.9       4.2               0.2
-off    typical drive   2.8        27.1       5.0               4.1
-off    fast    start   0.3        15.9       2.5               0.1
-off    fast    drive   2.2        17.7       3.9               3.0
-shift  slow    start   1.5        38.7       11.1              0.4
-shift  slow    drive   22.0       40.9       12.8              4.4
-shift  typical start   1.2        24.8       4.1               0.3
-shift  typical drive   20.4       27.0       6.8               4.1
-shift  fast    start   0.6        15.9       2.9               0.2
-shift  fast    drive   12.6       17.7       4.0               3.2
+func   slow    start   1.5        0.6        11.0              0.4
+func   slow    drive   22.0       5.1        5.9               4.4
+func   typical start   1.2        0.3        4.2               0.3
+func   typical drive   20.4       3.7        5.0               4.1
+func   fast    start   0.6        0.3        2.5               0.2
+func   fast    drive   12.6       3.1        3.9               3.2
+off    slow    start   1.5        0.5        11.0              0.1
+off    slow    drive   3.3        3.7        5.9               4.7
+off    typical start   0.3        0.3        4.2               0.2
+off    typical drive   2.8        3.3        5.0               4.1
+off    fast    start   0.3        0.3        2.5               0.1
+off    fast    drive   2.2        2.5        3.9               3.0
+shift  slow    start   1.5        0.6        11.1              0.4
+shift  slow    drive   22.0       5.1        12.8              4.4
+shift  typical start   1.2        0.3        4.1               0.3
+shift  typical drive   20.4       3.7        6.8               4.1
+shift  fast    start   0.6        0.3        2.9               0.2
+shift  fast    drive   12.6       3.1        4.0               3.2
 ====== ======= ======= ========== ========== ================= ==========
 
 9.4 Read-back sessions
@@ -547,9 +549,9 @@ The limitations below stand at release 1.1.
   Woodbridge-TRS implementation plan gives the reason for each. Four rest
   on proofs on the RTL, one of them under an assumption on the ports that
   is not proved. The fifth changes only the timing of some output words.
-- The timing models' hold of seed_ready is up to 40.9 ps more pessimistic
-  than the block's, and the AHB hold up to 0.4 ps beyond its limit, because
-  two timers disagree on a cell (section 9.3). These rows are listed as open.
+- The timing models, like the sign-off, time each input of a gate alone.
+  The router's timer, which times inputs that carry one signal as switching
+  together, reads the hold of seed_ready up to 41 ps worse (section 9.3).
 - Hold at the fast corner is +0.036 ns in func and shift, against +0.121 ns
   at release 1.0.
 - Clock insertion is 2.93 ns at slow against the plan's 2 ns. Skew and slew

@@ -37,6 +37,7 @@ R20  3d5e12e    sign-off  +0.324    0.00      +0.121 n/a       0     103,948    
 R21  3d5e12e    power     n/a       n/a       n/a    n/a       n/a   103,948     power of 1.0 by group and unit 
 R22  c3add47    power     n/a       n/a       n/a    0 short   0     84,409      clock tree trials of 1.1       
 R23  c31f690    sign-off  +0.396    0.00      +0.036 n/a       0     84,409      release 1.1 sign-off           
+R24  0bb698e    views     n/a       n/a       n/a    n/a       0     84,409      views as sign-off times them   
 ==== ========== ========= ========= ========= ====== ========= ===== =========== ================================
 
 R1 is at six lanes, on the working copy before commit 5534d65 with LANES = 6,
@@ -61,3 +62,7 @@ reference event on the same build. R22 holds the clock-tree trials of
 release 1.1, each through the routed ECO and a power run, on the RTL of
 commit c3add47 with the flow of later commits. R23 is release 1.1: ``make
 signoff`` and the ``--release`` run on a fresh clone of commit c31f690.
+R24 is ``make ci`` on a fresh clone of commit cf06446, whose layout is
+release 1.1's, and then ``make handoff`` of commit 0bb698e on that build:
+the timing models written with each gate input timed alone, and the
+probes of the hold margin between global and detailed route.

@@ -29,9 +29,11 @@ the slow, typical and fast corners, with the new goal of at most 100 mW at
 full occupancy, and every own check passes on the same build. `signoff run
 signoff/woodbridge_trs.toml --release --out build/signoff/release` passes on
 it. runs/signoff.csv holds R23's figures. The commits after c31f690 change
-only documents, records, `signoff/pending` and the model comparison's
-reading of it (listed misses are reported as open). CI of commit 0205a04
-(clean clone, empty HOME) passed in 44 minutes.
+no input of the layout or of its sign-off: they change documents, records,
+`signoff/pending`, the model comparison, and the hand-off step, which since
+commit 0bb698e writes the timing models with each gate input timed alone,
+as the sign-off times the block (run R24). CI of commit cf06446 (clean
+clone, empty HOME) passed in 18 minutes (run R24).
 
 **Release 1.0, commit 384e203** (run R18), stays as it was signed off. To
 rebuild it, check out that commit in a clean clone and run `make signoff
@@ -63,7 +65,7 @@ runs/r23_release_1_1.rst compares the two releases.
 | DRC, LVS, routing, antennas | clean | clean; extra rules run once (R19), 0 markers; met | clean; extra rules not run on this layout |
 | Equivalence | routed netlist equals the RTL | proved; met | proved by sign-off; met |
 | Bench, coverage, mutants | every run; 90%; 85% and 70% | 99.1% / 98.6%; 28 of 30 and 18 of 20; met | 99.1% / 98.6%; 28 of 30 and 17 of 20 (16 by the main bench); met, five survivors (below) |
-| Hand-off views | readable alone, true of the layout | all read-backs pass (CI of 8f93db8) | read-backs pass, with 24 of 456 model rows (seed_ and AHB hold) beyond their limits and listed open |
+| Hand-off views | readable alone, true of the layout | all read-backs pass (CI of 8f93db8) | all read-backs pass, 456 of 456 model comparisons within their limits (R24, views of 0bb698e on this layout) |
 
 ## Documents
 
@@ -135,6 +137,11 @@ checks, the power table by group, unit and rail with register loads
 (`flow/power_table.py`, runs R21 and R23), the plan's gating and clock-tree
 sections and their review (findings PR-1 to PR-9 in the design review, each
 with its run), and the proof `l3_write_entry` of the new surviving mutant.
+Closed after release 1.1, on its layout (run R24): the timing models' 24
+hold rows of seed_ and AHB that R23 listed open. The router's timer had
+written them timing two inputs of a gate that carry one signal as switching
+together, which the sign-off does not do; written with each input alone,
+every model comparison passes.
 Closed at release 1.0 and unchanged since: the second review's cases SR-4 to
 SR-6; the lane clock gate's rule, specified and checked by the bench, with
 every sub-check of the reload watch and of the lane clock-gate top seen to
@@ -151,9 +158,13 @@ Open:
 - Hold at the fast corner is +0.036 ns in func and shift, against +0.121 ns
   at release 1.0. It is met, but the worst paths run into the binner's
   gated bin counts (from `head` and the sequencer's queue words), and the
-  repair's hold margin of 0.08 ns was not reached on them (the flow's own
-  timer reads +0.029 ns after the ECO). Why the repair stops short there was
-  not found.
+  repair's hold margin of 0.08 ns is not left on them (the flow's own
+  timer reads +0.029 ns after the ECO). The repair runs on the global
+  routes, where it met its margin; routing then made the paths that are
+  worst after it faster, by 90 to 130 ps of hold at the three endpoints
+  probed, and the ECO repairs only negative slack (run R24). A repair to a
+  margin in the ECO would restore it; it changes the layout and was not
+  run.
 - The kit's extra DRC rules ran once on release 1.0's layout (run R19, 0
   markers in 5 h 35 min) and not on release 1.1's. The whole sign-off leaves
   them out at this size, and density is left to the chip, which adds the
