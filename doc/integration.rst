@@ -549,6 +549,9 @@ The limitations below stand at release 1.1.
   Woodbridge-TRS implementation plan gives the reason for each. Four rest
   on proofs on the RTL, one of them under an assumption on the ports that
   is not proved. The fifth changes only the timing of some output words.
+  At a release, where the design's own bench counts alone, a sixth
+  survives: lane 3's clock gate closed during the seed reset, which only
+  the lane clock-gate top sees (run R25).
 - The timing models, like the sign-off, time each input of a gate alone.
   The router's timer, which times inputs that carry one signal as switching
   together, reads the hold of seed_ready up to 41 ps worse (section 9.3).

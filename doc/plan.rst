@@ -1497,7 +1497,9 @@ Three of them now fail a run, as listed below.
        one EVENTS read shows
    * - A lane clock gate closed during reset
      - reset_all and cut of ``tb_lane_clock``
-     - the gate enable is low while ``rst_core_n`` is asserted
+     - the gate enable is low while ``rst_core_n`` is asserted. Only the
+       lane clock-gate top sees it: at a release, where the bench counts
+       alone, lane 3's instance of this mutant survives (run R25)
    * - A lane clock gate always open
      - reset_all and cut of ``tb_lane_clock``
      - the gate enable is still high after 48 empty cycles of the block

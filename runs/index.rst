@@ -38,6 +38,7 @@ R21  3d5e12e    power     n/a       n/a       n/a    n/a       n/a   103,948    
 R22  c3add47    power     n/a       n/a       n/a    0 short   0     84,409      clock tree trials of 1.1       
 R23  c31f690    sign-off  +0.396    0.00      +0.036 n/a       0     84,409      release 1.1 sign-off           
 R24  0bb698e    views     n/a       n/a       n/a    n/a       0     84,409      views as sign-off times them   
+R25  b80a7b6    sign-off  +0.396    0.00      +0.036 n/a       0     84,409      head sign-off, extra DRC rules 
 ==== ========== ========= ========= ========= ====== ========= ===== =========== ================================
 
 R1 is at six lanes, on the working copy before commit 5534d65 with LANES = 6,
@@ -66,3 +67,6 @@ R24 is ``make ci`` on a fresh clone of commit cf06446, whose layout is
 release 1.1's, and then ``make handoff`` of commit 0bb698e on that build:
 the timing models written with each gate input timed alone, and the
 probes of the hold margin between global and detailed route.
+R25 is ``make signoff`` and the ``--release`` run on a fresh clone of
+commit b80a7b6 with sign-off command 1.6d, on the same layout, and the
+kit's extra DRC rules on it.

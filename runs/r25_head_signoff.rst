@@ -1,0 +1,66 @@
+..  ============================================================================
+..  r25_head_signoff.rst : sign-off of release 1.1's layout at commit b80a7b6
+..  ============================================================================
+
+=====================================================
+R25: sign-off of release 1.1's layout at b80a7b6
+=====================================================
+
+1 Run
+=====
+
+A fresh clone of commit b80a7b6 passed ``.ci/run`` with an empty HOME in
+19 min. On its build, which routes the same DEF as the clone of R24
+(SHA-256 cfb583f128fa82b0...), these ran with sign-off command 1.6d:
+
+- ``make signoff THREADS=8`` (31 min): ``SIGNOFF PASS woodbridge_trs: 29
+  passed``, the record compared with runs/signoff.csv (26 of 26 figures),
+  and every own check passed (scan shift, four-state reset, seeder off,
+  clamps, BIST, clocks).
+- ``signoff run signoff/woodbridge_trs.toml -j 8 --release --out
+  build/signoff/release`` (29 min): ``SIGNOFF PASS woodbridge_trs: 29
+  passed``, the record compared.
+- ``signoff run signoff/woodbridge_trs_full_drc.toml -j 2 --only drc --out
+  build/signoff/full_drc``, the kit's DRC with its extra rules (section 4).
+- ``signoff run signoff/woodbridge_trs.toml --only lock``, in the working
+  checkout where the locked set lies beside it: ``PASS lock, 3 of 3``. The
+  clone lies elsewhere, so its runs found no locked set and marked lock as
+  not applicable.
+
+2 Figures
+=========
+
+The figures equal R23's record: power 90.026 mW, setup slack +0.396 ns,
+hold slack +0.036 ns, die 5,411,245 um2, 84,409 cells from synthesis, and
+the own clock check's clk_core arrivals 2.576 to 3.250 ns (0.674 ns apart)
+with hclk at 0.820 to 0.848 ns.
+
+3 Mutants
+=========
+
+Both runs drew the same mutants. ``make signoff`` counts the lane
+clock-gate top beside the bench and found five survivors: 18, 29, 91, 96
+and 98. The release run counts the design's own bench alone, as the
+command does at a release, and found a sixth, 90: ``~rst_n`` stuck at 0 in
+the enable of lane 3's clock gate, so that the gate is closed during the
+seed reset. The gate opens with the reset's release, and the bench sees no
+difference at the ports. The lane clock-gate top fails it, since the rule
+holds each lane gate open throughout ``rst_core_n``; why the bench cannot
+see it was not proved. The control set is 17 of 20 with that top
+and 16 of 20 by the bench alone, above the bar of 70% either way. R23's
+record counted 16 of 20 by the bench alone too, which implies the same
+sixth survivor in its release run, though its text names five.
+
+4 The kit's extra DRC rules
+===========================
+
+The run started at 04:23 on this build, on the GDS of the routed DEF
+above, and had not ended when this record was written; its deck of extra
+rules runs on one thread. Its result is not yet known.
+
+5 What was not checked
+======================
+
+Density was not checked, since the block carries no fill and the chip adds
+it. The macro RM_IHPSG13_1P_512x32_c2_bm_bist is a black box to DRC and
+LVS, as in every run of the project.

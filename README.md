@@ -33,7 +33,10 @@ no input of the layout or of its sign-off: they change documents, records,
 `signoff/pending`, the model comparison, and the hand-off step, which since
 commit 0bb698e writes the timing models with each gate input timed alone,
 as the sign-off times the block (run R24). CI of commit cf06446 (clean
-clone, empty HOME) passed in 18 minutes (run R24).
+clone, empty HOME) passed in 18 minutes (run R24). On a clean clone of
+commit b80a7b6, `make signoff THREADS=8` and the `--release` run both
+ended in SIGNOFF PASS again with sign-off command 1.6d, the record compared
+and every own check passing, on the same routed DEF (run R25).
 
 **Release 1.0, commit 384e203** (run R18), stays as it was signed off. To
 rebuild it, check out that commit in a clean clone and run `make signoff
@@ -64,7 +67,7 @@ runs/r23_release_1_1.rst compares the two releases.
 | Scan | every chain shifts, one clock and one domain each | 18 chains of up to 1,125 flops; met | 18 chains of up to 1,125 flops; met |
 | DRC, LVS, routing, antennas | clean | clean; extra rules run once (R19), 0 markers; met | clean; extra rules not run on this layout |
 | Equivalence | routed netlist equals the RTL | proved; met | proved by sign-off; met |
-| Bench, coverage, mutants | every run; 90%; 85% and 70% | 99.1% / 98.6%; 28 of 30 and 18 of 20; met | 99.1% / 98.6%; 28 of 30 and 17 of 20 (16 by the main bench); met, five survivors (below) |
+| Bench, coverage, mutants | every run; 90%; 85% and 70% | 99.1% / 98.6%; 28 of 30 and 18 of 20; met | 99.1% / 98.6%; 28 of 30 and 17 of 20 (16 by the main bench); met, five survivors and a sixth by the main bench alone (below) |
 | Hand-off views | readable alone, true of the layout | all read-backs pass (CI of 8f93db8) | all read-backs pass, 456 of 456 model comparisons within their limits (R24, views of 0bb698e on this layout) |
 
 ## Documents
@@ -177,7 +180,10 @@ Open:
   proofs (`make formal`). The BIST proof assumes scan_mode low and, without
   a proof, that the two input ports never stand exactly 32,768 events apart.
   The empty-bin mutant changes only output timing, which the specification
-  leaves free.
+  leaves free. At a release the command counts the design's own bench
+  alone, and a sixth survives there (run R25): lane 3's clock gate closed
+  during the seed reset (`~rst_n` stuck at 0 in its enable), which the lane
+  clock-gate top fails and the bench does not see at the ports.
 - The lane clock-gate rule is checked by a second testbench top, which the
   sign-off command counts for coverage and mutants but not at a release.
   On the RTL it judges each lane from its own pins as the plan states the
