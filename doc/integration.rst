@@ -563,8 +563,8 @@ The limitations below stand at release 1.1.
   2.0 uW. Power is 90.0 mW at full occupancy and 73.6 mW in the reference
   event, against 157.4 and 140.0 mW at release 1.0.
 - The whole sign-off runs the kit's DRC without its extra rules and
-  density at this size. The extra rules were run once on release 1.0's
-  layout and found no marker, and not on release 1.1's. Density is left to
-  the chip, which adds the fill.
+  density at this size. The extra rules were run once on each release's
+  layout and found no marker (runs R19 and R25). Density is left to the
+  chip, which adds the fill.
 - The models hold the block's derates, so the chip must not derate the
   block's instance again (section 9.3).

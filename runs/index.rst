@@ -69,4 +69,4 @@ the timing models written with each gate input timed alone, and the
 probes of the hold margin between global and detailed route.
 R25 is ``make signoff`` and the ``--release`` run on a fresh clone of
 commit b80a7b6 with sign-off command 1.6d, on the same layout, and the
-kit's extra DRC rules on it.
+kit's extra DRC rules on it, which found no marker.

@@ -54,9 +54,23 @@ sixth survivor in its release run, though its text names five.
 4 The kit's extra DRC rules
 ===========================
 
-The run started at 04:23 on this build, on the GDS of the routed DEF
-above, and had not ended when this record was written; its deck of extra
-rules runs on one thread. Its result is not yet known.
+``signoff run signoff/woodbridge_trs_full_drc.toml -j 2 --only drc`` ran on
+this build's GDS from 04:18 to 06:38 (8,414 s) and ended with ``PASS drc,
+3 of 3 items passed``; the command's verdict was SIGNOFF PARTIAL, as for
+any run with ``--only``. No deck found a marker.
+
+=========================== ============== =========== ==========================
+Deck                        Threads        Time (s)    Markers
+=========================== ============== =========== ==========================
+main rules (front)          2              495         0
+wells                       1              453         0
+back-end rules              2              499         0
+extra rules (maximal set,   1              8,043       0 (292 rule results, all
+recommended rules included)                            0 errors)
+=========================== ============== =========== ==========================
+
+The GDS and database items passed as well. So release 1.1's layout is clean
+under the kit's extra rules too, as release 1.0's was in run R19.
 
 5 What was not checked
 ======================

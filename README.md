@@ -65,7 +65,7 @@ runs/r23_release_1_1.rst compares the two releases.
 | Clamps | every crossing passes a clamp | 106 clamps; met | 106 clamps; met |
 | BIST on the final netlist | all 16 macros pass | pass; met | pass; met |
 | Scan | every chain shifts, one clock and one domain each | 18 chains of up to 1,125 flops; met | 18 chains of up to 1,125 flops; met |
-| DRC, LVS, routing, antennas | clean | clean; extra rules run once (R19), 0 markers; met | clean; extra rules not run on this layout |
+| DRC, LVS, routing, antennas | clean | clean; extra rules run once (R19), 0 markers; met | clean; extra rules run once (R25), 0 markers; met |
 | Equivalence | routed netlist equals the RTL | proved; met | proved by sign-off; met |
 | Bench, coverage, mutants | every run; 90%; 85% and 70% | 99.1% / 98.6%; 28 of 30 and 18 of 20; met | 99.1% / 98.6%; 28 of 30 and 17 of 20 (16 by the main bench); met, five survivors and a sixth by the main bench alone (below) |
 | Hand-off views | readable alone, true of the layout | all read-backs pass (CI of 8f93db8) | all read-backs pass, 456 of 456 model comparisons within their limits (R24, views of 0bb698e on this layout) |
@@ -145,6 +145,9 @@ hold rows of seed_ and AHB that R23 listed open. The router's timer had
 written them timing two inputs of a gate that carry one signal as switching
 together, which the sign-off does not do; written with each input alone,
 every model comparison passes.
+Also closed on release 1.1's layout: the kit's extra DRC rules, run once
+as at release 1.0, with no marker (run R25, 2 h 20 min; run R19 for 1.0,
+5 h 35 min).
 Closed at release 1.0 and unchanged since: the second review's cases SR-4 to
 SR-6; the lane clock gate's rule, specified and checked by the bench, with
 every sub-check of the reload watch and of the lane clock-gate top seen to
@@ -168,10 +171,9 @@ Open:
   probed, and the ECO repairs only negative slack (run R24). A repair to a
   margin in the ECO would restore it; it changes the layout and was not
   run.
-- The kit's extra DRC rules ran once on release 1.0's layout (run R19, 0
-  markers in 5 h 35 min) and not on release 1.1's. The whole sign-off leaves
-  them out at this size, and density is left to the chip, which adds the
-  fill.
+- The whole sign-off leaves the kit's extra DRC rules and density out at
+  this size; the extra rules ran once on each release's layout (above).
+  Density is left to the chip, which adds the fill.
 - Five mutants survive the mutation check of release 1.1: the `bist_start`
   arm of `u_mbist.bist_hold`, the lanes' `~p1_keep` in `p1_done`, the
   merger's `~trailer_due` in `window_end`, lane 0's `current_present`, and
