@@ -27,6 +27,46 @@ A fresh clone of commit b80a7b6 passed ``.ci/run`` with an empty HOME in
   clone lies elsewhere, so its runs found no locked set and marked lock as
   not applicable.
 
+The check lines of the ``--release`` run, as the command printed them
+(excerpt of its output, lines cut at 100 characters; the lock line's
+reason is paraphrased)::
+
+    N/A   lock         (no locked set beside the clone; the command's path is left out here)
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  structure    7 of 7 items passed, 70 s
+    PASS  bench        16 of 16 items passed, 81 s
+    PASS  placement    3 of 3 items passed, 125 s
+    PASS  antenna      1 of 1 items passed, 152 s
+    PASS  crossings    12 of 12 items passed, 173 s
+    PASS  equiv        6 of 6 items passed, 247 s
+    PASS  coverage     3 of 3 items passed, 314 s
+    PASS  grid         9 of 9 items passed, 345 s
+    PASS  parasitics   3 of 3 items passed, 373 s
+    PASS  electrical   28 of 28 items passed, 375 s
+    PASS  slack        60 of 60 items passed, 380 s
+    PASS  corners      15 of 15 items passed, 418 s
+    PASS  macros       7 of 7 items passed, 609 s
+    PASS  clocks       24 of 24 items passed, 706 s
+    PASS  exceptions   3 of 3 items passed, 706 s
+    PASS  constrained  26 of 26 items passed, 706 s
+    PASS  sdc          30 of 30 items passed, 706 s
+    PASS  power        4 of 4 items passed, 1022 s
+    PASS  lvs          10 of 10 items passed, 1108 s
+    PASS  routing      6 of 6 items passed, 1367 s
+    PASS  gatesim      24 of 24 items passed, 1475 s
+    PASS  ir           3 of 3 items passed, 1538 s
+    PASS  drc          3 of 3 items passed, 1612 s
+    PASS  rtl          7 of 7 items passed, 1719 s
+    PASS  mutants      2 of 2 items passed, 1739 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS woodbridge_trs: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 2 Figures
 =========
 

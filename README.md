@@ -45,8 +45,11 @@ the same routed DEF).
 
 ## Targets and results
 
-Each column names its run and commit; runs/index.rst has every run, and
-runs/r23_release_1_1.rst compares the two releases.
+Each column names its run and commit; a cell that comes from a later run
+names it (R24 on commit 0bb698e, R25 on commit b80a7b6, both on release
+1.1's routed DEF). runs/index.rst has every run, and
+runs/r23_release_1_1.rst compares the two releases. Rows not marked met are
+open, and the list under "Closed and open" gives each open item.
 
 | Target | Requirement | Release 1.0 (R18, 384e203) | Release 1.1 (R23, c31f690) |
 |---|---|---|---|
@@ -59,8 +62,8 @@ runs/r23_release_1_1.rst compares the two releases.
 | Cells | about 100,000 | 103,948 synthesized; met | 84,409 synthesized; met |
 | Outline and utilization | 1.6 to 1, long edge south, 62%; die at most 5,650,000 um2 | 3001.44 x 1878.66 um (5,638,685 um2), 62.6%; met | 2939.52 x 1840.86 um (5,411,245 um2), 62.5%; met |
 | Static IR drop | under 2% at 1.25 x full-occupancy power | 0.55% at 157.4 mW, 0.69% at 1.25 x; met | 0.34% at 90.0 mW, 0.42% at 1.25 x; met |
-| Clock tree, sign-off | port skew within the bar | latency 3.12 ns, clock skew 0.321 ns, port-register skew 0.155 ns | latency 2.93 ns, clock skew 0.377 ns, port-register skew 0.134 ns |
-| Clock tree, own check | all clk_core sinks, slow | 2.727 to 3.365 ns, 0.639 ns apart | 2.576 to 3.250 ns, 0.674 ns apart |
+| Clock tree, sign-off | port skew within the bar | latency 3.12 ns, clock skew 0.321 ns, port-register skew 0.155 ns | latency 2.93 ns, clock skew 0.377 ns, port-register skew 0.134 ns; met (clocks check passes, R23 and R25) |
+| Clock tree, own check | all clk_core sinks, slow | 2.727 to 3.365 ns, 0.639 ns apart | 2.576 to 3.250 ns, 0.674 ns apart (R23, R25); no limit applies, own check passes |
 | Seeder-off four-state simulation | no unknown at always-on flops or ports | 106 outputs unknown, clean; met | 106 outputs unknown, 2,180 always-on inputs clean; met |
 | Clamps | every crossing passes a clamp | 106 clamps; met | 106 clamps; met |
 | BIST on the final netlist | all 16 macros pass | pass; met | pass; met |
