@@ -101,7 +101,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 LAYOUT_COMMON   = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/domains.tcl $(FLOW_DIR)/check_domains.tcl $(SDC_FILE) $(UPF_FILE) $(PIN_ORDER) tools/tools.mk
 floorplan_INPUTS = $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(LAYOUT_COMMON)
 pdn_INPUTS       = $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_DIR)/pdn.tcl $(LAYOUT_COMMON)
-place_INPUTS     = $(BUILD)/pdn/$(DESIGN).odb $(FLOW_DIR)/place.tcl $(LAYOUT_COMMON)
+place_INPUTS     = $(BUILD)/pdn/$(DESIGN).odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl $(LAYOUT_COMMON)
 cts_INPUTS       = $(BUILD)/place/$(DESIGN).odb $(FLOW_DIR)/cts.tcl $(LAYOUT_COMMON)
 grt_INPUTS       = $(BUILD)/cts/$(DESIGN).odb $(FLOW_DIR)/grt.tcl $(LAYOUT_COMMON)
 drt_INPUTS       = $(BUILD)/grt/$(DESIGN).odb $(FLOW_DIR)/drt.tcl $(LAYOUT_COMMON)
@@ -160,6 +160,22 @@ $(BUILD)/eco/$(DESIGN).gds: $(BUILD)/eco/$(DESIGN).odb $(FLOW_DIR)/gds.py
 	    $(PYTHON_EXE) $(FLOW_DIR)/gds.py > $(BUILD)/eco/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/eco/gds.log ; exit 1 ; }
 
+# Record of the ECO rounds, and the table of spare cells in the routed
+# design, checked against the one that placement wrote
+ECO_RECORD     := $(BUILD)/eco/eco_record.txt
+SPARE_TABLE    := $(BUILD)/eco/spare_cells.tsv
+SPARE_SUMMARY  := $(BUILD)/eco/spare_summary.txt
+eco: $(ECO_RECORD) $(SPARE_TABLE)
+
+$(ECO_RECORD): $(BUILD)/eco/$(DESIGN).odb $(FLOW_DIR)/eco_record.py
+	python3 $(FLOW_DIR)/eco_record.py $(BUILD)/eco --out $@
+
+$(SPARE_TABLE): $(BUILD)/eco/$(DESIGN).odb $(FLOW_DIR)/spare_table.tcl
+	IN_DB=$< SPARE_PLACED=$(BUILD)/place/spares.tsv SPARE_TABLE=$@ SPARE_SUMMARY=$(SPARE_SUMMARY) \
+	    $(PNR_RUN) -log $(BUILD)/eco/spare_table.log $(FLOW_DIR)/spare_table.tcl > /dev/null \
+	    || { grep -h "^spare_table: " $(BUILD)/eco/spare_table.log ; exit 1 ; }
+	grep -h "^spare_table: " $(BUILD)/eco/spare_table.log
+
 # ------------------------------------------------------------------ hand-off
 
 # Views for chip integration: a Liberty model for each mode and corner,
@@ -178,8 +194,10 @@ VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 VIEW_CORNER_FILES := $(foreach corner,$(VIEW_CORNERS),$(corner) {$(VIEW_LIB_$(corner))})
 VIEW_CHECKS    := check_view_sdc check_view_lef check_view_models check_upf
 
-handoff: $(VIEW_FILES) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_COPIES) $(VIEW_SDC_FILES)
+handoff: $(VIEW_FILES) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_COPIES) $(VIEW_SDC_FILES) $(SPARE_TABLE)
 	cp $(SDC_FILE) $(UPF_FILE) $(HANDOFF)/
+	cp $(SPARE_TABLE) $(HANDOFF)/$(DESIGN)_spares.tsv
+	cp $(SPARE_SUMMARY) $(HANDOFF)/$(DESIGN)_spares_summary.txt
 	$(MAKE) -j $(THREADS) $(VIEW_CHECKS)
 	@echo "handoff: $(words $(VIEW_FILES)) timing views, abstract, standalone constraints and routed design in $(HANDOFF)"
 

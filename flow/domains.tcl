@@ -274,3 +274,68 @@ proc join_physical_cells {} {
   }
   puts "domains: $joined fill and antenna cells joined the strip"
 }
+
+# ---------------------------------------------------------------- spares
+# A spare is a cell of the spare table whose every input is driven by a
+# tie cell and whose outputs reach no input, so that it carries no signal.
+proc is_tied_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        return 0
+      }
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [regexp {^sg13g2_tie(lo|hi)$} [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {!$tied || [llength [$net getBTerms]]} {
+        return 0
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [regexp {^sg13g2_tie(lo|hi)$} [[$inst getMaster] getName]] == 0} {
+          return 0
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# The spare table's instance names, from a table written by spares.tcl
+proc read_spare_table {file} {
+  set names [dict create]
+  set handle [open $file]
+  set header ""
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {$header eq ""} {
+      set header $fields
+      if {[lindex $header end] ne "instance"} {
+        error "spare table $file: no header ending in instance"
+      }
+      continue
+    }
+    if {[llength $fields] != [llength $header]} {
+      error "spare table $file: cannot read line '$line'"
+    }
+    dict set names [lindex $fields end] [lindex $fields 0]
+  }
+  close $handle
+  if {$header eq ""} {
+    error "spare table $file: empty"
+  }
+  return $names
+}

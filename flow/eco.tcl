@@ -48,27 +48,51 @@ proc cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# ---------------------------------------------------------------- record
+# Each round keeps the DEF it starts from, its worst hold paths at the fast
+# corner before and after, and the cells it adds; flow/eco_record.py then
+# names every net whose wiring changed between the DEFs, since the router
+# also moves neighbours and clock trunks that the repair did not touch.
+proc keep_def {name} {
+  file copy -force $::env(OUT_DIR)/$::design_name.def $::env(OUT_DIR)/$name.def
+}
+
+proc report_hold {name} {
+  report_checks -path_delay min -scene fast -group_path_count 20 -format end -digits 3 \
+    > $::env(OUT_DIR)/$name.hold.rpt
+}
+
 # ---------------------------------------------------------------- check
 # The routed design is saved as it stands before extraction, which drops
-# the router's patches. Each round of repair saves it again.
+# the router's patches. Each round of repair saves it again. A round runs
+# while setup misses or fast-corner hold lies under the flow's margin at
+# any endpoint, in the one constraint set that holds the func and shift
+# paths (scan enable free), and at most eco_rounds times.
 save
+keep_def round_0
 extract
 report_slack "routed"
+report_hold round_0
 
+set record [open $::env(OUT_DIR)/eco_rounds.tsv w]
+puts $record [join {round setup_slow hold_fast cells_added nets_destroyed router_violations} "\t"]
+set rounds_run 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_slack [worst_slack -max]
-  set hold_slack  [worst_slack -min]
-  if {$setup_slack >= 0 && $hold_slack >= 0} {
-    puts [expr {$round == 1 ? "eco: no setup or hold violation, the routed design is kept as it is" \
-                            : "eco: no setup or hold violation left"}]
+  set hold_slack  [worst_slack -min -scene fast]
+  if {$setup_slack >= 0 && $hold_slack >= $hold_margin} {
+    puts [expr {$round == 1 ? "eco: setup met and hold within its margin, the routed design is kept as it is" \
+                            : "eco: setup met and hold within its margin after round [expr {$round - 1}]"}]
     break
   }
   report_checks -path_delay max -slack_max 0 -group_path_count 5 -format end
-  report_checks -path_delay min -slack_max 0 -group_path_count 5 -format end
+  report_checks -path_delay min -scene fast -slack_max $hold_margin -group_path_count 5 -format end
 
   # ---------------------------------------------------------------- repair
   # Cells are recorded first, so that the nets of every new, resized or
   # moved cell are routed again and all other cells stay where they are.
+  # Hold is repaired to the margin wherever slack lies under it, not only
+  # where it is negative.
   remove_fillers
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -96,9 +120,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   set touched [dict create]
+  set added   {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    if {![dict exists $before $name]} {
+      lappend added $inst
+    } elseif {[dict get $before $name] eq [cell_state $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -114,19 +141,41 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: round $round, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets routed again"
+  set handle [open $::env(OUT_DIR)/round_$round.cells.tsv w]
+  puts $handle [join {instance cell x_um y_um} "\t"]
+  foreach inst $added {
+    lassign [$inst getLocation] x y
+    puts $handle [join [list [$inst getName] [[$inst getMaster] getName] \
+      [format %.2f [expr {double($x) / [$block getDbUnitsPerMicron]}]] \
+      [format %.2f [expr {double($y) / [$block getDbUnitsPerMicron]}]]] "\t"]
+  }
+  close $handle
+  puts "eco: round $round, [llength $added] cells added, [dict size $touched] nets routed again"
   global_route -end_incremental
 
   # ---------------------------------------------------------------- route
   detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -verbose 1
-  puts "eco: round $round, [detailed_route_num_drvs] router violations left"
+  set violations [detailed_route_num_drvs]
+  puts "eco: round $round, $violations router violations left"
   filler_placement $fill_cells
   join_physical_cells
   connect_supplies
   check_placement
   source $::env(FLOW_DIR)/check_domains.tcl
   save
+  keep_def round_$round
 
+  # ---------------------------------------------------------------- time again
   extract
   report_slack "round $round"
+  report_hold round_$round
+  puts $record [join [list $round [format %.3f [worst_slack -max -scene slow]] \
+    [format %.3f [worst_slack -min -scene fast]] [llength $added] [dict size $touched] $violations] "\t"]
+  set rounds_run $round
 }
+set hold_slack [worst_slack -min -scene fast]
+if {$hold_slack < $hold_margin} {
+  puts [format "eco: after %d rounds hold at fast is %.3f ns, under the margin of %.3f ns" \
+    $rounds_run $hold_slack $hold_margin]
+}
+close $record

@@ -79,10 +79,20 @@ connect_supplies
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $place_density
 
+# ---------------------------------------------------------------- spares
+# Spare clusters are fixed in both domains' rows now, before the chains
+# and the first legalization. A case may edit the loaded design or the
+# spare table here to show a fault.
+source $::env(FLOW_DIR)/spares.tcl
+if {[info exists ::env(PLACE_EDIT)] && $::env(PLACE_EDIT) ne ""} {
+  source $::env(PLACE_EDIT)
+}
+
 # ---------------------------------------------------------------- chains
 # Chains 0 to 15 take the seeder's flops, cut into a grid of equal counts
 # by place; chain 16 takes the strip's clk_core flops and chain 17 its hclk
-# flops. A synchronizer's first stage is chained straight into its own
+# flops. Flops of the spare table stay off the chains; each must be a
+# tied spare, and every other scan flop must end on a chain. A synchronizer's first stage is chained straight into its own
 # second stage, so that no chain ends on it and its output reaches nothing
 # but that stage.
 proc flop_xy {inst} {
@@ -115,11 +125,21 @@ puts "place: [dict size $second_of] synchronizer stages kept ahead of their seco
 foreach chain_name {seed strip_core strip_bus} {
   set units($chain_name) {}
 }
+set scan_flops  0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![dict exists $scan_masters [[$inst getMaster] getName]]} {
     continue
   }
   set name [$inst getName]
+  incr scan_flops
+  if {[dict exists $spare_names $name]} {
+    if {![is_tied_spare $inst]} {
+      error "place: the spare table lists $name, which is not a tied spare"
+    }
+    incr spare_flops
+    continue
+  }
   if {[dict exists $followers $name]} {
     continue
   }
@@ -305,7 +325,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$port_buffer findITerm A] connect $gated
   [$port_buffer findITerm X] connect $out_net
 }
-puts "place: $flops_chained flops stitched into $scan_chains chains"
+puts "place: $flops_chained flops stitched into $scan_chains chains, $spare_flops spare flops left off them"
+if {$flops_chained != $scan_flops - $spare_flops} {
+  error "place: [expr {$scan_flops - $spare_flops - $flops_chained}] functional scan flops are on no chain"
+}
 foreach chain_name {seed strip_core strip_bus} {
   puts "place: [llength $units($chain_name)] units on the $chain_name chains"
 }

@@ -95,7 +95,7 @@ set cell_ground_pin      VSS
 set macro_power_pins     {VDD! VDDARRAY!}
 set macro_ground_pins    {VSS!}
 # Cells that may take a seeder signal into the strip
-set clamp_pattern        {^u_iso_(lo|hi)\M|^scan_clamp_}
+set clamp_pattern        {^u_iso_(lo|hi)\M|^scan_clamp_|^spare_iso_(lo|hi)_}
 
 # ---------------------------------------------------------------- pins
 set pin_order_file       doc/interface.rst
@@ -194,6 +194,31 @@ set iso_clamp_pattern    {^u_iso_lo\M}
 set sync_first_pattern   {stage1}
 set snake_rows           10
 set snake_band           [expr {$snake_rows * $row_height}]
+
+# ---------------------------------------------------------------- spares
+# Spare clusters for a later metal-only change, derived in the
+# implementation plan's section on ECO provision: the mix of one cluster
+# (cell, count), the grid pitch of the seeder's clusters in both
+# directions and that of the strip's along its length. Each tie cell holds
+# at most eight inputs, the kit's fanout limit. A strip cluster's AND2 and
+# OR2 are named as clamps, so that a crossing added later passes the clamp
+# checks.
+set spare_seed_mix {
+  sg13g2_inv_1 2  sg13g2_buf_2 1  sg13g2_buf_4 1  sg13g2_nand2_1 2  sg13g2_nor2_1 2
+  sg13g2_a21o_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_xor2_1 1  sg13g2_xnor2_1 1
+  sg13g2_mux2_1 1  sg13g2_sdfrbpq_1 2
+}
+set spare_strip_mix {
+  sg13g2_and2_1 2  sg13g2_or2_1 1  sg13g2_inv_1 2  sg13g2_buf_2 1  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2  sg13g2_a21o_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_xor2_1 1
+  sg13g2_mux2_1 1  sg13g2_sdfrbpq_1 3
+}
+set spare_seed_pitch      250.0
+set spare_strip_pitch     370.0
+set spare_tie_cell        sg13g2_tielo
+set spare_tie_fanout      8
+set spare_clamp_high_cell sg13g2_or2_1
+set spare_pattern         {^spare_}
 
 # ---------------------------------------------------------------- place
 # The check allows the placed design four points over the target before
@@ -303,4 +328,7 @@ proc extract_corners {spef corners} {
 }
 
 # ---------------------------------------------------------------- eco
-set eco_rounds           2
+# Routing moves neighbours and clock trunks whatever the ECO touches, so
+# each round is extracted and timed again, and rounds repeat until hold at
+# the fast corner keeps its margin or three have run.
+set eco_rounds           3

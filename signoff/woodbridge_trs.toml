@@ -60,6 +60,13 @@ to_ns    = "power_to_ns"
 figure = "power_mw"
 max    = 100
 
+# Release 1.2 keeps hold margin on the routed design: the worst hold slack,
+# with the specification's 50 ps hold uncertainty in it, stays at 50 ps or
+# more in every mode at every corner.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.05
+
 # ---------------------------------------------------------------- decks
 
 [decks]
