@@ -351,16 +351,16 @@ check_view_models_drive_bad: $(VIEW_CHECK_DIR)/models/block_func_slow_start.tsv 
 # netlist, and whole by a recorder of its commands. The bad case turns the
 # high clamps' value to 0.
 TIMER_RUN      := openroad -no_init -no_splash -exit
-UPF_CHECK       = CLAMPS_LOW=104 CLAMPS_HIGH=2 NETLIST_IN=$(HANDOFF)/$(DESIGN).v
+UPF_CHECK       = CLAMPS_LOW=104 CLAMPS_HIGH=2 NETLIST_IN=$(HANDOFF)/$(DESIGN).v SPARE_TABLE=$(SPARE_TABLE)
 
-check_upf: $(HANDOFF)/$(DESIGN).v $(UPF_FILE) $(FLOW_DIR)/check_upf.tcl
+check_upf: $(HANDOFF)/$(DESIGN).v $(UPF_FILE) $(FLOW_DIR)/check_upf.tcl $(SPARE_TABLE)
 	mkdir -p $(BUILD)/checks/upf
 	$(UPF_CHECK) UPF_IN=$(UPF_FILE) OUT_DIR=$(BUILD)/checks/upf \
 	    $(TIMER_RUN) $(FLOW_DIR)/check_upf.tcl > $(BUILD)/checks/upf/upf.log 2>&1 \
 	    || { grep -h "check_upf: " $(BUILD)/checks/upf/upf.log ; exit 1 ; }
 	grep -h "^check_upf: passed" $(BUILD)/checks/upf/upf.log
 
-check_upf_bad: $(HANDOFF)/$(DESIGN).v $(UPF_FILE) $(FLOW_DIR)/check_upf.tcl
+check_upf_bad: $(HANDOFF)/$(DESIGN).v $(UPF_FILE) $(FLOW_DIR)/check_upf.tcl $(SPARE_TABLE)
 	mkdir -p $(BUILD)/checks/upf_bad
 	sed -f tests/cases/upf_bad/edit.sed $(UPF_FILE) > $(BUILD)/checks/upf_bad/$(DESIGN).upf
 	if $(UPF_CHECK) UPF_IN=$(BUILD)/checks/upf_bad/$(DESIGN).upf OUT_DIR=$(BUILD)/checks/upf_bad \
@@ -427,15 +427,15 @@ bad_cases: power_table_bad
 
 CHECK_DB ?= $(BUILD)/$(LAST_STAGE)/$(DESIGN).odb
 
-check_floorplan: $(CHECK_DB)
+check_floorplan: $(CHECK_DB) $(SPARE_TABLE)
 	mkdir -p $(BUILD)/checks
-	IN_DB=$(CHECK_DB) OUT_DIR=$(BUILD)/checks $(PNR_RUN) -log $(BUILD)/checks/floorplan.log \
+	IN_DB=$(CHECK_DB) OUT_DIR=$(BUILD)/checks SPARE_TABLE=$(SPARE_TABLE) $(PNR_RUN) -log $(BUILD)/checks/floorplan.log \
 	    $(FLOW_DIR)/check_floorplan.tcl
 
 # The same check on a layout with one pin moved to the east edge must fail.
-check_floorplan_bad: $(CHECK_DB)
+check_floorplan_bad: $(CHECK_DB) $(SPARE_TABLE)
 	mkdir -p $(BUILD)/checks/bad
-	! IN_DB=$(CHECK_DB) OUT_DIR=$(BUILD)/checks/bad CHECK_EDIT=tests/cases/floorplan_bad/move_pin.tcl \
+	! IN_DB=$(CHECK_DB) OUT_DIR=$(BUILD)/checks/bad SPARE_TABLE=$(SPARE_TABLE) CHECK_EDIT=tests/cases/floorplan_bad/move_pin.tcl \
 	    $(PNR_RUN) -log $(BUILD)/checks/bad/floorplan.log $(FLOW_DIR)/check_floorplan.tcl
 	grep -q "pin-sides    FAIL" $(BUILD)/checks/bad/check_floorplan.rpt
 
@@ -592,6 +592,7 @@ ci:
 	$(MAKE) check_route_bad
 	$(MAKE) early
 	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan_spare_bad check_floorplan_room_bad check_stitch_bad check_scan_spare_bad
 	$(MAKE) equivalence
 	$(MAKE) handoff
 

@@ -14,11 +14,12 @@ CHECK_SPEF     ?= $(wildcard $(BUILD)/$(LAST_STAGE)/$(DESIGN).slow.spef)
 SIM_VIEWS       = python3 checks/sim_views.py $(1) --top $(DESIGN) --lib $(LIB_SLOW) --lib $(SRAM_LIB_SLOW)
 OWN_CHECKS     := check_scan check_xprop check_seed_off check_clamps check_bist check_clocks
 CASES          := tests/cases
+SPARE_CASES    := check_scan_spare_bad check_floorplan_spare_bad check_floorplan_room_bad check_stitch_bad
 
-.PHONY: own_checks bad_cases $(OWN_CHECKS) $(addsuffix _bad,$(OWN_CHECKS)) check_clamps_buffer_bad
+.PHONY: own_checks bad_cases $(OWN_CHECKS) $(addsuffix _bad,$(OWN_CHECKS)) check_clamps_buffer_bad $(SPARE_CASES)
 
 own_checks: $(OWN_CHECKS)
-bad_cases: $(addsuffix _bad,$(OWN_CHECKS)) check_clamps_buffer_bad
+bad_cases: $(addsuffix _bad,$(OWN_CHECKS)) check_clamps_buffer_bad $(SPARE_CASES)
 
 # ------------------------------------------------------------------ netlists
 
@@ -69,19 +70,31 @@ pnr_fails = grep -h "^$(1): " $(2) || true ; \
 
 # ------------------------------------------------------------------ scan shift
 
-# $(1) folder, $(2) netlist
+# $(1) folder, $(2) netlist. The flops of the spare table stay off the
+# chains.
 define scan_views
 	mkdir -p $(1) && rm -f $(1)/*.svh $(1)/*.rpt $(1)/sim.log
-	$(call SIM_VIEWS,chains) --netlist $(2) --out $(1)
+	$(call SIM_VIEWS,chains) --netlist $(2) --out $(1) --spares $(SPARE_TABLE)
 endef
 
-check_scan: $(CHECK_NETLIST)
+check_scan: $(CHECK_NETLIST) $(SPARE_TABLE)
 	$(call scan_views,$(CHECK_DIR)/scan,$<)
 	$(call sim_passes,tb_scan_shift,$(CHECK_DIR)/scan,$<,check_scan)
 
-check_scan_bad: $(CHECK_DIR)/scan_bad/$(DESIGN).v
+check_scan_bad: $(CHECK_DIR)/scan_bad/$(DESIGN).v $(SPARE_TABLE)
 	$(call scan_views,$(CHECK_DIR)/scan_bad,$<)
 	$(call sim_fails,tb_scan_shift,$(CHECK_DIR)/scan_bad,$<,check_scan,$(CASES)/scan_bad/expected.txt)
+
+# A functional flop taken off chain 0 must count as unchained beside the
+# spares. The chain views fail before any simulation.
+check_scan_spare_bad: $(CHECK_NETLIST) $(SPARE_TABLE)
+	mkdir -p $(CHECK_DIR)/scan_spare_bad && rm -f $(CHECK_DIR)/scan_spare_bad/*.svh
+	python3 $(CASES)/scan_spare_bad/unchain_flop.py $< $(DESIGN) $(LIB_SLOW) $(SRAM_LIB_SLOW) \
+	    > $(CHECK_DIR)/scan_spare_bad/$(DESIGN).v
+	if $(call SIM_VIEWS,chains) --netlist $(CHECK_DIR)/scan_spare_bad/$(DESIGN).v --out $(CHECK_DIR)/scan_spare_bad \
+	    --spares $(SPARE_TABLE) > $(CHECK_DIR)/scan_spare_bad/views.log 2>&1 ; then \
+	    echo "check_scan: passed on a bad case" ; exit 1 ; fi
+	$(call pnr_fails,sim_views,$(CHECK_DIR)/scan_spare_bad/views.log,$(CASES)/scan_spare_bad/expected.txt)
 
 # ------------------------------------------------------------------ four-state after reset
 
@@ -115,25 +128,25 @@ check_seed_off_bad: $(CHECK_DIR)/seed_off_bad/$(DESIGN).v
 
 # ------------------------------------------------------------------ clamp trace
 
-check_clamps: $(CHECK_DB)
+check_clamps: $(CHECK_DB) $(SPARE_TABLE)
 	mkdir -p $(CHECK_DIR)/clamps
-	IN_DB=$(CHECK_DB) OUT_DIR=$(CHECK_DIR)/clamps $(PNR_RUN) -log $(CHECK_DIR)/clamps/clamps.log \
-	    $(FLOW_DIR)/check_clamps.tcl > /dev/null || { grep -h "^check_clamps: " $(CHECK_DIR)/clamps/clamps.log ; exit 1 ; }
+	IN_DB=$(CHECK_DB) OUT_DIR=$(CHECK_DIR)/clamps SPARE_TABLE=$(SPARE_TABLE) \
+	    $(PNR_RUN) -log $(CHECK_DIR)/clamps/clamps.log $(FLOW_DIR)/check_clamps.tcl > /dev/null || { grep -h "^check_clamps: " $(CHECK_DIR)/clamps/clamps.log ; exit 1 ; }
 	grep -h "^check_clamps: " $(CHECK_DIR)/clamps/clamps.log
 	grep -q "^check_clamps: passed" $(CHECK_DIR)/clamps/clamps.log
 
-check_clamps_bad: $(CHECK_DB)
+check_clamps_bad: $(CHECK_DB) $(SPARE_TABLE)
 	mkdir -p $(CHECK_DIR)/clamps_bad
 	if IN_DB=$(CHECK_DB) OUT_DIR=$(CHECK_DIR)/clamps_bad CHECK_EDIT=$(CASES)/clamps_bad/bypass_clamp.tcl \
-	    $(PNR_RUN) -log $(CHECK_DIR)/clamps_bad/clamps.log $(FLOW_DIR)/check_clamps.tcl > /dev/null ; then \
+	    SPARE_TABLE=$(SPARE_TABLE) $(PNR_RUN) -log $(CHECK_DIR)/clamps_bad/clamps.log $(FLOW_DIR)/check_clamps.tcl > /dev/null ; then \
 	    echo "check_clamps: passed on a bad case" ; exit 1 ; fi
 	$(call pnr_fails,check_clamps,$(CHECK_DIR)/clamps_bad/clamps.log,$(CASES)/clamps_bad/expected.txt)
 
 # A second case: an always-on buffer between a seeder driver and its clamp
-check_clamps_buffer_bad: $(CHECK_DB)
+check_clamps_buffer_bad: $(CHECK_DB) $(SPARE_TABLE)
 	mkdir -p $(CHECK_DIR)/clamps_buffer_bad
 	if IN_DB=$(CHECK_DB) OUT_DIR=$(CHECK_DIR)/clamps_buffer_bad CHECK_EDIT=$(CASES)/clamps_buffer_bad/aon_buffer.tcl \
-	    $(PNR_RUN) -log $(CHECK_DIR)/clamps_buffer_bad/clamps.log $(FLOW_DIR)/check_clamps.tcl > /dev/null ; then \
+	    SPARE_TABLE=$(SPARE_TABLE) $(PNR_RUN) -log $(CHECK_DIR)/clamps_buffer_bad/clamps.log $(FLOW_DIR)/check_clamps.tcl > /dev/null ; then \
 	    echo "check_clamps: passed on a bad case" ; exit 1 ; fi
 	$(call pnr_fails,check_clamps,$(CHECK_DIR)/clamps_buffer_bad/clamps.log,$(CASES)/clamps_buffer_bad/expected.txt)
 
@@ -155,16 +168,48 @@ check_bist_bad: $(CHECK_NETLIST)
 
 # ------------------------------------------------------------------ clock tree and utilization
 
-check_clocks: $(CHECK_DB)
+check_clocks: $(CHECK_DB) $(SPARE_TABLE)
 	mkdir -p $(CHECK_DIR)/clocks
-	IN_DB=$(CHECK_DB) OUT_DIR=$(CHECK_DIR)/clocks CHECK_SPEF=$(CHECK_SPEF) $(PNR_RUN) -log $(CHECK_DIR)/clocks/clocks.log \
-	    $(FLOW_DIR)/check_clocks.tcl > /dev/null || { grep -h "^check_clocks: " $(CHECK_DIR)/clocks/clocks.log ; exit 1 ; }
+	IN_DB=$(CHECK_DB) OUT_DIR=$(CHECK_DIR)/clocks CHECK_SPEF=$(CHECK_SPEF) SPARE_TABLE=$(SPARE_TABLE) \
+	    $(PNR_RUN) -log $(CHECK_DIR)/clocks/clocks.log $(FLOW_DIR)/check_clocks.tcl > /dev/null || { grep -h "^check_clocks: " $(CHECK_DIR)/clocks/clocks.log ; exit 1 ; }
 	grep -h "^check_clocks: " $(CHECK_DIR)/clocks/clocks.log
 	grep -q "^check_clocks: passed" $(CHECK_DIR)/clocks/clocks.log
 
-check_clocks_bad: $(CHECK_DB)
+check_clocks_bad: $(CHECK_DB) $(SPARE_TABLE)
 	mkdir -p $(CHECK_DIR)/clocks_bad
 	if IN_DB=$(CHECK_DB) OUT_DIR=$(CHECK_DIR)/clocks_bad CHECK_EDIT=$(CASES)/clocks_bad/no_bus_clock.tcl CHECK_SPEF=$(CHECK_SPEF) \
-	    $(PNR_RUN) -log $(CHECK_DIR)/clocks_bad/clocks.log $(FLOW_DIR)/check_clocks.tcl > /dev/null ; then \
+	    SPARE_TABLE=$(SPARE_TABLE) $(PNR_RUN) -log $(CHECK_DIR)/clocks_bad/clocks.log $(FLOW_DIR)/check_clocks.tcl > /dev/null ; then \
 	    echo "check_clocks: passed on a bad case" ; exit 1 ; fi
 	$(call pnr_fails,check_clocks,$(CHECK_DIR)/clocks_bad/clocks.log,$(CASES)/clocks_bad/expected.txt)
+
+# ------------------------------------------------------------------ spare cells
+
+# The floorplan check with the first flop of chain 0 taken off its chain
+# must fail on the chains, the spares left out.
+check_floorplan_spare_bad: $(CHECK_DB) $(SPARE_TABLE)
+	mkdir -p $(CHECK_DIR)/floorplan_spare_bad && rm -f $(CHECK_DIR)/floorplan_spare_bad/*.rpt $(CHECK_DIR)/floorplan_spare_bad/*.log
+	if IN_DB=$(CHECK_DB) OUT_DIR=$(CHECK_DIR)/floorplan_spare_bad SPARE_TABLE=$(SPARE_TABLE) \
+	    CHECK_EDIT=$(CASES)/floorplan_spare_bad/unchain_flop.tcl $(PNR_RUN) \
+	    -log $(CHECK_DIR)/floorplan_spare_bad/floorplan.log $(FLOW_DIR)/check_floorplan.tcl > /dev/null ; then \
+	    echo "check_floorplan: passed on a bad case" ; exit 1 ; fi
+	$(call pnr_fails,check_floorplan,$(CHECK_DIR)/floorplan_spare_bad/floorplan.log,$(CASES)/floorplan_spare_bad/expected.txt)
+
+# The floorplan check with the room limit set under release 1.1's own use
+# must fail on it.
+check_floorplan_room_bad: $(CHECK_DB) $(SPARE_TABLE)
+	mkdir -p $(CHECK_DIR)/floorplan_room_bad && rm -f $(CHECK_DIR)/floorplan_room_bad/*.rpt $(CHECK_DIR)/floorplan_room_bad/*.log
+	if IN_DB=$(CHECK_DB) OUT_DIR=$(CHECK_DIR)/floorplan_room_bad SPARE_TABLE=$(SPARE_TABLE) \
+	    CHECK_SETTINGS=$(CASES)/floorplan_room_bad/settings.tcl $(PNR_RUN) \
+	    -log $(CHECK_DIR)/floorplan_room_bad/floorplan.log $(FLOW_DIR)/check_floorplan.tcl > /dev/null ; then \
+	    echo "check_floorplan: passed on a bad case" ; exit 1 ; fi
+	$(call pnr_fails,check_floorplan,$(CHECK_DIR)/floorplan_room_bad/floorplan.log,$(CASES)/floorplan_room_bad/expected.txt)
+
+# Placement with a functional flop among the spare names must stop before
+# it stitches the chains.
+check_stitch_bad: $(BUILD)/pdn/$(DESIGN).odb
+	mkdir -p $(CHECK_DIR)/stitch_bad
+	if OUT_DIR=$(CHECK_DIR)/stitch_bad IN_DB=$(BUILD)/pdn/$(DESIGN).odb PLACE_EDIT=$(CASES)/stitch_bad/list_functional.tcl \
+	    $(PNR_RUN) -log $(CHECK_DIR)/stitch_bad/place.log $(FLOW_DIR)/place.tcl > /dev/null ; then \
+	    echo "place: passed on a bad case" ; exit 1 ; fi
+	grep -h "^Error: " $(CHECK_DIR)/stitch_bad/place.log || true
+	$(call pnr_fails,place,$(CHECK_DIR)/stitch_bad/place.log,$(CASES)/stitch_bad/expected.txt)

@@ -102,7 +102,7 @@ def path_to_port(design, net, parity, port):
     return None, None
 
 
-def trace_chains(design):
+def trace_chains(design, spares):
     chains = []
     owner = {}
     for chain in range(SCAN_CHAINS):
@@ -137,10 +137,12 @@ def trace_chains(design):
 
     scan_flops = [instance.name for instance in design.module.instances
                   if design.cells[instance.cell].sequential and "SCD" in instance.pins]
-    unchained = [name for name in scan_flops if name not in owner]
+    left_out = [name for name in scan_flops if name not in owner and name in spares]
+    unchained = [name for name in scan_flops if name not in owner and name not in spares]
     if unchained:
-        fail("%d scan flops are on no chain, first %s" % (len(unchained), plain_name(unchained[0])))
-    return chains
+        fail("%d scan flops are on no chain, first %s, %d spare flops left out" % (
+            len(unchained), plain_name(unchained[0]), len(left_out)))
+    return chains, len(left_out)
 
 
 class Cones:
@@ -238,10 +240,74 @@ def control_flops(design, cones):
     return sorted(found)
 
 
+# ------------------------------------------------------------------ spare cells
+
+SPARE_COLUMNS = ["cluster", "domain", "rail", "x_um", "y_um", "cell", "instance"]
+
+
+def read_spares(path):
+    """Instance and cell of each row of the spare table."""
+    header = None
+    spares = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if header is None:
+                if fields != SPARE_COLUMNS:
+                    fail("%s: line %d is not the header %s" % (path, number, " ".join(SPARE_COLUMNS)))
+                header = fields
+                continue
+            if len(fields) != len(header):
+                fail("%s: cannot read line %d, %d columns, not %d" % (path, number, len(fields), len(header)))
+            spares[fields[-1]] = fields[header.index("cell")]
+    if header is None:
+        fail("%s: no header" % path)
+    return spares
+
+
+def tie_driven(design, net):
+    while not net.startswith("1'b"):
+        driver = design.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return False
+        if driver[0] != "assign":
+            return design.cells[design.instances[driver[0]].cell].constant() is not None
+        net = driver[1]
+    return net in ("1'b0", "1'b1")
+
+
+def check_spares(design, table):
+    """The netlist's names of the spares. Each must be there as its cell
+    with every input on a tie cell or a constant and every output unread."""
+    names = set()
+    for name, cell_name in table.items():
+        instance = design.instances.get(name) or design.instances.get("\\" + name.replace("\\", ""))
+        if instance is None:
+            fail("spare %s is not in the netlist" % name)
+        if instance.cell != cell_name:
+            fail("spare %s is %s in the netlist, not %s" % (name, instance.cell, cell_name))
+        cell = design.cells[instance.cell]
+        for pin in cell.inputs():
+            bits = instance.pins.get(pin, [])
+            if not bits or not all(tie_driven(design, bit) for bit in bits):
+                fail("spare %s: input %s is not driven by a tie cell or a constant" % (name, pin))
+        if cell.constant() is None:
+            for pin in cell.outputs():
+                for bit in instance.pins.get(pin, []):
+                    if design.loads.get(bit):
+                        fail("spare %s: output %s reaches %s" % (
+                            name, pin, plain_name(design.loads[bit][0][0])))
+        names.add(instance.name)
+    return names
+
+
 # ------------------------------------------------------------------ views
 
-def write_chains(design, out):
-    chains = trace_chains(design)
+def write_chains(design, out, spares):
+    chains, left_out = trace_chains(design, spares)
     cones = Cones(design)
     longest = max(len(chain["flops"]) for chain in chains)
     classes = {"core": 0, "bus": 0, "both": 0, "none": 0, "internal": 0}
@@ -306,9 +372,10 @@ def write_chains(design, out):
         handle.write("control flops: %s\n" % " ".join(plain_name(name) for name in controls))
         for instance in internal[:20]:
             handle.write("reset from a flop only: %s\n" % plain_name(instance))
+        handle.write("spare flops left out: %d of %d spare cells\n" % (left_out, len(spares)))
     total = sum(len(chain["flops"]) for chain in chains)
-    print("sim_views: %d chains, %d flops, %d to %d a chain, %d control flops" % (
-        len(chains), total, min(len(chain["flops"]) for chain in chains), longest, len(controls)))
+    print("sim_views: %d chains, %d flops, %d to %d a chain, %d control flops, %d spare flops left out" % (
+        len(chains), total, min(len(chain["flops"]) for chain in chains), longest, len(controls), left_out))
 
 
 def write_watch(design, out):
@@ -448,9 +515,11 @@ def main():
     parser.add_argument("--macro", default="RM_IHPSG13_1P_512x32_c2_bm_bist")
     parser.add_argument("--fault")
     parser.add_argument("--seed-outputs")
+    parser.add_argument("--spares")
     args = parser.parse_args()
 
-    for path in [args.netlist] + args.lib + [path for path in (args.fault, args.seed_outputs) if path]:
+    optional = (args.fault, args.seed_outputs, args.spares)
+    for path in [args.netlist] + args.lib + [path for path in optional if path is not None]:
         if not os.path.isfile(path):
             fail("no file %s" % path)
     try:
@@ -460,7 +529,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     if args.view == "chains":
-        write_chains(design, args.out)
+        spares = check_spares(design, read_spares(args.spares)) if args.spares is not None else set()
+        write_chains(design, args.out, spares)
     elif args.view == "watch":
         write_watch(design, args.out)
     elif args.view == "macros":

@@ -14,7 +14,12 @@ and concern cases that the plan allowed. LR-1 came from the first layout runs
 at size. PR-1 to PR-9 came from a check of the register clock gates of
 release 1.1 (plan, sections 7, 10 and 13.4) by an engineer who had no part
 in them, who worked each case through the plan and the RTL and ran the
-testbench on it. Every fix stands in the
+testbench on it. EB-1 to EB-5 came from a reading of the job of release 1.2
+(spare cells and the hold margin on the routed design) before its plan was
+written. SP-1 to SP-15 came from a check of that plan (section 16) by an
+engineer who had no part in it, who worked a sample fix against one seeder
+cluster and one strip cluster, seeder off, scan, equivalence and
+utilization through it. Every fix stands in the
 Woodbridge-TRS implementation plan or the Woodbridge-TRS interface
 specification, and the last column names the testbench run or the check that
 covers it.
@@ -324,3 +329,177 @@ The findings are listed below.
      - low
      - Corrected to about 17,500 on the seed clock.
      - none needed
+   * - EB-1
+     - Spare flops are scan flops, so the stitching, the floorplan check's
+       chain count and the scan views' chain trace would chain them or
+       count them as unchained.
+     - medium
+     - Spare flops stay off the chains. All three leave out the cells of
+       the spare table, require each to be a tied spare, and still fail on
+       a functional flop that is on no chain.
+     - ``check_stitch_bad``, ``check_floorplan_spare_bad``,
+       ``check_scan_spare_bad``; chain counts of run R26
+   * - EB-2
+     - A seeder signal that a later change takes into the strip must pass
+       a clamp, and the clamp trace and the domain check take only the
+       kit's AND2 and OR2 under the clamp naming.
+     - medium
+     - Each strip cluster holds two AND2 and one OR2 named
+       ``spare_iso_lo_*`` and ``spare_iso_hi_*``, which the clamp naming
+       includes. The clamp trace counts them as idle spare clamps, and an
+       idle clamp outside the spare table is a fault.
+     - clamp trace (own check), 24 spare clamps in run R26
+   * - EB-3
+     - The outline is fixed, so spares and hold cells must fit in release
+       1.1's core.
+     - medium
+     - Section 16.4 derives the spare count and the room for hold cells
+       from one point of utilization over release 1.1's 62.45%. The
+       floorplan check fails above 63.5%.
+     - floorplan check's room line and ``check_floorplan_room_bad``
+   * - EB-4
+     - Spares placed at typed coordinates or left free to move would stand
+       on a macro or be moved by legalization, and repair or the clock tree
+       could take them into use.
+     - medium
+     - Spares are made after global placement from the core area, rows and
+       blockages of the database, fixed in place, gates and ties kept from
+       repair and flops left free. The routed design's table is checked
+       against placement's (place, cell, tied inputs, unread outputs, rail,
+       domain, no overlap with a macro or halo). The sign-off's structure
+       check needs no entry for them.
+     - ``make eco`` (spare table check) and the sign-off's structure,
+       equivalence and RTL checks in run R26
+   * - EB-5
+     - The router moves neighbours and clock trunks whatever the ECO
+       touches, so one round of hold repair does not show that the margin
+       holds after routing.
+     - medium
+     - After each route the ECO extracts and times again, and repeats
+       until hold keeps its margin or three rounds have run. Its record
+       gives the worst hold paths before and after, the cells added and
+       every net whose wiring changed.
+     - ECO record of run R26 (1,022 nets rerouted with unchanged
+       connections, 127 of them clock nets)
+   * - SP-1
+     - A change that takes spares into use leaves them in the spare table
+       and under the spare names, so the checks that leave out the
+       table's cells would also leave out a used flop that stays off the
+       chains.
+     - medium
+     - Section 16.7 requires a change to take used spares out of the
+       table, give them functional names, stitch each used flop into a
+       chain of its clock and domain, and give a first synchronizer stage
+       the synchronizer naming.
+     - plan, section 16.7 (a rule for the later change, no run)
+   * - SP-2
+     - "The nearest leaf" of the clock tree can belong to another gated
+       branch, such as a lane entry gate, which would clock a new stage
+       only when that entry loads. The reset and scan pins of a used flop
+       were not given.
+     - medium
+     - Section 16.1 drives a new leaf from the branch of the register
+       that the stage follows, names the resets by clock and unit and the
+       scan pins, and checks the new leaf's hold against the margin.
+     - plan, section 16.1 (no run)
+   * - SP-3
+     - The timing estimate put both legs of a fix on the spare gate. The
+       leg to the cluster hangs on the tapped signal's driver, which a
+       buffer behind the spare does not relieve.
+     - medium
+     - Section 16.3 counts both legs, about 0.63 ns for a drive-1 fix at
+       full reach, 0.55 ns with the cluster's buf_4, and the other loads
+       of the tapped net see the source leg.
+     - plan, section 16.3 (estimate)
+   * - SP-4
+     - Sixteen clusters seemed to lie inside macro halos when the table's
+       die coordinates were read against the plan's core coordinates.
+     - none
+     - The clusters are clear. The south row's halo starts at y 429.82 um
+       in die coordinates and cluster s14 ends at 427.14 um. The table
+       now says that it gives die coordinates, and the spare table check
+       fails on any spare that overlaps a macro or a halo blockage.
+     - spare table check in ``make eco`` (run R26)
+   * - SP-5
+     - The floorplan check passed utilization up to 66%, so nothing held
+       the one-point limit of the fixed outline.
+     - medium
+     - The floorplan check fails above 63.5% (room line).
+     - ``check_floorplan`` and ``check_floorplan_room_bad``
+   * - SP-6
+     - The plan's utilization of run R26 did not follow from 62.45% plus
+       the spares and the ECO's hold cells.
+     - low
+     - Section 16.4 states that 62.45% includes release 1.1's own repair
+       and hold cells, and gives R26's area by part. The design's own
+       cells came out 12,541 um2 smaller.
+     - area table of section 16.4 (run R26)
+   * - SP-7
+     - The 246 um bound holds only for a cluster at its grid centre, and
+       32 of 84 stand away from it. The reach had no reference point and
+       no check.
+     - low
+     - Section 16.3 measures the reach to the nearest point of a
+       cluster's row, states that a spare can lie up to 82.56 um further,
+       and the spare table check fails above 250 um. The strip's figure
+       is derived again.
+     - spare table check in ``make eco`` (249.2 and 170.5 um in run R26)
+   * - SP-8
+     - The floorplan tables of sections 11.2 and 11.3 still gave release
+       1.0's places, so the placement of clusters could not be worked
+       from the plan.
+     - low
+     - Both tables give release 1.1's core.
+     - plan, sections 11.2 and 11.3
+   * - SP-9
+     - A new status bit synchronized on its own breaks the
+       specification's rule that a STATUS read shows one clk_core cycle.
+       Joining the snapshot needs a flop and a clock leaf on each clock,
+       and the strip cluster had one leaf buffer.
+     - low
+     - Section 16.1 takes a new bit into the STATUS snapshot, and the
+       strip cluster holds a second sg13g2_buf_2.
+     - spare mix of run R26 (208 strip spares)
+   * - SP-10
+     - A new crossing was covered for the clamp trace only. The power
+       intent, the off constraints and the clamp table of section 9.2
+       also name the clamps.
+     - low
+     - Section 16.5 requires a change that adds a crossing to name its
+       clamp in all three.
+     - plan, section 16.5 (no run)
+   * - SP-11
+     - The hold repair named func and shift but not off, which the sign-
+       off judges apart.
+     - low
+     - Section 16.7 states that off's paths are a subset of func's, so
+       the same repair covers them.
+     - hold slack in off in the sign-off (run R26)
+   * - SP-12
+     - The constant fix named a tie cell moved to the other rail, which
+       changes the base layers.
+     - low
+     - Section 16.1 moves the pin to a spare tie cell or to a spare
+       inverter with its input tied low.
+     - plan, section 16.1
+   * - SP-13
+     - The spares' faults cannot be tested and would lower the scan
+       coverage if counted.
+     - low
+     - Section 16.7 reports them apart.
+     - plan, section 16.7 (no fault grading is run)
+   * - SP-14
+     - A seeder cluster has two flops, so a wide extra stage cannot be
+       made within reach.
+     - low
+     - Section 16.1 states that a stage of one or two bits is covered per
+       cluster, and one of more than about four bits goes beyond the
+       reach.
+     - plan, section 16.1
+   * - SP-15
+     - Nothing stated how a later change is shown to alter metal alone.
+     - low
+     - Section 16.7 compares each instance's cell, orientation and place
+       and the base layers with release 1.2, as the sign-off's frozen
+       check does, and proves the change against its own RTL.
+     - plan, section 16.7 (for the later change)

@@ -901,7 +901,8 @@ measures 2939.52 by 1840.86 um. Release 1.0's die measured 3001.44 by
 
 The core is arranged in bands from south to north. The layer-1 and layer-2
 banks stand in columns at the west and east edges, beside the front band and
-the lower part of the lane band. The bands and their sizes are given below.
+the lower part of the lane band. The bands of release 1.1's core are given
+below, in um from its south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -911,34 +912,35 @@ the lower part of the lane band. The bands and their sizes are given below.
      - Extent (um)
      - Contents
    * - Always-on strip
-     - full width, y 0 to 83
+     - full width, y 0 to 83.16
      - port stages, clamps, AHB registers, power control, reset
        synchronizers, clock root and seed clock gate
    * - Layer-1 column
-     - x 0 to 417, y 83 to 1089
+     - x 0 to 416.64, y 83.16 to 1088.52
      - four banks as two facing pairs, channels opening east
    * - Layer-2 column
-     - x 2569 to 2986, y 83 to 1089
+     - x 2507.52 to 2924.16, y 83.16 to 1088.52
      - four banks as two facing pairs, channels opening west
    * - Front band
-     - between the columns, y 83 to 442
+     - between the columns, y 83.16 to 442.26
      - binner, sequencer, configuration shadow, BIST
    * - Layer-3 south row
-     - x 570 to 2416, y 442 to 634
+     - x 538.56 to 2385.12, y 442.26 to 633.60
      - banks 0 to 3, pins facing north
    * - Lane band
-     - full width above the columns, y 634 to 1672
+     - full width above the columns, y 633.60 to 1634.40
      - lanes side by side, crossbar with its arbiters, counts and retiming
        stage, layer-3 bank logic along both rows, merger
    * - Layer-3 north row
-     - x 570 to 2416, y 1672 to 1864
+     - x 538.56 to 2385.12, y 1634.40 to 1825.74
      - banks 4 to 7, pins facing south
 
 The front band and the lane band include the 20 um halos of the layer-3 rows.
-The placed cells of each band come to about 54% of the front band, 64% of the
-lane band and 61% of the strip (estimates). A column is 1005 um high, made
-of four macros of 191.34 um, two channels of 80 um, 40 um between the pairs
-and a 20 um halo at each end.
+The placed cells of each band came to about 54% of the front band, 64% of the
+lane band and 61% of the strip at release 1.0 (estimates). A column is
+1005.36 um high, made of four macros of 191.34 um, two channels of 80 um,
+40 um between the pairs and a 20 um halo at each end. Release 1.0's core was
+61.92 um wider and 37.80 um taller, with the same bands.
 
 11.3 Macros
 -----------
@@ -965,7 +967,7 @@ edge in R0. The placement is given below.
      - east column, mirrored in the same way
    * - Layer-3 banks 0 to 3
      - MX
-     - south row, west to east, x 570, 1046, 1523, 2000
+     - south row, west to east, x 538.56, 1015.20, 1491.84, 1968.48
    * - Layer-3 banks 4 to 7
      - R0
      - north row, west to east, at the same x
@@ -1672,3 +1674,307 @@ hierarchy does not apply to a single level. The design is signed off when one
 section 14.2 passes. ``make handoff`` then writes the views for chip
 integration and reads each of them back against the routed block, as
 section 9 of the Woodbridge-TRS integration notes describes.
+
+16 ECO provision
+================
+
+From release 1.2 the routed block is the base of later changes of function
+that alter only the metal and via layers. Such a change can use only cells
+that are already placed, so the layout carries clusters of spare cells in
+both domains. It also keeps a hold margin on the routed design, so that the
+wiring of a change does not start from paths that are already at their
+limit. The spare settings stand with the layout settings, and the placement
+stage makes the clusters.
+
+16.1 Kinds of fix
+-----------------
+
+The kinds of fix that a metal-only change of this block must be able to make
+are listed below with the cells that each needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 38 34
+
+   * - Fix
+     - Change in the netlist
+     - Spare cells used
+   * - Changed compare or constant
+     - Invert one bit of a constant, or re-form one bit of an equality or
+       range compare and merge it with the rest
+     - inverter, XOR2 or XNOR2, NAND2 or NOR2; a constant pin moves to a
+       spare tie cell, or to the output of a spare inverter whose input
+       stays tied low
+   * - Added or inverted term in a select or an enable
+     - One more AND or OR term in a mux select or a clock-gate enable, or
+       one term inverted
+     - AND-OR (a21o, a21oi), OR-AND-invert (o21ai), NAND2, NOR2, inverter,
+       2-to-1 mux
+   * - New status bit from the seeder into an AHB register
+     - A seeder signal driven to the strip, clamped, and taken into the
+       STATUS snapshot, so that a read still shows one clk_core cycle
+     - in the seeder a buffer of drive 4, in the strip an AND2 or OR2
+       clamp, a clk_core flop loaded with the snapshot through the mux, an
+       hclk flop loaded on capture (AND-OR), the read-data term, and a
+       clock-leaf buffer on each clock
+   * - Extra register stage
+     - A flop with reset on a path of one or two bits, clocked from the
+       branch that clocks the register it follows
+     - a scan flop with reset for each bit, and a buffer of drive 2 or 4
+       as a new clock leaf, since the tree's leaves already drive the kit's
+       fanout limit of eight pins
+
+A new clock leaf is driven from the clock branch of the register that the
+stage follows, from the output of that branch's clock gate or from an inner
+net of the branch with a free load, never from a leaf of another gate. Its
+hold is then checked against the margin of section 16.7. A used flop takes
+the reset of its clock and unit (seed_rst_n in the seeder, core_rst_n or
+bus_rst_n in the strip, the nets behind the scan bypass of section 8), or
+the output of a spare inverter with its input tied low where the register
+has no reset. A stage wider than two bits needs the flops of more than one
+cluster, and one of more than about four bits goes beyond the reach below.
+
+16.2 Cluster mix
+----------------
+
+A seeder cluster serves one fix of any kind in the table, and a strip
+cluster serves one new status bit with a second clamp to spare. The flop is
+the design's own scan flop with asynchronous reset, sg13g2_sdfrbpq_1, which
+is 18,578 of the block's 18,815 flops. The strip cluster holds three flops
+and two clock-leaf buffers, for the snapshot flop on clk_core, the capture
+flop on hclk and one more stage. Its AND2 and OR2 are the kit's cells that
+the clamp checks take (section 9.2). The mix of one cluster is given below,
+with the tie cells that hold its inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Cell
+     - Seeder
+     - Strip
+     - Use
+   * - sg13g2_inv_1
+     - 2
+     - 2
+     - inverted term, constant bit
+   * - sg13g2_buf_2
+     - 1
+     - 2
+     - clock leaf, short drive
+   * - sg13g2_buf_4
+     - 1
+     - 0
+     - drive across the die, clock leaf
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - 2 each
+     - merged or added terms
+   * - sg13g2_a21o_1, sg13g2_a21oi_1
+     - 1 each
+     - 1 each
+     - AND-OR terms, read data, capture
+   * - sg13g2_o21ai_1
+     - 1
+     - 1
+     - OR-AND terms
+   * - sg13g2_xor2_1
+     - 1
+     - 1
+     - compare bit
+   * - sg13g2_xnor2_1
+     - 1
+     - 0
+     - compare bit
+   * - sg13g2_mux2_1
+     - 1
+     - 1
+     - select, snapshot load
+   * - sg13g2_and2_1, sg13g2_or2_1 as clamps
+     - 0
+     - 2 and 1
+     - clamp low and clamp high of a new crossing
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - 3
+     - register stage, snapshot and capture
+   * - sg13g2_tielo
+     - 6
+     - 7
+     - holds every input low
+   * - Width of one row
+     - 82.56 um
+     - 103.20 um
+     -
+
+Every input of a spare is tied low, with at most eight inputs on one tie
+cell, the kit's fanout limit. Each output is then constant and the cell
+draws leakage only. A spare flop has its clock low, its scan enable
+inactive and its reset asserted, so its output stays 0 from power-up. A fix
+disconnects the inputs that it uses from their tie net and wires them, and
+a tie cell left without a load stays in place.
+
+16.3 Count and spacing
+----------------------
+
+A fix wires a signal to a cluster and back. At the slow corner a wire costs
+about 0.19 fF and 2.1 ohm per um with the sign-off's capacitance factor, so
+one leg of 250 um adds about 48 fF and 13 ps of wire delay. The leg to the
+cluster hangs on the driver of the tapped signal, and the leg back on the
+spare. Both a drive-1 source and a drive-1 spare (sg13g2_a21o_1) need about
+0.3 ns for such a leg, so a fix at full reach costs about 0.63 ns. The
+cluster's sg13g2_buf_4 behind the spare brings the leg back to about
+0.22 ns with the gate in front of it, but the source leg stays, so such a fix
+still costs about 0.55 ns, and the other loads of the tapped net see its
+leg too. A fix on a path with less setup slack than that takes a nearer
+cluster or a stronger source. The reach is held to 250 um, measured from a
+standard cell to the nearest point of a cluster's row. A given spare of the
+row can lie up to its 82.56 um further.
+
+Clusters stand on a grid of cells no larger than 250 um over the seeder's
+rows, which span 2924.16 by 1738.80 um above the strip and its free row.
+That gives 12 by 7 cells of 243.7 by 248.4 um, and any point of a cell lies
+within 246 um of its centre. A cluster whose centre falls on a macro or its
+halo moves to the nearest free row piece of the seeder, such as the channel
+between the two macros of a pair. In run R26, 32 of the 84 clusters stand
+42 to 129 um from their grid centres, so the bound is measured rather than
+derived, and the spare table's check fails where a standard cell lies more
+than 250 um from every cluster of its domain.
+
+The strip is 2924.16 by 83.16 um. Eight clusters at 365.5 um along its
+middle put every strip cell within about 173 um of a cluster's row, 131 um
+along the strip and 42 um across it. The counts and the
+reach measured on the routed design of run R26 are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 22 24
+
+   * - Domain
+     - Clusters
+     - Spare cells
+     - Grid
+     - Farthest standard cell
+   * - Seeder (VDD_SEED)
+     - 84
+     - 1,848
+     - 12 x 7, 250 um
+     - 249.2 um
+   * - Strip (VDD_AON)
+     - 8
+     - 208
+     - 8 x 1, 370 um
+     - 170.5 um
+
+16.4 Area
+---------
+
+The outline, pins and supply taps of release 1.1 stay, since the chip has
+placed the block, so the spares and the hold cells must fit in its core of
+5.339 mm2. Release 1.1's routed design fills 62.45% of it, its own repair
+and hold cells included. Utilization may rise by at most one point, to
+63.5%, which leaves 55,900 um2. The 2,056 spare cells take 29,335 um2
+(0.55 point), which leaves about 26,500 um2, room for about 3,600 buffers of
+drive 1 (7.26 um2 each) for the hold repair of section 16.7. The table below
+gives the area of run R26's routed design against release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Standard cells
+     - Release 1.1 (R23)
+     - Run R26
+   * - Design cells before the ECO, repair and hold cells included
+     - 2,058,678 um2
+     - 2,046,137 um2
+   * - Spare cells
+     - none
+     - 29,335 um2
+   * - Hold cells of the ECO (2,771 cells)
+     - none
+     - 20,281 um2
+   * - Utilization of the core, macros included
+     - 62.45%
+     - 63.15%
+
+The design's own cells came out 12,541 um2 smaller than at release 1.1,
+with fewer cells sized up by repair, so run R26 leaves 0.35 point (18,800
+um2) under the limit. The floorplan check fails above 63.5%.
+
+16.5 Domains and clamps
+-----------------------
+
+Seeder clusters stand in the seeder's rows on VDD_SEED, and strip clusters
+in the strip's region on VDD_AON. While the seeder is off, the seeder's
+spares lose their supply with the rest of the seeder. Their outputs are
+read by nothing, so no unknown reaches the strip, and the strip's spares
+stay powered and constant.
+
+A seeder signal that enters the strip must pass a clamp, and the clamp
+trace and the domain check take only the kit's AND2 and OR2 under the clamp
+naming. Each strip cluster's AND2 and OR2 are therefore named
+``spare_iso_lo_*`` and ``spare_iso_hi_*``, which the clamp naming of the
+layout settings includes. The clamp trace reports them as idle clamps and
+counts them, and an idle clamp outside the spare table is a fault. A fix
+that adds a crossing wires the seeder signal to the A pin of a spare AND2
+and its B pin to the inverted isolation enable that drives the other low
+clamps, or to the isolation enable for an OR2, which a spare inverter can
+make where no such net is near. The same change names the new clamp in the
+power intent's clamp strategy and in the clamps' arcs that the ``off``
+constraints disable, and adds its signal to the table of section 9.2.
+
+16.6 Placement
+--------------
+
+Spares are made after global placement, before the chains are stitched and
+before the first legalization. The grid comes from the core area and the
+strip region of the database, and each cluster goes to the nearest row
+piece of its own domain that is clear of macros, their halo blockages and
+earlier clusters. Its cells are fixed in place, so placement, repair and
+legalization leave them where they are, and the other cells are legalized
+around them. Spare gates, tie cells and tie nets are kept from repair.
+Spare flops are left free of that mark, which would stop the clock tree
+builder, and no tree reaches them, since their clock pins are tied. No
+repair, buffer, scan chain or clock tree uses a spare. The placement stage
+writes the table of spares (cluster, domain, rail, place in die coordinates,
+cell and instance). The routed design's table is checked against it (place,
+cell, tied inputs, unread outputs, rail and domain, no overlap with a macro
+or a halo blockage, reach) and goes into the hand-off.
+
+16.7 Scan, equivalence and hold
+-------------------------------
+
+Spare flops stay off the scan chains. The stitching, the floorplan check's
+chain count and the scan views' chain trace leave out the cells of the spare
+table, and each still fails on a functional flop that is on no chain. A
+change that takes spares into use must take them out of the spare table and
+give them functional names, since the checks leave out every cell of the
+table by name. It must stitch each used flop into a chain of its clock and
+domain (scan enable on SCE, the previous flop's output on SCD), and give a
+first synchronizer stage the synchronizer naming, so that the chain rule of
+section 10 sees it. The spares' 11,200 or so stuck-at faults cannot be
+tested, since every input is tied and every output unread, and they are
+reported apart from the design's faults.
+
+The spares' outputs are unread and the spare flops are constant, so the
+sign-off's equivalence and structure checks take the netlist with them, and
+the RTL stays as it is. A later change of function is proved against its own
+changed RTL, with the used spares named as the registers they implement.
+That it changed metal alone is shown by comparing each instance's cell,
+orientation and place, and the base layers of the layout, with release
+1.2's routed design, as the sign-off's frozen check does.
+
+Hold is repaired to 0.08 ns at the fast corner at global route, where it
+meets that margin. Routing then makes some paths faster. In run R24 the
+worst endpoints had lost 90 to 130 ps of hold after routing. The ECO stage
+therefore repairs hold on the routed and extracted design wherever slack is
+under the 0.08 ns margin, in the one constraint set that holds the func and
+shift paths with scan enable free. The paths of ``off`` are the strip's
+alone with the seed clock stopped, a subset of func's, so the same repair
+covers them. The router moves neighbours and clock trunks whatever the ECO
+touches, so after each route the stage extracts and times again, and
+repeats until hold meets its margin or three rounds have run. The
+sign-off's goal is a worst hold slack of at least 0.05 ns with the
+specification's 50 ps hold uncertainty included, so 100 ps from the bare
+check. Setup stays positive in every mode at every corner.

@@ -201,12 +201,30 @@ foreach inst [[strip_group] getInsts] {
   }
 }
 
+# Idle clamps are the tied spares of the spare table; any other is a clamp
+# of the design left without its seeder output
+if {[catch {read_spare_table $::env(SPARE_TABLE)} spares]} {
+  fault "no spare table: $spares"
+  set spares [dict create]
+}
+set spare_clamps {}
+foreach clamp $idle_clamps {
+  if {![dict exists $spares $clamp]} {
+    fault "clamp $clamp takes no seeder output and is not a spare"
+  } elseif {![is_tied_spare [$block findInst $clamp]]} {
+    fault "spare clamp $clamp is not tied"
+  } else {
+    lappend spare_clamps $clamp
+  }
+}
+
 # ---------------------------------------------------------------- report
 set report {}
 lappend report [format "%-28s %d" "seeder outputs" [llength $crossings]]
 lappend report [format "%-28s %d" "clamped low (AND2)" [dict get $clamped low]]
 lappend report [format "%-28s %d" "clamped high (OR2)" [dict get $clamped high]]
 lappend report [format "%-28s %d" "clamps fed by no output" [llength $idle_clamps]]
+lappend report [format "%-28s %d" "spare clamps (idle)" [llength $spare_clamps]]
 lappend report [format "%-28s %d" "repair buffers before clamps" [llength $repair_buffers]]
 lappend report [format "%-28s %d" "diodes in the strip on them" $diodes]
 lappend report [format "%-28s %d" "faults" [llength $faults]]
@@ -218,7 +236,7 @@ foreach buffer $repair_buffers {
   lappend report [format "  buffer %-20s %-16s in the %-5s before %s" $buffer_name $master $side [join $clamps]]
 }
 foreach clamp $idle_clamps {
-  lappend report "  idle clamp $clamp"
+  lappend report "  idle clamp $clamp[expr {$clamp in $spare_clamps ? " (spare)" : ""}]"
 }
 foreach text $faults {
   lappend report "  fault: $text"
@@ -226,7 +244,7 @@ foreach text $faults {
 set handle [open $out_dir/check_clamps.rpt w]
 puts $handle [join $report "\n"]
 close $handle
-foreach line [lrange $report 0 7] {
+foreach line [lrange $report 0 8] {
   puts "check_clamps: $line"
 }
 

@@ -83,7 +83,15 @@ figure parasitics $parasitics
 # ---------------------------------------------------------------- clock sinks
 # Sinks are the clock pins of registers and macros. Clock gates are part
 # of the tree, and a sink's clock is the port that its net traces back to.
-set clock_pins [dict create]
+# A register whose clock traces to no port must be a tied spare of the
+# spare table, whose clock pin is held low.
+if {[catch {read_spare_table $::env(SPARE_TABLE)} spares]} {
+  lappend missing "spare table ($spares)"
+  set spares [dict create]
+}
+set spare_flops 0
+set unclocked   {}
+set clock_pins  [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -107,7 +115,18 @@ foreach inst [$block getInsts] {
     }
     set clock [trace_clock [$iterm getNet]]
     dict lappend clock_pins $clock [list "[$inst getName]/$pin" $kind]
+    if {$clock eq "" && $kind eq "register"} {
+      if {[dict exists $spares [$inst getName]] && [is_tied_spare $inst]} {
+        incr spare_flops
+      } else {
+        lappend unclocked "[$inst getName]/$pin"
+      }
+    }
   }
+}
+figure "spare flops, clock tied low" $spare_flops
+if {[llength $unclocked]} {
+  lappend missing "the clock of [llength $unclocked] register pins, first [lindex $unclocked 0]"
 }
 
 # Buffers, inverters and gates between each clock port and its sinks

@@ -60,6 +60,11 @@ result utilization [expr {$utilization <= $utilization_limit}] [format \
   [expr {$cell_area / $dbu / $dbu / 1e6}] [expr {$macro_area / $dbu / $dbu / 1e6}] \
   [expr {100 * $utilization_limit}]]
 
+# Spares and hold cells share the room left in release 1.1's outline
+result room [expr {$utilization <= $spare_utilization_limit}] [format \
+  "%.2f%% of the core, limit %.1f%% in the outline of release 1.1" \
+  [expr {100 * $utilization}] [expr {100 * $spare_utilization_limit}]]
+
 # ---------------------------------------------------------------- keep-outs
 set halo [expr {round($macro_halo * $dbu)}]
 set keepouts {}
@@ -248,14 +253,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   lappend report [format "  chain %2d: %5d flops, %-8s %-5s" $chain $flops [dict keys $clocks] [dict keys $sides]]
 }
+
+# Cells of the spare table stay off the chains, each a tied spare
+if {[catch {read_spare_table $::env(SPARE_TABLE)} spares]} {
+  lappend chain_faults "no spare table: $spares"
+  set spares [dict create]
+}
+set spare_flops 0
+foreach name [dict keys $spares] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend chain_faults "spare $name is missing"
+  } elseif {![is_tied_spare $inst]} {
+    lappend chain_faults "spare $name is not tied"
+  } elseif {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr spare_flops
+  }
+}
+
 set flop_count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![dict exists $spares [$inst getName]]} {
     incr flop_count
   }
 }
 result chains [expr {[llength $chain_faults] == 0 && $chained == $flop_count}] \
-  "$scan_chains chains hold $chained of $flop_count scan flops [lrange $chain_faults 0 2]"
+  "$scan_chains chains hold $chained of $flop_count scan flops, $spare_flops spare flops left off [lrange $chain_faults 0 2]"
 
 # ---------------------------------------------------------------- layers
 set top_level [[$tech findLayer Metal5] getRoutingLevel]

@@ -2,6 +2,8 @@
 # check_upf.tcl : read-back of the hand-off UPF
 # ============================================================================
 
+source $::env(FLOW_DIR)/domains.tcl
+
 set upf_file $::env(UPF_IN)
 set out_dir  $::env(OUT_DIR)
 set faults   {}
@@ -67,14 +69,35 @@ foreach {name clamp} {seed_clamp_low 0 seed_clamp_high 1} {
 # element must still name cells. Synthesis splits the RTL's iso_en into
 # inverter branches, so the netlist has no net of that name; the strategies
 # are met by the clamps that the RTL places, which must all be there.
-set seed_cells 0
-set clamps [dict create sg13g2_and2_1 0 sg13g2_or2_1 0]
+# The strip's spare AND2 and OR2 are named as clamps but carry no signal:
+# they are counted apart, and each must be a tied cell of the spare table.
+if {[catch {read_spare_table $::env(SPARE_TABLE)} spares]} {
+  fault "no spare table: $spares"
+  set spares [dict create]
+}
+set seed_cells   0
+set clamps       [dict create sg13g2_and2_1 0 sg13g2_or2_1 0]
+set spare_clamps [dict create sg13g2_and2_1 0 sg13g2_or2_1 0]
+set spare_clamp_pattern {^spare_iso_(lo|hi)_}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match {u_seed.*} $name]} {
     incr seed_cells
   } elseif {[regexp {^u_iso_(lo|hi)\.u_clamp} $name]} {
     dict incr clamps [[$inst getMaster] getName]
+  } elseif {[regexp $spare_clamp_pattern $name]} {
+    if {![dict exists $spares $name]} {
+      fault "$name is named as a spare clamp but not in the spare table"
+    } elseif {![is_tied_spare $inst]} {
+      fault "spare clamp $name is not tied"
+    } else {
+      dict incr spare_clamps [[$inst getMaster] getName]
+    }
+  }
+}
+foreach name [dict keys $spares] {
+  if {[regexp $spare_clamp_pattern $name] && [$block findInst $name] eq "NULL"} {
+    fault "spare clamp $name of the spare table is not in the netlist"
   }
 }
 if {$seed_cells == 0} {
@@ -166,6 +189,7 @@ puts $handle "domains read by the timer       [dict keys $domains]"
 puts $handle "isolations read by the timer    [dict keys $isolations]"
 puts $handle "cells under u_seed              $seed_cells"
 puts $handle "clamps (AND2, OR2)              [dict values $clamps]"
+puts $handle "spare clamps (AND2, OR2)        [dict values $spare_clamps]"
 puts $handle "commands read by the recorder   [llength $recorded]"
 foreach text $faults {
   puts $handle "  fault: $text"
@@ -176,4 +200,5 @@ if {[llength $faults]} {
   error "check_upf: failed, [llength $faults] faults"
 }
 puts "check_upf: passed, [dict size $domains] domains, [dict size $isolations] isolation strategies,\
-      [llength $recorded] commands"
+      [llength $recorded] commands, clamps [join [dict values $clamps] { and }],\
+      spare clamps [join [dict values $spare_clamps] { and }]"

@@ -331,7 +331,9 @@ foreach macro $macros {
         set best [list $error $net $way]
       }
     }
-    if {$at < $wanted - $macro_buffer_delay} {
+    # Where every net up to the planned arrival is full, the walk goes on
+    # towards the root and the macro is clocked earlier than planned.
+    if {$at < $wanted - $macro_buffer_delay && $best ne ""} {
       break
     }
     set net [input_net $inst]

@@ -202,19 +202,23 @@ set snake_band           [expr {$snake_rows * $row_height}]
 # directions and that of the strip's along its length. Each tie cell holds
 # at most eight inputs, the kit's fanout limit. A strip cluster's AND2 and
 # OR2 are named as clamps, so that a crossing added later passes the clamp
-# checks.
+# checks. Every standard cell must lie within the reach limit of a cluster
+# of its domain, and the routed design within one point of release 1.1's
+# 62.5% utilization, since the outline stays.
 set spare_seed_mix {
   sg13g2_inv_1 2  sg13g2_buf_2 1  sg13g2_buf_4 1  sg13g2_nand2_1 2  sg13g2_nor2_1 2
   sg13g2_a21o_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_xor2_1 1  sg13g2_xnor2_1 1
   sg13g2_mux2_1 1  sg13g2_sdfrbpq_1 2
 }
 set spare_strip_mix {
-  sg13g2_and2_1 2  sg13g2_or2_1 1  sg13g2_inv_1 2  sg13g2_buf_2 1  sg13g2_nand2_1 2
+  sg13g2_and2_1 2  sg13g2_or2_1 1  sg13g2_inv_1 2  sg13g2_buf_2 2  sg13g2_nand2_1 2
   sg13g2_nor2_1 2  sg13g2_a21o_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_xor2_1 1
   sg13g2_mux2_1 1  sg13g2_sdfrbpq_1 3
 }
 set spare_seed_pitch      250.0
 set spare_strip_pitch     370.0
+set spare_reach_limit     250.0
+set spare_utilization_limit 0.635
 set spare_tie_cell        sg13g2_tielo
 set spare_tie_fanout      8
 set spare_clamp_high_cell sg13g2_or2_1

@@ -104,6 +104,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ---------------------------------------------------------------- keep-outs
+# No spare stands on a macro or in the placement blockage of its halo
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend keepouts [list [$inst getName] [$inst getBBox]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend keepouts [list "a halo blockage" [$blockage getBBox]]
+  }
+}
+foreach entry $placed {
+  set inst [$block findInst [lindex $entry end]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout what other
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      fault "[$inst getName] overlaps $what"
+    }
+  }
+}
+
 # ---------------------------------------------------------------- reach
 # Manhattan distance from the centre of each standard cell of a domain to
 # the nearest cluster box of that domain
@@ -154,7 +181,7 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- write
 set handle [open $::env(SPARE_TABLE) w]
 puts $handle "# spare cells of $design_name in the routed design, written by flow/spare_table.tcl"
-puts $handle "# every input tied low, outputs unread, fixed in place; x_um and y_um are the lower left corner"
+puts $handle "# every input tied low, outputs unread, fixed in place; x_um and y_um give the lower left corner in die coordinates"
 puts $handle [join {cluster domain rail x_um y_um cell instance} "\t"]
 foreach row $rows {
   puts $handle [join $row "\t"]
@@ -178,6 +205,12 @@ puts $handle [join $summary "\n"]
 close $handle
 foreach line $summary {
   puts "spare_table: $line"
+}
+foreach side {seed strip} {
+  if {$worst($side) > $spare_reach_limit * $dbu} {
+    fault [format "a %s cell lies %.1f um from the nearest cluster, over the reach limit of %.1f um" \
+      $side [expr {double($worst($side)) / $dbu}] $spare_reach_limit]
+  }
 }
 if {[llength $faults]} {
   error "spare_table: [llength $faults] faults"
