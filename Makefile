@@ -189,15 +189,14 @@ VIEW_LIB_typ   := $(LIB_TYP) $(SRAM_LIB_TYP) $(BUILD)/eco/$(DESIGN).spef
 VIEW_LIB_fast  := $(LIB_FAST) $(SRAM_LIB_FAST) $(BUILD)/eco/$(DESIGN).fast.spef
 VIEW_FILES     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .def .v .spef .slow.spef .fast.spef)
+HANDOFF_SPARES := $(HANDOFF)/$(DESIGN)_spares.tsv
 
 VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 VIEW_CORNER_FILES := $(foreach corner,$(VIEW_CORNERS),$(corner) {$(VIEW_LIB_$(corner))})
 VIEW_CHECKS    := check_view_sdc check_view_lef check_view_models check_upf
 
-handoff: $(VIEW_FILES) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_COPIES) $(VIEW_SDC_FILES) $(SPARE_TABLE)
+handoff: $(VIEW_FILES) $(HANDOFF)/$(DESIGN).lef $(HANDOFF_COPIES) $(VIEW_SDC_FILES) $(HANDOFF_SPARES)
 	cp $(SDC_FILE) $(UPF_FILE) $(HANDOFF)/
-	cp $(SPARE_TABLE) $(HANDOFF)/$(DESIGN)_spares.tsv
-	cp $(SPARE_SUMMARY) $(HANDOFF)/$(DESIGN)_spares_summary.txt
 	$(MAKE) -j $(THREADS) $(VIEW_CHECKS)
 	@echo "handoff: $(words $(VIEW_FILES)) timing views, abstract, standalone constraints and routed design in $(HANDOFF)"
 
@@ -220,6 +219,12 @@ $(HANDOFF_COPIES): $(HANDOFF)/$(DESIGN)%: $(BUILD)/eco/$(DESIGN).gds
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/eco/$(DESIGN)$* $@
 
+# The spare table, with the reach of its clusters
+$(HANDOFF_SPARES): $(SPARE_TABLE)
+	mkdir -p $(HANDOFF)
+	cp $(SPARE_TABLE) $@
+	cp $(SPARE_SUMMARY) $(HANDOFF)/$(DESIGN)_spares_summary.txt
+
 # Standalone constraints of each mode, written from the routed layout with
 # every corner loaded
 $(VIEW_SDC_FILES): $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/eco/$(DESIGN).gds $(FLOW_DIR)/handoff_sdc.tcl $(SDC_FILE)
@@ -238,7 +243,8 @@ VIEW_CHECK_DIR := $(BUILD)/checks/views
 STA_RUN        := sta -no_init -no_splash -exit
 SLACK_REPORT   := $(BUILD)/signoff/slack/report.json
 VIEW_READBACK   = VIEW_NETLIST=$(HANDOFF)/$(DESIGN).v VIEW_SPEF=$(HANDOFF)/$(DESIGN).slow.spef \
-                  VIEW_DEF=$(HANDOFF)/$(DESIGN).def SIGNOFF_REPORT=$(SLACK_REPORT)
+                  VIEW_DEF=$(HANDOFF)/$(DESIGN).def SIGNOFF_REPORT=$(SLACK_REPORT) \
+                  SPARE_TABLE=$(HANDOFF)/$(DESIGN)_spares.tsv
 VIEW_SPEF_slow := $(HANDOFF)/$(DESIGN).slow.spef
 VIEW_SPEF_typ  := $(HANDOFF)/$(DESIGN).spef
 VIEW_SPEF_fast := $(HANDOFF)/$(DESIGN).fast.spef
@@ -247,8 +253,8 @@ MODEL_CONTEXTS := start drive
 MODEL_TABLES   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CORNERS),$(foreach context,$(MODEL_CONTEXTS),\
                   $(foreach side,block model,$(VIEW_CHECK_DIR)/models/$(side)_$(mode)_$(corner)_$(context).tsv))))
 
-.PHONY: $(VIEW_CHECKS) $(addsuffix _bad,$(VIEW_CHECKS)) check_view_models_drive_bad
-bad_cases: $(addsuffix _bad,$(VIEW_CHECKS)) check_view_models_drive_bad check_view_models_stale_bad
+.PHONY: $(VIEW_CHECKS) $(addsuffix _bad,$(VIEW_CHECKS)) check_view_models_drive_bad check_view_sdc_spare_bad
+bad_cases: $(addsuffix _bad,$(VIEW_CHECKS)) check_view_models_drive_bad check_view_models_stale_bad check_view_sdc_spare_bad
 
 # Slack of the same layout from the sign-off command, against which the
 # standalone constraints are read back
@@ -260,19 +266,29 @@ sdc_readback = VIEW_MODE=$(1) VIEW_SDC=$(2) $(VIEW_READBACK) $(STA_RUN) $(FLOW_D
 
 check_view_sdc: $(foreach mode,$(VIEW_MODES),$(VIEW_CHECK_DIR)/sdc_$(mode).log)
 
-$(VIEW_CHECK_DIR)/sdc_%.log: $(HANDOFF)/$(DESIGN)_%.sdc $(SLACK_REPORT) $(HANDOFF_COPIES) $(FLOW_DIR)/check_view_sdc.tcl
+$(VIEW_CHECK_DIR)/sdc_%.log: $(HANDOFF)/$(DESIGN)_%.sdc $(SLACK_REPORT) $(HANDOFF_COPIES) $(HANDOFF_SPARES) $(FLOW_DIR)/check_view_sdc.tcl
 	mkdir -p $(@D)
 	$(call sdc_readback,$*,$<,$@.run) || { grep -h "^check_view_sdc: " $@.run ; exit 1 ; }
 	grep -h "^check_view_sdc: " $@.run
 	grep -q "^check_view_sdc: $*: PASS" $@.run && mv $@.run $@
 
 # The func constraints without hclk must fail on unconstrained endpoints.
-check_view_sdc_bad: $(HANDOFF)/$(DESIGN)_func.sdc $(SLACK_REPORT) $(HANDOFF_COPIES)
+check_view_sdc_bad: $(HANDOFF)/$(DESIGN)_func.sdc $(SLACK_REPORT) $(HANDOFF_COPIES) $(HANDOFF_SPARES)
 	mkdir -p $(VIEW_CHECK_DIR)/sdc_bad
 	python3 tests/cases/view_sdc_bad/drop_clock.py hclk $< > $(VIEW_CHECK_DIR)/sdc_bad/$(DESIGN)_func.sdc
 	if $(call sdc_readback,func,$(VIEW_CHECK_DIR)/sdc_bad/$(DESIGN)_func.sdc,$(VIEW_CHECK_DIR)/sdc_bad/run.log) ; then \
 	    echo "check_view_sdc: passed on a bad case" ; exit 1 ; fi
 	$(call pnr_fails,check_view_sdc,$(VIEW_CHECK_DIR)/sdc_bad/run.log,tests/cases/view_sdc_bad/expected.txt)
+
+# The func constraints with a spare flop missing from the spare table must
+# fail on its unclocked register.
+check_view_sdc_spare_bad: $(HANDOFF)/$(DESIGN)_func.sdc $(SLACK_REPORT) $(HANDOFF_COPIES) $(HANDOFF_SPARES)
+	mkdir -p $(VIEW_CHECK_DIR)/sdc_spare_bad
+	python3 tests/cases/view_sdc_spare_bad/drop_flop.py $(HANDOFF_SPARES) > $(VIEW_CHECK_DIR)/sdc_spare_bad/spares.tsv
+	if VIEW_MODE=func VIEW_SDC=$< $(VIEW_READBACK) SPARE_TABLE=$(VIEW_CHECK_DIR)/sdc_spare_bad/spares.tsv \
+	    $(STA_RUN) $(FLOW_DIR)/check_view_sdc.tcl > $(VIEW_CHECK_DIR)/sdc_spare_bad/run.log 2>&1 ; then \
+	    echo "check_view_sdc: passed on a bad case" ; exit 1 ; fi
+	$(call pnr_fails,check_view_sdc,$(VIEW_CHECK_DIR)/sdc_spare_bad/run.log,tests/cases/view_sdc_spare_bad/expected.txt)
 
 check_view_lef: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def checks/view_lef.py $(PIN_ORDER)
 	mkdir -p $(VIEW_CHECK_DIR)
@@ -407,10 +423,11 @@ POWER_DIR      := $(BUILD)/power
 power_event:
 	signoff run signoff/$(DESIGN)_event.toml -j $(THREADS) --only power --out $(BUILD)/signoff/$(DESIGN)_event
 
-power_table:
+power_table: $(SPARE_TABLE)
 	mkdir -p $(POWER_DIR)
 	for run in $(POWER_RUNS) ; do \
-	    python3 $(FLOW_DIR)/power_table.py $$run --def $(POWER_DEF) --out $(POWER_DIR)/$$(basename $$run).rst ; \
+	    python3 $(FLOW_DIR)/power_table.py $$run --def $(POWER_DEF) --spares $(SPARE_TABLE) \
+	        --out $(POWER_DIR)/$$(basename $$run).rst ; \
 	    echo "power_table: $(POWER_DIR)/$$(basename $$run).rst" ; \
 	done
 

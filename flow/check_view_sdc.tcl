@@ -8,6 +8,7 @@
 # slack more than 2% of the clk_core period away from the sign-off figure
 # of the same mode at the slow corner.
 package require json
+source $::env(FLOW_DIR)/domains.tcl
 
 set mode   $::env(VIEW_MODE)
 set prefix "check_view_sdc: $mode"
@@ -17,7 +18,7 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {VIEW_SDC VIEW_NETLIST VIEW_SPEF VIEW_DEF LIB_SLOW SRAM_LIB_SLOW SIGNOFF_REPORT} {
+foreach name {VIEW_SDC VIEW_NETLIST VIEW_SPEF VIEW_DEF LIB_SLOW SRAM_LIB_SLOW SIGNOFF_REPORT SPARE_TABLE} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     fail "no file for $name"
   }
@@ -55,6 +56,10 @@ foreach line [split $gaps "\n"] {
   }
 }
 
+if {[catch {read_spare_table $::env(SPARE_TABLE)} spares]} {
+  fail "no spare table: $spares"
+}
+set spare_flops 0
 set held 0
 set stopped {}
 set open {}
@@ -81,6 +86,18 @@ dict for {category names} $listed {
         lappend open $name
       }
     }
+  } elseif {[string match "unclocked register/latch pin*" $category]} {
+    # Spare flops have their clock pin tied low, and are the only
+    # registers allowed without a clock
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      set cell [lindex [split $name /] 0]
+      if {[llength $pin] && [sta::pin_sim_logic_value $pin] in {0 1} && [dict exists $spares $cell]} {
+        incr spare_flops
+      } else {
+        lappend failures "check_setup: unclocked register pin $name"
+      }
+    }
   } elseif {[string match "input port*missing set_input_delay" $category]} {
     set bounded {}
     foreach name $names {
@@ -96,6 +113,7 @@ dict for {category names} $listed {
   }
 }
 puts "$prefix: unconstrained endpoints [llength $open], held constant by the mode $held"
+puts "$prefix: spare flops with their clock tied, left unclocked: $spare_flops"
 if {[llength $stopped]} {
   puts "$prefix: endpoints that no path reaches: [join $stopped {, }]"
 }

@@ -14,6 +14,7 @@ parser.add_argument("run", help="sign-off output folder with power/ and activity
 parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the same layout")
 parser.add_argument("--liberty", action="append", default=[],
                     help="Liberty of the standard cells and macros (default: $LIB_TYP and $SRAM_LIB_TYP)")
+parser.add_argument("--spares", default=None, help="spare table of the same layout, whose cells are grouped apart")
 parser.add_argument("--clock-mhz", type=float, default=125.0)
 parser.add_argument("--title", default=None)
 parser.add_argument("--out", default=None, help="file for the tables (default: standard output)")
@@ -229,6 +230,20 @@ for net, connections in nets.items():
             loads[net].append((instance, pin))
 
 group = {name: group_of(cell) for name, cell in components.items()}
+
+# Spare cells carry no signal, so they count as a group of their own and
+# stay out of the register loads and the clock pins
+spare_names = set()
+if args.spares is not None:
+    with open_input(args.spares) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip() and not line.startswith("#")]
+    if not rows or rows[0][-1] != "instance":
+        fail(f"{args.spares}: no header ending in instance")
+    for row in rows[1:]:
+        if len(row) != len(rows[0]) or row[-1] not in components:
+            fail(f"{args.spares}: cannot place the line '{' '.join(row)}' in the DEF")
+        spare_names.add(row[-1])
+        group[row[-1]] = "spare"
 
 
 def single_input(instance):
@@ -501,10 +516,11 @@ for name in sorted(components):
 
 # ---------------------------------------------------------------- tables
 
-group_names = ["register", "clock buffer", "clock gate", "macro", "buffer", "hold delay cell", "logic", "physical"]
+group_names = ["register", "clock buffer", "clock gate", "macro", "buffer", "hold delay cell", "logic", "spare",
+               "physical"]
 group_titles = {"register": "Registers", "clock buffer": "Clock buffers", "clock gate": "Clock gates",
                 "macro": "SRAM macros", "buffer": "Data buffers and inverters", "hold delay cell": "Hold delay cells",
-                "logic": "Other logic", "physical": "Fill and antenna cells"}
+                "logic": "Other logic", "spare": "Spare cells", "physical": "Fill and antenna cells"}
 
 group_totals = collections.defaultdict(lambda: [0, 0.0])
 clock_sizes = collections.defaultdict(lambda: [0, 0.0])
