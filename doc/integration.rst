@@ -19,12 +19,16 @@ south edge, which holds the ports, the AHB-Lite registers, the power
 controller and the clamps. VDD_SEED feeds the seeder and its 16 SRAM macros
 and may be removed by the board while the block is OFF. VSS is common. The
 clamps between the two domains are inside the block and are enabled by its
-own power controller, so the chip adds no isolation cell.
+own power controller, so the chip adds no isolation cell. Both domains hold
+clusters of spare cells for later changes that alter only the metal and via
+layers (section 10).
 
-The figures in these notes are those of release 1.1 and come from the whole
-sign-off run R23 on the layout that ``make`` builds, unless a section names
-another run. Release 1.0 (commit 384e203, run R18) had a die of 3001.44 by
-1878.66 um with the same pins, taps and chains in the same order.
+The figures in these notes are those of release 1.2 (commit 503fae0) and
+come from the whole sign-off run R27, the release run, on the layout that
+``make`` builds, unless a section names another run. Release 1.1 (commit
+c31f690, run R23) had the same die, pins and supply taps. Release 1.0
+(commit 384e203, run R18) had a die of 3001.44 by 1878.66 um with the same
+pins, taps and chains in the same order.
 
 2 Pins
 ======
@@ -40,39 +44,40 @@ south edge at y = 0. Buses run with their bit 0 to the west.
 
 Each supply pin is a 6 by 10 um TopMetal1 shape on a grid strap. The chip
 connects to them from TopMetal2. The current through each pin is below, at
-the full-occupancy workload of the typical corner (90.0 mW) and at 1.25
-times that power, from the static drop analysis of run R23 with every pin
+the full-occupancy workload of the typical corner (90.44 mW) and at 1.25
+times that power, from the static drop analysis of run R27 with every pin
 an ideal source.
 
 ======== ========== ========== ========== ============= ==================
 Net      Layer      x (um)     y (um)     Current (mA)  At 1.25 x (mA)
 ======== ========== ========== ========== ============= ==================
-VDD_AON  TopMetal1  385.68     49.14      1.33          1.67
-VDD_AON  TopMetal1  1111.44    49.14      1.12          1.41
-VDD_AON  TopMetal1  1837.20    49.14      1.15          1.44
-VDD_AON  TopMetal1  2562.96    49.14      1.01          1.26
-VDD_SEED TopMetal1  506.64     646.57     11.04         13.80
-VDD_SEED TopMetal1  1474.32    646.57     12.41         15.52
-VDD_SEED TopMetal1  2442.00    646.57     8.87          11.09
-VDD_SEED TopMetal1  506.64     1376.87    13.67         17.08
-VDD_SEED TopMetal1  1474.32    1376.87    15.45         19.32
-VDD_SEED TopMetal1  2442.00    1376.87    8.96          11.20
-VSS      TopMetal1  536.88     646.57     11.68         14.60
-VSS      TopMetal1  1504.56    646.57     14.76         18.45
-VSS      TopMetal1  2472.24    646.57     8.81          11.01
-VSS      TopMetal1  536.88     1376.87    15.04         18.81
-VSS      TopMetal1  1504.56    1376.87    15.87         19.84
-VSS      TopMetal1  2472.24    1376.87    8.85          11.06
+VDD_AON  TopMetal1  385.68     49.14      1.36          1.70
+VDD_AON  TopMetal1  1111.44    49.14      1.11          1.39
+VDD_AON  TopMetal1  1837.20    49.14      1.18          1.48
+VDD_AON  TopMetal1  2562.96    49.14      1.03          1.28
+VDD_SEED TopMetal1  506.64     646.57     11.14         13.93
+VDD_SEED TopMetal1  1474.32    646.57     12.47         15.59
+VDD_SEED TopMetal1  2442.00    646.57     8.91          11.14
+VDD_SEED TopMetal1  506.64     1376.87    13.72         17.15
+VDD_SEED TopMetal1  1474.32    1376.87    15.46         19.33
+VDD_SEED TopMetal1  2442.00    1376.87    8.97          11.21
+VSS      TopMetal1  536.88     646.57     11.81         14.76
+VSS      TopMetal1  1504.56    646.57     14.82         18.52
+VSS      TopMetal1  2472.24    646.57     8.84          11.06
+VSS      TopMetal1  536.88     1376.87    15.17         18.96
+VSS      TopMetal1  1504.56    1376.87    15.86         19.83
+VSS      TopMetal1  2472.24    1376.87    8.87          11.09
 ======== ========== ========== ========== ============= ==================
 
-The rails carry 4.63 mA (VDD_AON), 70.40 mA (VDD_SEED) and 75.02 mA (VSS)
-in all, against 4.89, 126.24 and 131.15 mA at release 1.0. Each pin's
+The rails carry 4.68 mA (VDD_AON), 70.69 mA (VDD_SEED) and 75.37 mA (VSS)
+in all, against 4.63, 70.40 and 75.02 mA at release 1.1. Each pin's
 current is the sum over the grid segments that cross its outline (``make
 tap_currents``), and the figures at 1.25 times are scaled, since the static
 analysis is linear. With the block fed at exactly these pins, the static
-drop is 0.13% on VDD_AON, 0.30% on VDD_SEED and 0.34% on VSS, 0.42% at 1.25
-times. The chip's own grid drop comes on top. A chip that sizes its supply
-for release 1.0's currents also serves release 1.1.
+drop is 0.14% on VDD_AON, 0.31% on VDD_SEED and 0.35% on VSS, 0.43% at 1.25
+times. The chip's own grid drop comes on top. No pin carries more than
+0.13 mA above its current at release 1.1, so a supply sized for release
+1.1's currents at 1.25 times serves release 1.2 up to 1.22 times.
 
 4 Clocks
 ========
@@ -85,30 +90,32 @@ four-phase handshake, so the chip need hold no skew or phase between the
 clk_core and hclk pins.
 
 The clock arrival at the port budgets' reference register in each mode and
-corner is below, from the timing reports of run R23. The sign-off command
-takes as reference the port register nearest the mean arrival of the port
-registers, and the port budgets count from it, so the chip balances its own
-registers at the block's ports against these arrivals.
+corner is below, from the timing output of run R27 for the reference pin of
+each mode's and corner's constraints. The sign-off command takes as
+reference the port register nearest the mean arrival of the port registers,
+and the port budgets count from it, so the chip balances its own registers
+at the block's ports against these arrivals.
 
 ====== ========= ========== ============= ==========
 Mode   Clock     Slow (ns)  Typical (ns)  Fast (ns)
 ====== ========= ========== ============= ==========
-func   clk_core  2.881      1.791         1.172
-func   hclk      0.790      0.493         0.330
-off    clk_core  2.931      1.809         1.197
-off    hclk      0.790      0.493         0.330
-shift  clk_core  2.881      1.791         1.172
-shift  hclk      0.790      0.493         0.330
+func   clk_core  3.019      1.886         1.247
+func   hclk      0.807      0.506         0.340
+off    clk_core  3.070      1.898         1.268
+off    hclk      0.807      0.506         0.340
+shift  clk_core  3.019      1.886         1.247
+shift  hclk      0.807      0.506         0.340
 ====== ========= ========== ============= ==========
 
 In off the seeder's port registers have no clock, so the reference is a
 strip register and lies 0.05 ns later at slow. The clk_core arrivals at the
-port registers spread over 0.134 ns at slow (the sign-off's port skew).
-Across every register and macro of the block, clk_core arrives from 2.576 to
-3.250 ns at slow (mean 3.030 ns) and hclk from 0.820 to 0.848 ns, by the
+port registers spread over 0.111 ns at slow (the sign-off's port skew).
+Across every register and macro of the block, clk_core arrives from 2.744 to
+3.369 ns at slow (mean 3.175 ns) and hclk from 0.842 to 0.862 ns, by the
 project's clock check on the routed design with extracted parasitics.
-Release 1.0's references lay at 2.982 ns (func) and 3.124 ns (off) for
-clk_core and 0.640 ns for hclk at slow.
+Release 1.1's references lay at 2.881 ns (func) and 2.931 ns (off) for
+clk_core and 0.790 ns for hclk at slow, and its clock check gave 2.576 to
+3.250 ns (mean 3.030 ns) for clk_core and 0.820 to 0.848 ns for hclk.
 
 5 Modes and port budgets
 ========================
@@ -127,7 +134,7 @@ shift  scan_en and scan_mode high                    both clocks at 50 ns, every
                                                      at 20 ns each way
 ====== ============================================= ===================================
 
-The port budgets are the delays outside the block, counted from the mean
+The port budgets are the delays outside the block, counted from the
 arrivals of section 4, and are listed below. The minimum delay outside is
 0 ns in every case. Inputs are driven by an sg13g2_buf_4 and every output
 drives 20 fF.
@@ -184,8 +191,8 @@ Reset       Minimum length         Clears
 rst_core_n  4 clk_core cycles      the clk_core logic of the strip and the
                                    seeder, which then restarts and reloads its
                                    configuration
-hresetn     4 hclk cycles          the registers and the staging set; the bus
-                                   master waits two hclk cycles after release
+hresetn     4 hclk cycles          the registers and the staging set, after
+                                   which the bus master waits two hclk cycles
 =========== ====================== ================================================
 
 After rst_core_n the hit and window sources must restart together at the
@@ -195,7 +202,8 @@ start of an event (section 7 of the interface specification).
 ======
 
 The block has 18 scan chains of sg13g2 scan flops, each within one clock
-and one power domain. They are listed below, with the lengths of run R23.
+and one power domain. They are listed below, with the lengths of run R27,
+which are those of release 1.1.
 
 ========== =========== ========= ========= ================================
 Chains     Flops each  Clock     Domain    Ports
@@ -211,7 +219,8 @@ clock gate and makes the synchronized resets and the seed reset follow the
 reset pins, so that no flop in a chain can reset or clamp a chain. scan_en
 selects shift when high and capture when low. The chains shift at up to
 20 MHz on both clocks (the shift mode's 50 ns period), and scan_out is low
-while scan_mode is low. VDD_SEED must be on during scan test.
+while scan_mode is low. VDD_SEED must be on during scan test. The 192
+spare flops of section 10 are on no chain.
 
 The memory BIST is started by COMMAND [4] in ON. It closes both input
 ports, waits until every accepted event has sent its trailer, and runs
@@ -226,9 +235,8 @@ macro.
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
 routed design and then reads each of them back in a session that did not
-write it. The figures in this section are from ``make handoff`` of commit
-0bb698e on the build of run R24, whose layout is release 1.1's, and the
-sign-off figures are from run R23.
+write it. The figures in this section are from ``make handoff`` on the build
+of the release run R27, and the sign-off figures are from the same run.
 
 The views are listed below.
 
@@ -246,6 +254,11 @@ woodbridge_trs.spef, .slow.spef, .fast.spef    parasitics, with capacitance scal
                                                slow and 0.88 at fast
 woodbridge_trs.sdc, woodbridge_trs.upf         constraints of the three modes as committed,
                                                power intent
+woodbridge_trs_spares.tsv                      spare cells (section 10), one a line by
+                                               instance, with cluster, domain, rail, place
+                                               and cell
+woodbridge_trs_spares_summary.txt              clusters, spare cells and reach in each domain,
+                                               and the number of each cell
 ============================================== ===============================================
 
 The committed constraints need the sign-off helper and choose their mode by
@@ -272,16 +285,18 @@ netlist, the slow libraries and the slow parasitics. The results are below.
 Mode   Period   Unconstrained Held by    Worst setup   Sign-off     Difference Limit
        (ns)     endpoints     the mode   read (ns)     (ns)         (ns)       (ns)
 ====== ======== ============= ========== ============= ============ ========== ========
-func   8.0      0             0          +0.408        +0.396       0.012      0.160
-off    8.0      0             37,040     +0.369        +0.401       0.032      0.160
-shift  50.0     0             0          +22.816       +22.855      0.038      1.000
+func   8.0      0             0          +0.378        +0.418       0.040      0.160
+off    8.0      0             37,040     +0.388        +0.409       0.021      0.160
+shift  50.0     0             0          +22.681       +22.707      0.026      1.000
 ====== ======== ============= ========== ============= ============ ========== ========
 
 The limit is 2% of the clk_core period. The read-back differs from sign-off
 in every mode because the sign-off command extracts the parasitics again with
 its own rules. In off, 37,040 endpoints lie on seeder registers whose clock
-the closed seed clock gate holds. hresetn and rst_core_n have no input delay
-in any mode and are timed by their set_max_delay bound alone.
+the closed seed clock gate holds. The 192 spare flops, whose clock pins are
+tied low, are counted apart as unclocked in every mode, and the read-back
+fails on any other unclocked register. hresetn and rst_core_n have no input
+delay in any mode and are timed by their set_max_delay bound alone.
 
 9.2 Abstract
 ------------
@@ -309,6 +324,17 @@ TopMetal1           blocked over every grid shape of the DEF, nowhere else, and 
 TopMetal2           not named anywhere in the abstract
 =================== ====================================================================
 
+The abstract was compared line by line with release 1.1's, built from
+commit c31f690. The two are the same in size, pins, pin shapes, supply taps
+and obstructions, and differ only in the antenna properties of 237 of the
+306 pins. On 230 of them the partial metal area and side area
+(ANTENNAPARTIALMETALAREA, ANTENNAPARTIALMETALSIDEAREA) changed, since the
+wiring inside the block between the pin and its port buffer changed. The
+gate area behind the pin changed on 33 pins and the diffusion area on 7,
+and the cumulative antenna ratios that follow from these areas changed on
+106. The chip must therefore run its antenna check again on release 1.2's
+abstract.
+
 9.3 Timing models
 -----------------
 
@@ -316,19 +342,20 @@ The models are written by the router's timer, one session a corner, from the
 constraints without their driving cell, and with each input of a gate timed
 alone, as the sign-off's timer (OpenSTA) times the block. At its default the
 router's timer times two inputs of a gate that carry one signal as
-switching together, which speeds such a gate on an early path: written so,
+switching together, which speeds such a gate on an early path. Written so,
 release 1.1's models read the hold of seed_ready up to 41 ps above the
 block's and that of the AHB inputs up to 4.3 ps above (run R23). On the hold
 path of seed_ready one sg13g2_a22oi_1, whose A1 and B2 come from one select
 signal, took 0.0807 ns in the router's timer and 0.1138 ns in OpenSTA at
-slow; with each input timed alone the router's timer gives 0.1138 ns too
+slow. With each input timed alone the router's timer gives 0.1138 ns too
 (run R24). Which reading is nearer the silicon was not established.
 
-The writer puts the derates into the setup and hold arcs but left them out of the clock-to-output and clock
-tree delays, which then read 5% short at late and 5% long at early against
-the signed-off block (0.24 ns on hit_ready at slow). The hand-off step now
-scales those delays by the constraints' factors, 1.05 on the late tables
-and 0.95 on the early ones. Every arc of a model therefore carries the
+The writer puts the derates into the setup and hold arcs but left them out
+of the clock-to-output and clock tree delays, which then read 5% short at
+late and 5% long at early against the signed-off block (0.24 ns on
+hit_ready at slow on release 1.0's layout). The hand-off step now scales
+those delays by the constraints' factors, 1.05 on the late tables and 0.95
+on the early ones. Every arc of a model therefore carries the
 block's derates, and a chip that derates its own cells must set the derate
 of the block's instance to 1.0, or the block is derated twice. The models
 must also be read with propagated clocks, since with ideal clocks the timer
@@ -366,16 +393,17 @@ and that of OpenSTA on the same parasitics. The delay behind a
 clock-to-output or latency value is the value itself, and behind setup and
 hold it is the clock's latest latency, since those are differences of it.
 
-With the models of run R24 all 456 comparisons pass. The largest
-difference is 11.1 ps at the table start (the AHB clock to output at slow)
-and 22.0 ps at the drive and load (the scan setup on clk_core at slow).
-Release 1.0's models also passed all 456; release 1.1's first models, at
-the router's default, failed 24 hold rows (run R23).
+With release 1.2's models all 456 comparisons pass. The largest difference
+is 11.8 ps at the table start (the AHB clock to output at slow in shift) and
+28.3 ps at the drive and load (the scan setup on clk_core at slow). Release
+1.1's models (run R24) and release 1.0's also passed all 456. Release 1.1's
+first models, at the router's default, failed 24 hold rows (run R23).
 
 In the drive context the driving cells carry the constraints' derates on
 both sides, and the model's instance has a derate of 1.0, as a chip sets it.
-An earlier comparison in this context derated the block's driving cells
-alone and found differences of up to 29 ps, of which 8 ps came from that.
+An earlier comparison in this context, on release 1.0's layout, derated
+the block's driving cells alone and found differences of up to 29 ps, of
+which 8 ps came from that.
 
 The rest comes from the wiring between each port and the block's first
 cells. The model holds that wiring in the capacitance of its pin and inside
@@ -401,11 +429,10 @@ clock-to-output or clock tree delay less the driving cell's delay to the
 clock pin, against the model's value at the start. The wiring only changes
 how much of the driver's transition and of the load reaches the first cells,
 so it can move a value by no more than the whole effect that the table gives
-them. At slow the allowance grows by 0.11 to 0.17 ns for clock to output,
-more than half of it from the 20 fF load, and by 9 to 77 ps for the other
-values. The largest difference used 91% of its limit (the scan outputs'
-clock to output on hclk at slow in shift, 9.0 of 9.9 ps), against 73% at
-release 1.0.
+them. At slow the allowance grows by 0.11 to 0.15 ns for clock to output
+and by 1 to 47 ps for the other values. The largest difference used 83% of
+its limit (the scan setup on clk_core at fast in func and shift, 19.8 of
+23.8 ps), against 91% at release 1.1 and 73% at release 1.0.
 
 The full comparison for func at slow is below.
 
@@ -413,30 +440,30 @@ The full comparison for func at slow is below.
 Group  Clock     Quantity                Block     Model     Difference  Limit
                                          (ns)      (ns)      (ps)        (ps)
 ====== ========= ======================= ========= ========= =========== ==========
-hit\_  clk_core  setup                   0.1654    0.1655    0.1         15.9
-hit\_  clk_core  hold                    2.1007    2.1008    0.1         15.9
-hit\_  clk_core  clock to output, late   4.7746    4.7788    4.2         24.0
-hit\_  clk_core  clock to output, early  4.1582    4.1583    0.1         20.9
-win\_  clk_core  setup                   -0.0871   -0.0866   0.5         15.9
-win\_  clk_core  hold                    2.1215    2.1213    -0.2        15.9
-win\_  clk_core  clock to output, late   4.0311    4.0355    4.4         20.3
-win\_  clk_core  clock to output, early  3.6076    3.6077    0.1         18.1
-seed\_ clk_core  setup                   1.0107    1.0105    -0.2        15.9
-seed\_ clk_core  hold                    2.0145    2.0141    -0.4        15.9
-seed\_ clk_core  clock to output, late   4.7617    4.7626    0.9         23.9
-seed\_ clk_core  clock to output, early  3.4307    3.4308    0.1         17.3
-ahb\_  hclk      setup                   3.3690    3.3705    1.5         3.9
-ahb\_  hclk      hold                    0.2311    0.2311    0.0         3.9
-ahb\_  hclk      clock to output, late   6.3411    6.3521    11.0        31.8
-ahb\_  hclk      clock to output, early  1.4720    1.4723    0.3         7.5
-scan\_ clk_core  setup                   -0.3140   -0.3138   0.2         15.9
-scan\_ clk_core  hold                    2.1799    2.1805    0.6         15.9
-scan\_ hclk      setup                   0.0950    0.0957    0.7         3.9
-scan\_ hclk      hold                    0.1614    0.1609    -0.5        3.9
-clock  clk_core  latency, least          2.2571    2.2567    -0.4        11.4
-clock  clk_core  latency, most           3.1682    3.1680    -0.2        15.9
-clock  hclk      latency, least          0.6713    0.6714    0.1         3.5
-clock  hclk      latency, most           0.7699    0.7699    0.0         3.9
+hit\_  clk_core  setup                   -0.0635   -0.0634   0.1         16.5
+hit\_  clk_core  hold                    2.2052    2.2052    0.0         16.5
+hit\_  clk_core  clock to output, late   5.4142    5.4226    8.4         27.2
+hit\_  clk_core  clock to output, early  4.8699    4.8687    -1.2        24.4
+win\_  clk_core  setup                   -0.2654   -0.2651   0.3         16.5
+win\_  clk_core  hold                    2.2900    2.2900    0.0         16.5
+win\_  clk_core  clock to output, late   4.2024    4.2061    3.7         21.1
+win\_  clk_core  clock to output, early  3.7582    3.7581    -0.1        18.9
+seed\_ clk_core  setup                   0.6786    0.6785    -0.1        16.5
+seed\_ clk_core  hold                    2.0591    2.0592    0.1         16.5
+seed\_ clk_core  clock to output, late   4.8532    4.8537    0.5         24.4
+seed\_ clk_core  clock to output, early  3.6397    3.6399    0.2         18.3
+ahb\_  hclk      setup                   3.4101    3.4117    1.6         4.0
+ahb\_  hclk      hold                    0.2724    0.2725    0.1         4.0
+ahb\_  hclk      clock to output, late   6.4904    6.5021    11.7        32.6
+ahb\_  hclk      clock to output, early  1.4819    1.4818    -0.1        7.5
+scan\_ clk_core  setup                   -0.3196   -0.3210   -1.4        16.5
+scan\_ clk_core  hold                    2.2716    2.2720    0.4         16.5
+scan\_ hclk      setup                   0.2062    0.2069    0.7         4.0
+scan\_ hclk      hold                    0.0813    0.0814    0.1         4.0
+clock  clk_core  latency, least          2.4108    2.4105    -0.3        12.2
+clock  clk_core  latency, most           3.2896    3.2898    0.2         16.5
+clock  hclk      latency, least          0.6906    0.6906    0.0         3.6
+clock  hclk      latency, most           0.7834    0.7833    -0.1        4.0
 ====== ========= ======================= ========= ========= =========== ==========
 
 The same comparison at the constraints' drive and load is below.
@@ -445,30 +472,30 @@ The same comparison at the constraints' drive and load is below.
 Group  Clock     Quantity                Block     Model     Difference  Limit
                                          (ns)      (ns)      (ps)        (ps)
 ====== ========= ======================= ========= ========= =========== ==========
-hit\_  clk_core  setup                   0.1422    0.1400    -2.2        24.8
-hit\_  clk_core  hold                    2.1429    2.1465    3.6         36.8
-hit\_  clk_core  clock to output, late   4.9555    4.9601    4.6         164.5
-hit\_  clk_core  clock to output, early  4.3110    4.3131    2.1         138.8
-win\_  clk_core  setup                   -0.1064   -0.1083   -1.9        24.2
-win\_  clk_core  hold                    2.1664    2.1695    3.1         40.4
-win\_  clk_core  clock to output, late   4.2099    4.2149    5.0         158.8
-win\_  clk_core  clock to output, early  3.7582    3.7594    1.2         132.9
-seed\_ clk_core  setup                   0.9850    0.9829    -2.1        30.0
-seed\_ clk_core  hold                    2.0422    2.0440    1.8         29.4
-seed\_ clk_core  clock to output, late   4.9466    4.9511    4.5         171.6
-seed\_ clk_core  clock to output, early  3.5812    3.5844    3.2         133.9
-ahb\_  hclk      setup                   3.3443    3.3432    -1.1        15.6
-ahb\_  hclk      hold                    0.2687    0.2719    3.2         23.1
-ahb\_  hclk      clock to output, late   6.5171    6.5230    5.9         164.5
-ahb\_  hclk      clock to output, early  1.6291    1.6326    3.5         133.1
-scan\_ clk_core  setup                   -0.2006   -0.1786   22.0        51.5
-scan\_ clk_core  hold                    2.1612    2.1561    -5.1        19.1
-scan\_ hclk      setup                   0.0641    0.0619    -2.2        18.2
-scan\_ hclk      hold                    0.2098    0.2129    3.1         29.4
-clock  clk_core  latency, least          2.3313    2.3350    3.7         52.4
-clock  clk_core  latency, most           3.2502    3.2545    4.3         61.2
-clock  hclk      latency, least          0.7421    0.7461    4.0         43.1
-clock  hclk      latency, most           0.8481    0.8525    4.4         47.8
+hit\_  clk_core  setup                   -0.0930   -0.0958   -2.8        30.2
+hit\_  clk_core  hold                    2.2446    2.2471    2.5         37.7
+hit\_  clk_core  clock to output, late   5.5911    5.5992    8.1         164.7
+hit\_  clk_core  clock to output, early  5.0195    5.0182    -1.3        138.5
+win\_  clk_core  setup                   -0.2688   -0.2697   -0.9        17.7
+win\_  clk_core  hold                    2.3307    2.3342    3.5         38.4
+win\_  clk_core  clock to output, late   4.3786    4.3835    4.9         159.4
+win\_  clk_core  clock to output, early  3.9078    3.9089    1.1         134.2
+seed\_ clk_core  setup                   0.6535    0.6516    -1.9        30.2
+seed\_ clk_core  hold                    2.0860    2.0882    2.2         29.5
+seed\_ clk_core  clock to output, late   5.0361    5.0403    4.2         171.9
+seed\_ clk_core  clock to output, early  3.7890    3.7906    1.6         133.5
+ahb\_  hclk      setup                   3.3897    3.3890    -0.7        13.9
+ahb\_  hclk      hold                    0.3116    0.3149    3.3         23.8
+ahb\_  hclk      clock to output, late   6.6701    6.6793    9.2         171.2
+ahb\_  hclk      clock to output, early  1.6391    1.6425    3.4         133.3
+scan\_ clk_core  setup                   -0.1599   -0.1316   28.3        63.0
+scan\_ clk_core  hold                    2.2073    2.1949    -12.4       36.4
+scan\_ hclk      setup                   0.1754    0.1732    -2.2        18.2
+scan\_ hclk      hold                    0.1299    0.1336    3.7         29.6
+clock  clk_core  latency, least          2.4826    2.4863    3.7         52.1
+clock  clk_core  latency, most           3.3690    3.3736    4.6         60.7
+clock  hclk      latency, least          0.7620    0.7659    3.9         43.5
+clock  hclk      latency, most           0.8622    0.8666    4.4         48.2
 ====== ========= ======================= ========= ========= =========== ==========
 
 scan_out is held low in func and off, so it has no clock-to-output arc
@@ -479,24 +506,24 @@ is below, out of 456 comparisons, all of which pass.
 Mode   Corner  Context Setup (ps) Hold (ps)  Clock to output   Latency
                                              (ps)              (ps)
 ====== ======= ======= ========== ========== ================= ==========
-func   slow    start   1.5        0.6        11.0              0.4
-func   slow    drive   22.0       5.1        5.9               4.4
-func   typical start   1.2        0.3        4.2               0.3
-func   typical drive   20.4       3.7        5.0               4.1
-func   fast    start   0.6        0.3        2.5               0.2
-func   fast    drive   12.6       3.1        3.9               3.2
-off    slow    start   1.5        0.5        11.0              0.1
-off    slow    drive   3.3        3.7        5.9               4.7
-off    typical start   0.3        0.3        4.2               0.2
-off    typical drive   2.8        3.3        5.0               4.1
-off    fast    start   0.3        0.3        2.5               0.1
-off    fast    drive   2.2        2.5        3.9               3.0
-shift  slow    start   1.5        0.6        11.1              0.4
-shift  slow    drive   22.0       5.1        12.8              4.4
-shift  typical start   1.2        0.3        4.1               0.3
-shift  typical drive   20.4       3.7        6.8               4.1
-shift  fast    start   0.6        0.3        2.9               0.2
-shift  fast    drive   12.6       3.1        4.0               3.2
+func   slow    start   1.6        0.4        11.7              0.3
+func   slow    drive   28.3       12.4       9.2               4.6
+func   typical start   0.8        0.4        4.0               0.5
+func   typical drive   23.1       5.0        5.6               4.3
+func   fast    start   0.9        0.2        2.5               0.3
+func   fast    drive   19.8       2.9        3.6               3.2
+off    slow    start   1.6        0.1        11.7              0.3
+off    slow    drive   2.9        3.7        9.2               4.4
+off    typical start   0.8        0.1        4.0               0.1
+off    typical drive   2.7        3.2        5.6               3.7
+off    fast    start   0.9        0.2        2.5               0.1
+off    fast    drive   2.3        2.5        3.6               2.8
+shift  slow    start   1.6        0.4        11.8              0.3
+shift  slow    drive   28.3       12.4       11.0              4.6
+shift  typical start   0.8        0.4        4.0               0.5
+shift  typical drive   23.1       5.0        6.7               4.3
+shift  fast    start   0.9        0.2        2.5               0.3
+shift  fast    drive   19.8       2.9        4.1               3.2
 ====== ======= ======= ========== ========== ================= ==========
 
 9.4 Read-back sessions
@@ -535,36 +562,145 @@ does not read the supply network, the port states, the power state table,
 the strategies' updates or ``use_interface_cell``, so the whole file is
 also read by a recorder of its commands, which checks those. The netlist
 has no net named iso_en, since synthesis splits that signal into inverter
-branches; the check counts the 104 AND2 and 2 OR2 clamps instead, and
-the clamp trace of the layout checks that each is enabled by iso_en and
-scan_mode alone. No simulator or implementation tool on this machine
-reads the whole UPF.
+branches. The check therefore counts the 104 AND2 and 2 OR2 clamps, and
+apart from them the 16 AND2 and 8 OR2 spare clamps of the strip clusters
+(section 10). The clamp trace of the layout checks that each clamp is
+enabled by iso_en and scan_mode alone and finds the 24 spare clamps idle
+(run R27).
+No simulator or implementation tool on this machine reads the whole UPF.
 
-10 Known limitations
+10 Spare cells
+==============
+
+The block carries 92 clusters of spare cells, from which a later change of
+function can be made in the metal and via layers alone. Section 16 of the
+Woodbridge-TRS implementation plan derives their mix, count and spacing.
+Each cluster is one row of cells in its own domain, fixed in place, and no
+repair, buffer, scan chain or clock tree of the block uses a spare. The
+clusters of each domain are below.
+
+========= ========= ========= ============ =============== ===============
+Domain    Rail      Clusters  Spare cells  Row width (um)  Reach (um)
+========= ========= ========= ============ =============== ===============
+Seeder    VDD_SEED  84        1,848        82.56           249.2
+Strip     VDD_AON   8         208          103.20          170.5
+========= ========= ========= ============ =============== ===============
+
+The reach, from the spare table of run R27, is the largest Manhattan
+distance from a standard cell of the domain to the row of its nearest
+cluster. Every one of the seeder's 108,292 standard cells and of the
+strip's 5,217 lies within it. The seeder's clusters stand on a grid of 12
+by 7 over its rows, moved off the macros where a grid point falls on one,
+and the strip's eight stand along the strip.
+
+The cells of one cluster are below, from the spare table. A strip cluster
+holds the clamps for a new crossing from the seeder, a third flop and a
+second clock-leaf buffer, and has no sg13g2_buf_4 or sg13g2_xnor2_1.
+
+======================== ================ ===============
+Cell                     Seeder cluster   Strip cluster
+======================== ================ ===============
+sg13g2_inv_1             2                2
+sg13g2_buf_2             1                2
+sg13g2_buf_4             1                0
+sg13g2_nand2_1           2                2
+sg13g2_nor2_1            2                2
+sg13g2_a21o_1            1                1
+sg13g2_a21oi_1           1                1
+sg13g2_o21ai_1           1                1
+sg13g2_xor2_1            1                1
+sg13g2_xnor2_1           1                0
+sg13g2_mux2_1            1                1
+sg13g2_and2_1 (clamp)    0                2
+sg13g2_or2_1 (clamp)     0                1
+sg13g2_sdfrbpq_1         2                3
+sg13g2_tielo             6                7
+Total                    22               26
+======================== ================ ===============
+
+Every input of a spare is tied low by an sg13g2_tielo of its cluster, and
+no output is read. A spare flop therefore has its clock and scan enable low
+and its reset asserted, and holds 0 from power-up. The seeder's spares lose
+their supply with the rest of the seeder, and since nothing reads them no
+unknown reaches the strip. The strip's spares stay powered and constant.
+The spares' stuck-at faults cannot be tested, so a chip that counts the
+block's faults holds them apart. No fault grading of the spares was run.
+
+The clusters are named s00 to s83 in the seeder and a00 to a07 in the
+strip. A spare is named spare_<cluster>_<cell>_<n>, with the kit's cell
+name less its sg13g2\_ prefix (spare_s00_nand2_1_1). The strip's clamps are
+named spare_iso_lo_<cluster>_<n> (AND2) and spare_iso_hi_<cluster>_<n>
+(OR2), which the clamp naming of the layout includes. The hand-off holds
+the spare table (woodbridge_trs_spares.tsv), with one line a spare giving
+its cluster, domain, rail, the lower left corner of the cell in die
+coordinates (x_um, y_um), its cell and its instance. A summary beside it
+(woodbridge_trs_spares_summary.txt) gives the clusters, spare cells and
+reach of each domain and the number of each cell. The table is written
+from the routed design, which is checked against the placement stage's
+table for the place, cell, tied inputs, unread outputs, rail and domain of
+every spare.
+
+The routed design keeps a hold margin for a later change. The ECO stage
+repaired hold at the fast corner on the routed and extracted design to a
+margin of 0.08 ns in the router's timer, with 2,771 hold cells in one round
+(run R27). The sign-off's worst hold slack at the fast corner is +0.111 ns
+in func and shift and +0.129 ns in off, against +0.036 ns in func and shift
+at release 1.1.
+
+A later change that alters only the metal and via layers must follow the
+rules of section 16 of the Woodbridge-TRS implementation plan, which are
+these:
+
+- Each spare taken into use is removed from the spare table and given a
+  functional name, since the checks leave out every cell of the table by
+  name. Its inputs are disconnected from their tie net, and a tie cell left
+  without a load stays in place.
+- Each used flop is stitched into a scan chain of its clock and domain,
+  with scan enable on SCE and the previous flop's output on SCD, and a
+  first synchronizer stage takes the synchronizer naming. A used flop takes
+  the reset of its clock and unit (seed_rst_n in the seeder, core_rst_n or
+  bus_rst_n in the strip).
+- A new crossing from the seeder passes a spare clamp of the strip, whose
+  other input is the inverted isolation enable for an AND2 or the
+  isolation enable for an OR2, as for the other clamps. The new clamp is
+  named in the power intent's clamp strategy and in the clamp arcs that
+  the off constraints disable, and its signal is added to the clamp table
+  of section 9.2 of the Woodbridge-TRS implementation plan.
+- A new clock leaf is driven from the clock branch of the register that the
+  new stage follows, at the output of that branch's clock gate or at an
+  inner net of the branch with a free load, never from a leaf of another
+  gate. Its hold is checked against the 0.08 ns margin.
+- That the change altered the metal alone is shown by comparing each
+  instance's cell, orientation and place, and the base layers of the
+  layout, with release 1.2's routed design.
+
+11 Known limitations
 ====================
 
-The limitations below stand at release 1.1.
+The limitations below stand at release 1.2.
 
 - Five mutants survive the mutation check. Section 14.3 of the
   Woodbridge-TRS implementation plan gives the reason for each. Four rest
   on proofs on the RTL, one of them under an assumption on the ports that
   is not proved. The fifth changes only the timing of some output words.
   At a release, where the design's own bench counts alone, a sixth
-  survives: lane 3's clock gate closed during the seed reset, which only
-  the lane clock-gate top sees (run R25).
+  survives (run R25). It holds lane 3's clock gate closed during the seed
+  reset, which only the lane clock-gate top sees.
 - The timing models, like the sign-off, time each input of a gate alone.
   The router's timer, which times inputs that carry one signal as switching
-  together, reads the hold of seed_ready up to 41 ps worse (section 9.3).
-- Hold at the fast corner is +0.036 ns in func and shift, against +0.121 ns
-  at release 1.0.
-- Clock insertion is 2.93 ns at slow against the plan's 2 ns. Skew and slew
+  together, read the hold of seed_ready up to 41 ps worse on release 1.1's
+  layout (run R23, section 9.3).
+- Clock insertion is 3.07 ns at slow against the plan's 2 ns. Skew and slew
   pass, and the chip balances against the arrivals of section 4.
-- The clock tree draws 2.77 uW for each clocked pin against the target of
-  2.0 uW. Power is 90.0 mW at full occupancy and 73.6 mW in the reference
-  event, against 157.4 and 140.0 mW at release 1.0.
+- The clock tree draws 2.84 uW for each clocked pin against the target of
+  2.0 uW (2.77 uW at release 1.1). Power is 90.44 mW at full occupancy,
+  against 90.0 mW at release 1.1 and 157.4 mW at release 1.0. The reference
+  event drew 73.6 mW at release 1.1 (run R23) and was not run on release
+  1.2's layout.
 - The whole sign-off runs the kit's DRC without its extra rules and
-  density at this size. The extra rules were run once on each release's
-  layout and found no marker (runs R19 and R25). Density is left to the
-  chip, which adds the fill.
+  density at this size. The extra rules were run once on the layouts of
+  releases 1.0 and 1.1 and found no marker (runs R19 and R25), and were not
+  run on release 1.2's layout. Density is left to the chip, which adds the
+  fill.
 - The models hold the block's derates, so the chip must not derate the
   block's instance again (section 9.3).

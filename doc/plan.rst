@@ -1668,7 +1668,9 @@ and uncertainties above, a static drop of 1.6% on each rail, a ceiling of
 200,000 cells against runaway synthesis, the goal that the reference
 event times the lane count stays within 31,200 cycles, and, from RTL
 freeze on, the goal that the die stays within the measured outline of
-section 11.1 (at most 5,650,000 um2). Flat timing across a
+section 11.1 (at most 5,650,000 um2). Release 1.1 adds the goal of at most
+100 mW at full occupancy, and release 1.2 that of a worst hold slack of at
+least 0.05 ns (section 16.7). Flat timing across a
 hierarchy does not apply to a single level. The design is signed off when one
 ``make signoff`` from a clean checkout gives SIGNOFF PASS and every check of
 section 14.2 passes. ``make handoff`` then writes the views for chip

@@ -39,6 +39,9 @@ R22  c3add47    power     n/a       n/a       n/a    0 short   0     84,409     
 R23  c31f690    sign-off  +0.396    0.00      +0.036 n/a       0     84,409      release 1.1 sign-off           
 R24  0bb698e    views     n/a       n/a       n/a    n/a       0     84,409      views as sign-off times them   
 R25  b80a7b6    sign-off  +0.396    0.00      +0.036 n/a       0     84,409      head sign-off, extra DRC rules 
+R26  197586d    sign-off  +0.409    0.00      +0.111 n/a       0     84,409      spare clusters and hold margin 
+R27  503fae0    sign-off  +0.409    0.00      +0.111 n/a       0     84,409      release 1.2 sign-off           
+R28  503fae0    eco       +0.378    n/a       +0.103 n/a       0     84,409      second build of release 1.2    
 ==== ========== ========= ========= ========= ====== ========= ===== =========== ================================
 
 R1 is at six lanes, on the working copy before commit 5534d65 with LANES = 6,
@@ -70,3 +73,11 @@ probes of the hold margin between global and detailed route.
 R25 is ``make signoff`` and the ``--release`` run on a fresh clone of
 commit b80a7b6 with sign-off command 1.6d, on the same layout, and the
 kit's extra DRC rules on it, which found no marker.
+R26 holds the first builds of release 1.2 in the working checkout: the flow
+of commit 29cd4d8, judged by the sign-off's layout, logic and timing checks,
+and that of commit 197586d, judged by a whole sign-off run, the hand-off
+read-backs and the own checks.
+R27 is release 1.2: ``make signoff``, the ``--release`` run and ``make
+handoff`` on a fresh clone of commit 503fae0. R28 is ``make eco`` on a
+second fresh clone of the same commit, whose routed DEF equals R27's; its
+slack is the flow's own after the ECO.
