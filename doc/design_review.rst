@@ -379,8 +379,8 @@ The findings are listed below.
        until hold keeps its margin or three rounds have run. Its record
        gives the worst hold paths before and after, the cells added and
        every net whose wiring changed.
-     - ECO record of run R26 (1,022 nets rerouted with unchanged
-       connections, 127 of them clock nets)
+     - ECO record of run R27 (1,012 nets rerouted with unchanged
+       connections, 135 of them clock nets)
    * - SP-1
      - A change that takes spares into use leaves them in the spare table
        and under the spare names, so the checks that leave out the

@@ -27,4 +27,6 @@ GDS                  same length, 1,392 bytes differ       dates only
 
 The GDS files differ only in the date fields of the library record and of
 each structure record, as a walk over their records showed. No other run
-of the flow was made on this clone.
+of the flow was made on this clone. CI of commit e54a0fc, whose flow
+inputs are those of 503fae0 (``.ci/run`` on a clean clone with an empty
+HOME, 1,567 s), built the same routed DEF a third time.

@@ -32,7 +32,9 @@ corners, with the goals of at most 100 mW at full occupancy and a worst
 hold slack of at least 0.05 ns, and every own check passes on the same
 build. `signoff run signoff/woodbridge_trs.toml --release --out
 build/signoff/release` passes on it. runs/signoff.csv holds R27's figures.
-Two builds of that commit gave the same routed DEF (runs R27 and R28). From
+Two builds of that commit gave the same routed DEF (runs R27 and R28), and
+so did CI of commit e54a0fc (`.ci/run` on a clean clone with an empty
+HOME, passed in 26 minutes). From
 release 1.2 on, its RTL, constraints and flow scripts stay as they are, so
 that `make` rebuilds the database on which a metal-only change starts. The
 commits after 503fae0 change documents, records and `signoff/pending` only.
