@@ -100,5 +100,8 @@ hand-off holds the spare table and its summary.
 =============
 
 The kit's extra DRC rules and density were left out, as the configuration
-sets for a design of this size. The reference event's power was not run
+sets for a design of this size. ``signoff run
+signoff/woodbridge_trs_full_drc.toml -j 2 --only drc`` was started on this
+build to run the extra rules once, and was stopped after 2 h 34 min
+without a verdict, so that the release could land. It gives no result. The reference event's power was not run
 on release 1.2. The spares were not fault graded.

@@ -168,9 +168,11 @@ Open:
 - The abstract of release 1.2 differs from release 1.1's in the antenna
   properties of 237 of its 306 pins, which follow the wiring inside the
   block. The chip must run its antenna check again with the new abstract.
-- The kit's extra DRC rules and density were not run on release 1.2's
-  layout. They ran once on each earlier release's layout with no marker
-  (R19, R25). Density is left to the chip, which adds the fill.
+- The kit's extra DRC rules and density have no result on release 1.2's
+  layout. A run of the extra rules on R27's build was stopped after 2 h 34
+  min without a verdict. They ran once on each earlier release's layout
+  with no marker (R19, R25). Density is left to the chip, which adds the
+  fill.
 - The spares' stuck-at faults are untestable by construction and no fault
   grading was run. A later change that uses spares must take them out of
   the spare table and stitch used flops into a chain (section 16.7 of the
