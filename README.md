@@ -70,7 +70,7 @@ are open, and the list under "Closed and open" gives each open item.
 | Clamps | every crossing passes a clamp | 106 clamps; met | 106 clamps and 24 idle spare clamps; met |
 | BIST on the final netlist | all 16 macros pass | pass; met | pass; met |
 | Scan | every chain shifts, one clock and one domain each | 18 chains of up to 1,125 flops; met | 18 chains of up to 1,125 flops, 192 spare flops off them; met |
-| DRC, LVS, routing, antennas | clean | clean; extra rules run once (R25), 0 markers; met | clean; met (extra rules not run on this layout) |
+| DRC, LVS, routing, antennas | clean | clean; extra rules run once (R25), 0 markers; met | clean; met (extra rules: a run on R27's build stopped after 2 h 34 min without a verdict, open) |
 | Equivalence | routed netlist equals the RTL | proved by sign-off; met | proved by sign-off and by the own equivalence run; met |
 | Bench, coverage, mutants | every run; 90%; 85% and 70% | 99.1% / 98.6%; 28 of 30 and 17 of 20; met | the same RTL and bench: 99.1% / 98.6%; 28 of 30 and 17 of 20; met |
 | Hand-off views | readable alone, true of the layout | all read-backs pass, 456 of 456 model comparisons (R24) | all read-backs pass, 456 of 456 model comparisons; spare table in the hand-off |
