@@ -481,6 +481,7 @@ check_domains: $(CHECK_DB)
 	    $(FLOW_DIR)/check_domains.tcl
 
 include checks/checks.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------ formal proofs
 
@@ -586,25 +587,36 @@ bad_cases: check_bench_bad
 
 # ------------------------------------------------------------------ sign-off of the routed design
 
-# Rebuilds the design to GDS, runs the sign-off command whole and then the
-# project's own netlist checks on the same layout.
+# Rebuilds release 1.2 to GDS and revision 2 on it, runs the sign-off
+# command whole on revision 2 and then the project's own netlist checks on
+# the same layout. signoff_1_2 does the same for release 1.2 alone.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
+.PHONY: signoff_1_2
 signoff:
 	$(MAKE) eco LAST_STAGE=eco
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+	$(MAKE) base_check
+	$(MAKE) rev2_synth rev2_eco rev2_layers
+	signoff run $(REV2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+	$(MAKE) rev2_checks rev2_function
+
+signoff_1_2:
+	$(MAKE) eco LAST_STAGE=eco
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_1_2
 	$(MAKE) own_checks LAST_STAGE=eco
 
 # ------------------------------------------------------------------ continuous integration
 
 # The landing test: the bench checks, the flow at full size as far as it
 # goes, early sign-off on the placed DEF, the floorplan targets and the
-# equivalence of the last netlist with the RTL.
+# equivalence of the last netlist with the RTL; then revision 2 on that
+# routed design (eco/eco.mk).
 ci:
 	$(MAKE) bench BENCH_CHECKS=lock,design,bench,coverage,mutants
 	$(MAKE) formal
 	$(MAKE) $(LAST_STAGE)
+	$(MAKE) base_check
 	$(MAKE) check_route
 	$(MAKE) check_route_bad
 	$(MAKE) early
@@ -612,6 +624,7 @@ ci:
 	$(MAKE) check_floorplan_spare_bad check_floorplan_room_bad check_stitch_bad check_scan_spare_bad
 	$(MAKE) equivalence
 	$(MAKE) handoff
+	$(MAKE) rev2_ci
 
 # ------------------------------------------------------------------ housekeeping
 

@@ -1,0 +1,1 @@
+Assert failed in trs_merger: u_props.a_trailer_truncated
