@@ -23,6 +23,11 @@ event order and in window order. This document gives everything that is seen
 at the ports and registers. The unit structure, floorplan and budgets are in
 the Woodbridge-TRS implementation plan.
 
+This document describes revision 2 of the block (release 1.3), whose ID
+register reads 0x5452_5302. Revision 1 (releases 1.0 to 1.2, ID 0x5452_5301)
+has the same ports, timing, formats and behaviour but for the points listed
+in section 11.
+
 2 Ports
 =======
 
@@ -223,11 +228,21 @@ Bits      Field     Meaning
 ========= ========= =====================================================
 [63]      kind      1 for a trailer
 [62]      overflow  at least one hit of the event was dropped
-[61:48]   reserved  zero
+[61]      truncated the event sent more seeds than the seeds field holds
+[60:48]   reserved  zero
 [47:32]   event     event number, modulo 65536
 [31:16]   seeds     seeds of the event, saturating at 65535
 [15:0]    dropped   hits dropped for a full bin, saturating at 65535
 ========= ========= =====================================================
+
+The seed count is the number of seeds accepted on seed_data since the
+previous trailer was accepted, held at 65535. The truncated bit is set when
+a seed is accepted while that count stands at 65535, so an event of 65,535
+seeds sends seeds 65535 with truncated clear, and an event of 65,536 seeds or
+more sends seeds 65535 with truncated set. The count and the bit clear when
+the trailer is accepted, so every event starts with both clear; the seed
+reset and rst_core_n clear them too. Revision 1 has no truncated bit (section
+11).
 
 4 Seeding
 =========
@@ -329,7 +344,7 @@ The registers are listed below. Reset values apply on hresetn.
 ======= ========= ====== ===========================================================
 Offset  Name      Access Fields (reset value)
 ======= ========= ====== ===========================================================
-0x000   ID        RO     [31:0] 0x5452_5301
+0x000   ID        RO     [31:0] 0x5452_5302 (revision 1: 0x5452_5301)
 0x004   CONFIG0   RW     [11:0] K0 (0x400), [27:16] K1 (0x400)
 0x008   CONFIG1   RW     [11:0] K2 (0x400), [22:16] DPHI_MAX (64)
 0x00C   CONFIG2   RW     [11:0] ZLUM_LO (-200), [27:16] ZLUM_HI (200), signed
@@ -532,3 +547,36 @@ chain 17 on hclk in the strip. scan_en selects shift. While scan_mode is high
 the synchronized resets and the seed reset follow the reset pins, the clamps
 are open and the seed clock gate is open, so that no flop in a chain can reset
 or clamp a chain. scan_out is low while scan_mode is low.
+
+11 Revisions
+============
+
+11.1 Revision 2
+---------------
+
+Revision 2 (release 1.3) is a change of function in the metal layers of
+release 1.2. It adds the truncated bit, trailer bit [61] (section 3.4), and
+reads 0x5452_5302 in the ID register. Nothing else changes at the ports or
+registers: the pins and their timing budgets, the seeds, the trailer's other
+fields and every other register are those of revision 1.
+
+11.2 What reads differently in revision 1
+-----------------------------------------
+
+Revision 1 comprises releases 1.0, 1.1 and 1.2.
+
+=============================== ========================== ==========================
+Item                            Revision 1                 Revision 2
+=============================== ========================== ==========================
+ID register [31:0]              0x5452_5301                0x5452_5302
+Trailer bit [61]                reserved, zero             truncated (section 3.4)
+Trailer reserved field          [61:48]                    [60:48]
+Trailer of 65,535 seeds         seeds 65535, bit 61 clear  seeds 65535, bit 61 clear
+Trailer of 65,536 seeds or more seeds 65535, bit 61 clear  seeds 65535, bit 61 set
+=============================== ========================== ==========================
+
+In revision 1 a receiver cannot tell an event of 65,535 seeds from one of
+more: both send seeds 65535 with bit 61 clear. A receiver that serves both
+revisions reads the ID register to know whether bit 61 carries the truncated
+bit, or takes a trailer with bit 61 set as truncated, since revision 1 never
+sets it.

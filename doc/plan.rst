@@ -1980,3 +1980,176 @@ repeats until hold meets its margin or three rounds have run. The
 sign-off's goal is a worst hold slack of at least 0.05 ns with the
 specification's 50 ps hold uncertainty included, so 100 ps from the bare
 check. Setup stays positive in every mode at every corner.
+
+17 Revision 2
+=============
+
+Revision 2 of the block (release 1.3) is the first change of function on
+the base layers of release 1.2. It adds the truncated bit [61] to the
+trailer and moves the ID register to 0x5452_5302 (interface specification,
+sections 3.4 and 5.2). The chip holds release 1.2's base layers, so the
+change is made in metal and via layers alone, from the spare cells of
+section 16, and proved against its own changed RTL.
+
+17.1 Sources
+------------
+
+Release 1.2's RTL, testbench, cases and flow stay as they are, so that make
+rebuilds its routed database byte for byte. The make rule ``base_check``
+compares the SHA-256 of the routed DEF with the digest of release 1.2 in
+``eco/base_def.sha256`` and stops on any difference. Revision 2's RTL,
+bench, model and proof are patches in ``eco/rev2``. make copies the
+sources into ``build/rev2/src`` and applies them there, and the patched
+model writes every case again. Release 1.2's cases must come out byte for
+byte, and the new ones join them. ``eco/rev2/design.json`` is revision 2's
+design description, and ``signoff/woodbridge_trs_rev2.toml`` its sign-off
+configuration with the same limits and goals and a frozen base.
+
+17.2 Derivation of the edit
+---------------------------
+
+The changed RTL is synthesized by the flow's own synthesis. Its netlist is
+the change's synthesized netlist, and ``eco/cones.py`` compares the cones of
+the changed points with release 1.2's routed netlist. Every net of both
+netlists is simulated on 9,472 patterns, in blocks where the registers and
+ports lean to 0 or to 1, so that wide AND terms switch. A base net that
+matches a needed function on every pattern is then compared with it on
+every assignment of its support. The report, ``eco/rev2/cones.txt``, is
+written by ``make rev2_cones``. Patterns alone are not enough: they matched
+ahb_hrdata[12] with an ID read, but bit 12 also carries the EVENTS
+register, which the exact comparison and the equivalence check both showed.
+
+The functions found in the base are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Function
+     - Base net
+     - Use
+   * - seed accepted
+     - u_seed._022171_ (complement)
+     - through a spare inverter
+   * - count_or_clear, the enable of seeds_sent
+     - u_seed._022119_ (complement)
+     - next state of truncated
+   * - trailer load
+     - net11476
+     - bit 61 of the output register
+   * - next state of out_seed_data[61] in release 1.2
+     - u_seed._046795_
+     - bit 61 with the trailer load off
+   * - data_index equal to 0
+     - net11644, and _0832_ (complement)
+     - read data bits 0 and 1
+   * - data_read
+     - net6516
+     - read data bit 1
+
+No base net carries a full seed count or a trailer accept alone. While a
+seed is accepted, ~count_or_clear is the full count, and while none is, it
+is the complement of the trailer accept. The next state of truncated is
+therefore the majority of truncated, ~count_or_clear and the seed accept,
+built as a 2-to-1 mux whose select is truncated XOR ~count_or_clear. The
+register is a plain flop with the seed reset, and the mux holds its value.
+An ID read sets read data bit 1 and clears bit 0, since ID bit 0 is the only
+term of bit 0 on that address.
+
+17.3 Edit
+---------
+
+The edit is the list ``eco/rev2/edit.tsv``: each spare used with its
+cluster and its distance to the farthest cell that it is wired to, each net
+made, and each pin moved to a net. ``eco/rev2/apply.tcl`` applies it to
+release 1.2's routed database by name. It clears the dont_touch mark on the
+used spares and on the tie nets whose pins they leave, and on nothing else,
+and it fails on a used spare with a pin still tied, on a net above the
+kit's fanout limit of 8, and on a distance that differs from the layout.
+The spares used are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 38 14 16
+
+   * - Spare
+     - Cluster
+     - Name after the edit
+     - Cell
+     - Distance
+   * - spare_s16_sdfrbpq_1_0
+     - s16
+     - u_seed.u_merger.truncated$_DFF_PN0_
+     - sdfrbpq_1
+     - 101.0 um
+   * - spare_s16_buf_2_0
+     - s16
+     - u_seed.u_merger.truncated_clock_buf
+     - buf_2
+     - 177.0 um
+   * - spare_s16_xor2_1_0
+     - s16
+     - u_seed.u_merger.truncated_change_xor
+     - xor2_1
+     - 87.6 um
+   * - spare_s16_inv_1_0
+     - s16
+     - u_seed.u_merger.seed_accept_inv
+     - inv_1
+     - 83.4 um
+   * - spare_s16_mux2_1_0
+     - s16
+     - u_seed.u_merger.truncated_next_mux
+     - mux2_1
+     - used spares only
+   * - spare_s16_a21o_1_0
+     - s16
+     - u_seed.u_merger.trailer_bit61_ao
+     - a21o_1
+     - 110.6 um
+   * - spare_iso_lo_a03_0
+     - a03
+     - u_ahb_regs.read_data_bit0_and
+     - and2_1
+     - 187.6 um
+   * - spare_a03_a21o_1_0
+     - a03
+     - u_ahb_regs.read_data_bit1_ao
+     - a21o_1
+     - 182.2 um
+
+Cluster s16 stands beside the merger's output register, and a03 is the
+strip cluster nearest the read data's port buffers. The register is the
+cluster's first flop, so the row keeps its length and the reach of every
+cluster is unchanged (249.2 um in the seeder and 170.5 um in the strip).
+Seeder spares are named under u_seed, which puts them in the seeder domain
+of the power intent, and the strip's AND2 takes a name outside the clamp
+naming, since it is no clamp.
+
+The register is clocked by a new leaf, the cluster's buf_2, from
+clknet_16_4__f__0142_. That inner net of the seeder's clock tree drives the
+leaf of seeds_sent[12] to seeds_sent[15] and had three loads free. Its
+reset is net18722, a net of the seed reset's buffer tree that also resets
+seeds_sent. It is stitched into chain 4 between out_seed_data[16] and
+out_seed_data[61], with scan enable from net32568, so chain 4 holds 1,126
+flops. Every tapped net stays at 7 loads or fewer.
+
+17.4 Layout and timing
+----------------------
+
+The stage routes only the 28 nets whose connections changed: the 8 new
+nets, the 13 tapped nets and the 7 tie nets that lost pins. No cell is
+added, moved, resized or removed, and fill stays. Every mode is then timed
+at both corners on the stage's own extraction. No neighbour's wiring moved,
+so the whole block's slack is the same as release 1.2's. The changed logic
+keeps at least 0.16 ns of hold (the truncated flop's output into the scan
+input of out_seed_data[61]) and 0.98 ns of setup, so no spare buffer was
+needed as delay. The record of the stage gives the edit, the nets routed
+and the slack before and after.
+
+The sign-off's frozen check starts from release 1.2's routed DEF as make
+builds it, keeps the base layers, pins, pin order and outline, and keeps
+every shape of TopVia1, TopMetal1, TopVia2 and TopMetal2, the layers above
+the signal layers. ``eco/gds_layers.py`` compares the two GDS files layer
+by layer, placed vias included, and fails on any base layer or cell
+instance that differs.
