@@ -15,6 +15,7 @@ REV2_JSON      := eco/rev2/design.json
 REV2_PATCHES   := eco/rev2/rtl.patch $(wildcard eco/rev2/bench.patch)
 REV2_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REV2_JSON)"))["files"]))' 2>/dev/null)
 REV2_SYNTH     := $(REV2)/synth/$(DESIGN).v
+REV2_BAD_CASES := eco/rev2/cases
 REV2_COPIED    := rtl tb model formal
 REV2_SRC_FILES  = $(wildcard rtl/*.sv tb/*.sv model/*.py formal/*) \
                   $(filter-out %_bad/%,$(wildcard tests/cases/*/*.mem)) tests/cases/README.rst
@@ -29,10 +30,12 @@ BASE_DEF_SHA   := eco/base_def.sha256
 
 # Stops with a message when the routed DEF that make built is not release
 # 1.2's.
+BASE_DEF       ?= $(BUILD)/eco/$(DESIGN).def
+
 base_check: $(BUILD)/eco/$(DESIGN).gds
-	@want=$$(awk '{print $$1}' $(BASE_DEF_SHA)) ; have=$$(sha256sum $(BUILD)/eco/$(DESIGN).def | awk '{print $$1}') ; \
+	@want=$$(awk '{print $$1}' $(BASE_DEF_SHA)) ; have=$$(sha256sum $(BASE_DEF) | awk '{print $$1}') ; \
 	if [ "$$want" != "$$have" ] ; then \
-	    echo "base_check: the routed DEF $(BUILD)/eco/$(DESIGN).def is not release 1.2's" ; \
+	    echo "base_check: the routed DEF $(BASE_DEF) is not release 1.2's" ; \
 	    echo "base_check: SHA-256 $$have, release 1.2 has $$want ($(BASE_DEF_SHA))" ; exit 1 ; fi ; \
 	echo "base_check: the routed DEF is release 1.2's (SHA-256 $$have)"
 
@@ -260,11 +263,55 @@ $(REV2_LAYERS): $(BUILD)/eco/$(DESIGN).gds $(REV2_ECO)/$(DESIGN).gds eco/gds_lay
 	    --layers $(PLATFORM_DIR)/sg13g2.lyp --out $@.run
 	mv $@.run $@
 
+# ------------------------------------------------------------------ bad cases
+
+# Each check of revision 2 must fail on a bad input of eco/rev2/cases: the
+# base check on a DEF with one cell moved, the stage on an edit that loads
+# a full net, the layer comparison on a GDS with a shape added on Activ,
+# and the record on a base DEF with one cell moved.
+REV2_BAD       := $(REV2)/bad
+REV2_BAD_DEF   := $(REV2_BAD)/moved_cell.def
+
+.PHONY: rev2_bad_cases base_check_bad rev2_edit_bad rev2_layers_bad rev2_record_bad
+rev2_bad_cases: base_check_bad rev2_edit_bad rev2_layers_bad rev2_record_bad
+
+$(REV2_BAD_DEF): $(BUILD)/eco/$(DESIGN).gds $(REV2_BAD_CASES)/base_check_bad/move_cell.sed
+	mkdir -p $(@D)
+	sed -f $(REV2_BAD_CASES)/base_check_bad/move_cell.sed $(BUILD)/eco/$(DESIGN).def > $@
+	! cmp -s $@ $(BUILD)/eco/$(DESIGN).def || { echo "rev2: $(REV2_BAD_CASES)/base_check_bad/move_cell.sed changes nothing" ; exit 1 ; }
+
+base_check_bad: $(REV2_BAD_DEF)
+	if $(MAKE) --no-print-directory base_check BASE_DEF=$< > $(REV2_BAD)/base_check.log 2>&1 ; then \
+	    echo "base_check: passed on a bad case" ; exit 1 ; fi
+	$(call pnr_fails,base_check,$(REV2_BAD)/base_check.log,$(REV2_BAD_CASES)/base_check_bad/expected.txt)
+
+rev2_edit_bad: $(BUILD)/eco/$(DESIGN).gds $(REV2_BAD_CASES)/edit_bad/edit.tsv
+	mkdir -p $(REV2_BAD)/edit
+	if OUT_DIR=$(REV2_BAD)/edit IN_DB=$(BUILD)/eco/$(DESIGN).odb EDIT_LIST=$(REV2_BAD_CASES)/edit_bad/edit.tsv \
+	    SPARE_TABLE=$(SPARE_TABLE) $(PNR_RUN) -log $(REV2_BAD)/edit/apply.log $(REV2_STAGE) > /dev/null ; then \
+	    echo "apply: passed on a bad case" ; exit 1 ; fi
+	$(call pnr_fails,apply,$(REV2_BAD)/edit/apply.log,$(REV2_BAD_CASES)/edit_bad/expected.txt)
+
+rev2_layers_bad: $(REV2_ECO)/$(DESIGN).gds $(REV2_BAD_CASES)/layers_bad/add_shape.py
+	mkdir -p $(REV2_BAD)
+	$(PYTHON_EXE) $(REV2_BAD_CASES)/layers_bad/add_shape.py $(REV2_ECO)/$(DESIGN).gds $(REV2_BAD)/added_shape.gds
+	if $(PYTHON_EXE) eco/gds_layers.py $(BUILD)/eco/$(DESIGN).gds $(REV2_BAD)/added_shape.gds \
+	    --layers $(PLATFORM_DIR)/sg13g2.lyp --out $(REV2_BAD)/gds_layers.tsv > $(REV2_BAD)/gds_layers.log 2>&1 ; then \
+	    echo "gds_layers: passed on a bad case" ; exit 1 ; fi
+	$(call pnr_fails,gds_layers,$(REV2_BAD)/gds_layers.log,$(REV2_BAD_CASES)/layers_bad/expected.txt)
+
+rev2_record_bad: $(REV2_BAD_DEF) $(REV2_RECORD)
+	if python3 eco/rev2_record.py --base-def $(REV2_BAD_DEF) --eco $(REV2_ECO) --timing $(REV2)/timing \
+	    --out $(REV2_BAD)/eco_record.txt > $(REV2_BAD)/record.log 2>&1 ; then \
+	    echo "rev2_record: passed on a bad case" ; exit 1 ; fi
+	$(call pnr_fails,rev2_record,$(REV2_BAD)/record.log,$(REV2_BAD_CASES)/record_bad/expected.txt)
+
 # ------------------------------------------------------------------ landing test
 
 # Revision 2 on the base that make built: its bench, proof, model and their
 # bad cases, the edit, the frozen check of the sign-off command, the mask
-# layers and the equivalence of the changed netlist with the changed RTL
+# layers, the equivalence of the changed netlist with the changed RTL, and
+# the bad cases of the edit's own checks
 .PHONY: rev2_ci
 rev2_ci:
 	$(MAKE) base_check
@@ -274,5 +321,8 @@ rev2_ci:
 	$(MAKE) rev2_eco rev2_layers
 	signoff run $(REV2_CONFIG) -j $(THREADS) --only frozen --out $(BUILD)/signoff/rev2_frozen
 	$(MAKE) rev2_equivalence
+	$(MAKE) rev2_bad_cases
+
+bad_cases: rev2_bad_cases rev2_formal_bad rev2_bench_bad rev2_selftest_bad
 
 include eco/rev2_function.mk

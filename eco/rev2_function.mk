@@ -8,7 +8,7 @@
 # Revision 2's bad cases live in eco/rev2/cases, as tests/cases stays as
 # release 1.2 has it. Every result goes under build/rev2/f_* and
 # build/signoff/rev2_f_*.
-REV2_BAD_CASES   := eco/rev2/cases
+
 REV2_FORMAL_DIR  := $(REV2)/f_formal
 REV2_CHECK_DIR   := $(REV2)/f_checks
 REV2_BENCH_OUT   := $(BUILD)/signoff/rev2_f_bench

@@ -54,8 +54,9 @@ reason = "scan flops and chains are stitched after the floorplan; scan_mode stay
 
 # ---------------------------------------------------------------- power
 
+# The bench's runs name their case folder, which the command names cases
 [power]
-workload = "test=power,case=full_occupancy"
+workload = "test=power,case=full_occupancy,case_root=cases"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 

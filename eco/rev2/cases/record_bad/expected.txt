@@ -1,0 +1,1 @@
+cells other than the used spares changed
