@@ -19,7 +19,9 @@ testbench on it. EB-1 to EB-5 came from a reading of the job of release 1.2
 written. SP-1 to SP-15 came from a check of that plan (section 16) by an
 engineer who had no part in it, who worked a sample fix against one seeder
 cluster and one strip cluster, seeder off, scan, equivalence and
-utilization through it. Every fix stands in the
+utilization through it. MC-1 to MC-11 came from a reading of the job of
+revision 2 (release 1.3, a change of function in metal and via layers on
+release 1.2) before its edit was made. Every fix stands in the
 Woodbridge-TRS implementation plan or the Woodbridge-TRS interface
 specification, and the last column names the testbench run or the check that
 covers it.
@@ -503,3 +505,109 @@ The findings are listed below.
        and the base layers with release 1.2, as the sign-off's frozen
        check does, and proves the change against its own RTL.
      - plan, section 16.7 (for the later change)
+   * - MC-1
+     - A frozen table that names the layers the change routes on fails on
+       every rerouted net, and a via counts on both of its layers, so the
+       change's own vias would fail too.
+     - high
+     - The frozen table names the layers that must keep every shape:
+       TopVia1, TopMetal1, TopVia2 and TopMetal2, above the signal layers.
+       base_layers proves the change metal-only, and the record gives
+       nets_rerouted (plan, section 17.4).
+     - frozen check of the sign-off (run R30: 0 changes on each of the four
+       layers, 28 nets rerouted)
+   * - MC-2
+     - The frozen check's base_layers matches cells by master and place,
+       while cells_added and cells_removed count names, and the spare
+       table check faults a cell under the spare naming that the table
+       lacks. A used spare that keeps its name fails the table check.
+     - medium
+     - Used spares take the names of the logic that they implement (plan,
+       sections 16.7 and 17.3), so each counts once as removed and once as
+       added.
+     - frozen check (run R30: 8 added, 8 removed, 0 resized, 0 moved) and
+       the spare table check of the changed layout
+   * - MC-3
+     - The own checks and the hand-off read the base's spare table, which
+       still lists the used spares, and taking a spare at a row's end can
+       shrink the cluster and break the 250 um reach.
+     - medium
+     - The change's table is written by the same script from placement's
+       list less the edit's spares, and every own check and the hand-off
+       read it. The flop used is the cluster's first one, and the reach is
+       recorded before and after (plan, section 17.3).
+     - spare table check of the changed layout (2,048 spares, reach 249.2 um
+       and 170.5 um before and after), own checks and hand-off of run R30
+   * - MC-4
+     - design.json already has the bench's limit of 12 runs, so a new run
+       for the seed count cases cannot be added.
+     - medium
+     - The new cases join the overflow run of the changed bench, with the
+       ID read at its start.
+     - bench of run R30 (12 runs), and its bad case on release 1.2's RTL
+   * - MC-5
+     - Runs R27 and R28 record only a prefix of the routed DEF's SHA-256, so
+       the base cannot be checked byte for byte.
+     - medium
+     - The full digest of the clean build of commit 503fae0 (run R28), which
+       agrees with both prefixes, is committed where make base_check reads
+       it, and make ci and make signoff stop on a different DEF.
+     - base_check in CI and in run R30
+   * - MC-6
+     - Changed copies of the RTL, bench or model beside release 1.2's would
+       leave two sources of truth and move the locked files.
+     - medium
+     - Every change is a patch in eco/rev2 that make applies to a copy under
+       build/rev2/src, with its own design description. rtl/, tb/ and
+       tests/cases stay as release 1.2 has them (plan, section 17.1).
+     - lock check (LOCK PASS), and the copy's check that the patched model
+       writes release 1.2's cases byte for byte
+   * - MC-7
+     - No cell can be added, so a hold miss that routing makes (EB-5) cannot
+       be repaired as release 1.2's stage did.
+     - high
+     - Timing is met by the choice of spares and by wiring. The stage times
+       every mode after its route and would use spare buffers as delay; the
+       changed logic kept 0.16 ns of hold and none was needed (plan,
+       section 17.4).
+     - slack and goals of run R30, and the stage's record of slack before
+       and after
+   * - MC-8
+     - Every pin that the edit connects loads an existing net, and many nets
+       of the clock tree and of the reset and scan enable trees already
+       drive the kit's fanout limit of 8.
+     - high
+     - Each tap is taken where the net has a free load: an inner net of the
+       clock branch, an upstream net of the reset tree, a scan enable net
+       with free loads. The stage fails on any net above 8 and records the
+       loads before and after.
+     - the stage's load table (7 loads at most) and the electrical check of
+       run R30
+   * - MC-9
+     - The bench holds at most 131,072 expected entries in one case, which
+       the two long events exceed together, and the run's watchdog of
+       3,000 us does not cover the added output cycles.
+     - medium
+     - The 65,535-seed event is one case (65,793 entries) and the
+       65,536-seed event with the event after it another (66,051 entries).
+       The overflow run's watchdog is 4,100 us. The record gives the bench,
+       gate-level and mutant times.
+     - bench, gate-level simulation and mutants of run R30
+   * - MC-10
+     - The power intent's check puts only cells under u_seed in the seeder
+       domain, and the seeder-off view takes every flop outside it as
+       always-on, so a seeder spare under its spare name would be taken as
+       an always-on cell.
+     - high
+     - Seeder spares are named under u_seed., and the strip's AND2 takes a
+       name outside the clamp naming, since it is used as logic. The frozen
+       table has no except entry.
+     - UPF read-back, clamp trace and seeder-off simulation of run R30
+   * - MC-11
+     - Spare gates, ties and tie nets carry dont_touch, and a dont_touch
+       cell takes no new connection.
+     - medium
+     - The stage clears the mark on exactly the used spares and the tie
+       nets that their pins leave, and fails on any other marked cell or
+       net that the edit would touch.
+     - the stage's log (marks cleared on 8 cells and 7 tie nets)
