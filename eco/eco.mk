@@ -115,8 +115,6 @@ $(REV2_ECO)/$(DESIGN).gds: $(REV2_DB) $(FLOW_DIR)/gds.py
 
 $(REV2_ECO)/inputs.sha $(REV2_DB): private override THREADS := $(LAYOUT_THREADS)
 
-rev2_eco: $(REV2_ECO)/$(DESIGN).gds $(REV2_SPARE_TABLE) $(REV2_RECORD)
-
 # ------------------------------------------------------------------ spare table and record
 
 # The spare table after the edit: placement's list less the used spares,
@@ -161,6 +159,8 @@ rev2_record: $(REV2_RECORD)
 
 $(REV2_RECORD): $(REV2_DB) $(REV2_TIMING) eco/rev2_record.py
 	python3 eco/rev2_record.py --base-def $(BUILD)/eco/$(DESIGN).def --eco $(REV2_ECO) --timing $(REV2)/timing --out $@
+
+rev2_eco: $(REV2_ECO)/$(DESIGN).gds $(REV2_SPARE_TABLE) $(REV2_RECORD)
 
 # ------------------------------------------------------------------ derivation
 

@@ -127,7 +127,7 @@ def main():
             base_faults.append(kind)
     lines.extend("# " + text for text in missing)
     changed_layers = [line.split("\t")[1] for line in lines[3:] if line.split("\t")[2] == "metal"
-                      and (line.split("\t")[3] != "0" or line.split("\t")[4] != "0")]
+                      and line.split("\t")[1] != "-" and (line.split("\t")[3] != "0" or line.split("\t")[4] != "0")]
     lines.append(f"# cells with differences: {', '.join(sorted(cells)) or 'none'}")
     open(arguments.out, "w").write("\n".join(lines) + "\n")
 
