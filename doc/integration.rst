@@ -25,7 +25,9 @@ layers (section 10).
 
 The figures in these notes are those of release 1.2 (commit 503fae0) and
 come from the whole sign-off run R27, the release run, on the layout that
-``make`` builds, unless a section names another run. Release 1.1 (commit
+``make`` builds, unless a section names another run. Section 11 gives
+revision 2 (release 1.3, commit 63e21d1, run R30), which changes the
+metal and via layers alone. Release 1.1 (commit
 c31f690, run R23) had the same die, pins and supply taps. Release 1.0
 (commit 384e203, run R18) had a die of 3001.44 by 1878.66 um with the same
 pins, taps and chains in the same order.
@@ -674,10 +676,82 @@ these:
   instance's cell, orientation and place, and the base layers of the
   layout, with release 1.2's routed design.
 
-11 Known limitations
+11 Revision 2
+=============
+
+Revision 2 (release 1.3) is made in the metal and via layers of release
+1.2 and has release 1.2's base layers, die, pins, pin order and supply
+taps. Trailer bit [61] tells that an event sent more seeds than the seed
+count holds, and the ID register reads 0x5452_5302 (Woodbridge-TRS
+interface specification, sections 3.4 and 11). Section 17 of the
+Woodbridge-TRS implementation plan gives the edit, which uses eight spare
+cells: six of seeder cluster s16 for the truncated register, its clock
+leaf, its next state and trailer bit 61, and two of strip cluster a03 for
+read data bits 0 and 1.
+
+The mask layers of revision 2's GDS were compared with release 1.2's,
+layer by layer and in every cell, with the shapes of each placed via
+counted on their own layers (run R30). The layers that differ are listed
+below, with the shapes found in one GDS and not the other. Every other
+layer, every base layer (Activ, GatPoly, Cont, pSD, NWell and the
+markers) and every cell instance is the same, and so are TopVia1 and
+TopMetal1, which hold the grid and the supply taps. Neither GDS holds
+TopVia2 or TopMetal2.
+
+========= ===================== =====================
+Layer     Shapes of 1.2 only    Shapes of 2 only
+========= ===================== =====================
+Metal1    8                     15
+Via1      8                     15
+Metal2    108                   173
+Via2      29                    63
+Metal3    95                    226
+Via3      15                    42
+Metal4    56                    98
+Via4      12                    17
+Metal5    46                    37
+========= ===================== =====================
+
+A chip that holds release 1.2's masks therefore changes only the masks of
+Metal1 to Metal5 and Via1 to Via4 for revision 2.
+
+The spares used leave the spare table, which lists 2,048 spares in the
+same 92 clusters, and the reach of every cluster is unchanged (249.2 um in
+the seeder and 170.5 um in the strip). The used flop is on scan chain 4,
+which holds 1,126 flops. The router moved no net other than the 28 that
+the edit changed. The timing, power, clock and drop figures of revision 2
+are given below against release 1.2's. The shift mode's worst output setup
+fell by 0.22 ns, because read data bit 1 loads data_read's buffer net with
+about 180 um of wire, which the other read data bits share.
+
+The views of ``make rev2_handoff`` replace those of release 1.2 (section
+9), and every read-back passed on them (run R30): 456 of 456 model
+comparisons, the largest difference 9.10 ps at the table start and
+28.30 ps at the drive and load, the standalone constraints of each mode,
+the abstract's 14 points and the power intent with 15 and 8 idle spare
+clamps. The abstract equals release 1.2's byte for byte, antenna properties
+included, since no net of a port changed, and so does the pin table.
+
+====================================== ================== ==================
+Figure                                 Release 1.2 (R27)  Revision 2 (R30)
+====================================== ================== ==================
+Setup at slow, func (ns)               +0.418             +0.418
+Setup at slow, off (ns)                +0.409             +0.409
+Setup at slow, shift (ns)              +22.71             +22.49
+Hold at fast, func (ns)                +0.111             +0.111
+Hold at fast, off (ns)                 +0.129             +0.130
+Hold at fast, shift (ns)               +0.111             +0.111
+Power at full occupancy (mW)           90.44              90.46
+Clock latency, skew at sign-off (ns)   3.07, 0.329        3.07, 0.329
+Port-register skew (ns)                0.111              0.111
+Static drop, worst rail                0.35%              0.35%
+Utilization of the core                63.15%             63.15%
+====================================== ================== ==================
+
+12 Known limitations
 ====================
 
-The limitations below stand at release 1.2.
+The limitations below stand at release 1.2 and at revision 2.
 
 - Five mutants survive the mutation check. Section 14.3 of the
   Woodbridge-TRS implementation plan gives the reason for each. Four rest
@@ -699,8 +773,9 @@ The limitations below stand at release 1.2.
   1.2's layout.
 - The whole sign-off runs the kit's DRC without its extra rules and
   density at this size. The extra rules were run once on the layouts of
-  releases 1.0 and 1.1 and found no marker (runs R19 and R25), and were not
-  run on release 1.2's layout. Density is left to the chip, which adds the
-  fill.
+  releases 1.0 and 1.1 and found no marker (runs R19 and R25). On release
+  1.2's layout a run was stopped without a verdict. A run on revision 2's layout had run 4 h without a
+  verdict when this was written (run R30). Density is
+  left to the chip, which adds the fill.
 - The models hold the block's derates, so the chip must not derate the
   block's instance again (section 9.3).

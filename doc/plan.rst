@@ -2060,8 +2060,9 @@ term of bit 0 on that address.
 ---------
 
 The edit is the list ``eco/rev2/edit.tsv``: each spare used with its
-cluster and its distance to the farthest cell that it is wired to, each net
-made, and each pin moved to a net. ``eco/rev2/apply.tcl`` applies it to
+cluster and its distance to the farthest cell that drives one of its inputs
+or loads its output (other used spares aside), each net made, and each pin
+moved to a net. ``eco/rev2/apply.tcl`` applies it to
 release 1.2's routed database by name. It clears the dont_touch mark on the
 used spares and on the tie nets whose pins they leave, and on nothing else,
 and it fails on a used spare with a pin still tied, on a net above the

@@ -42,6 +42,8 @@ R25  b80a7b6    sign-off  +0.396    0.00      +0.036 n/a       0     84,409     
 R26  197586d    sign-off  +0.409    0.00      +0.111 n/a       0     84,409      spare clusters and hold margin 
 R27  503fae0    sign-off  +0.409    0.00      +0.111 n/a       0     84,409      release 1.2 sign-off           
 R28  503fae0    eco       +0.378    n/a       +0.103 n/a       0     84,409      second build of release 1.2    
+R29  e286a6e    sign-off  +0.409    0.00      +0.111 n/a       0     84,768      revision 2, first sign-off     
+R30  63e21d1    sign-off  +0.409    0.00      +0.111 n/a       0     84,768      release 1.3 sign-off           
 ==== ========== ========= ========= ========= ====== ========= ===== =========== ================================
 
 R1 is at six lanes, on the working copy before commit 5534d65 with LANES = 6,
@@ -81,3 +83,12 @@ R27 is release 1.2: ``make signoff``, the ``--release`` run and ``make
 handoff`` on a fresh clone of commit 503fae0. R28 is ``make eco`` on a
 second fresh clone of the same commit, whose routed DEF equals R27's; its
 slack is the flow's own after the ECO.
+R29 holds the first builds of revision 2, a change of function in metal
+alone on release 1.2's routed database: the edits in the working checkout,
+judged by the sign-off's frozen, equivalence and structure checks, and
+``make signoff`` on a fresh clone of commit e286a6e, which failed on the
+power workload's name alone. R30 is release 1.3: ``make signoff``, the
+``--release`` run and ``make rev2_handoff`` on a fresh clone of commit
+63e21d1, and the kit's extra DRC rules on revision 2's layout. From R29 on
+the cells are those synthesized from revision 2's RTL; the layout holds
+release 1.2's cells, and the slack is the sign-off's worst over the modes.

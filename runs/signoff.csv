@@ -12,14 +12,14 @@ woodbridge_trs,bench_seeds,2576
 woodbridge_trs,cell_area_um2,2.09575e+06
 woodbridge_trs,core_area_um2,5.33876e+06
 woodbridge_trs,die_area_um2,5.41124e+06
-woodbridge_trs,excepted_endpoints,10392
+woodbridge_trs,excepted_endpoints,10394
 woodbridge_trs,exceptions,17
 woodbridge_trs,hold_slack_ns,0.111223
 woodbridge_trs,lane_cycles,31025
 woodbridge_trs,max_delays_ns,58
 woodbridge_trs,period_ns,8
-woodbridge_trs,power_mw,90.4416
-woodbridge_trs,setup_slack_ns,0.408728
-woodbridge_trs,synth_cells,84409
-woodbridge_trs,timed_endpoints,90592
-woodbridge_trs,wire_length_um,8.2461e+06
+woodbridge_trs,power_mw,90.4567
+woodbridge_trs,setup_slack_ns,0.40861
+woodbridge_trs,synth_cells,84768
+woodbridge_trs,timed_endpoints,90598
+woodbridge_trs,wire_length_um,8.24731e+06
