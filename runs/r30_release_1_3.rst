@@ -139,6 +139,13 @@ properties included, since no port's net changed, and the pin table equals
 release 1.2's. The hand-off's spare table is revision 2's, with 2,048
 spares.
 
+CI of commit c8751c3, whose flow and edit inputs are those of 63e21d1
+(``.ci/run`` on a clean clone with an empty HOME, 1,416 s), built the same
+routed DEFs of release 1.2 and revision 2, passed the frozen check and
+proved revision 2's routed netlist equal to its RTL. Revision 2's routed
+DEF has now come out the same in four builds (the working checkout, R29,
+R30 and CI).
+
 3 Not checked
 =============
 

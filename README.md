@@ -38,15 +38,18 @@ signal layers, against release 1.2's routed DEF). Every own check passes on
 the same build, and the `--release` run passes on it. runs/signoff.csv
 holds R30's figures. Commit c8751c3 makes `make rev2_eco` write the edit's
 record, which R30 wrote on the same build afterwards, and tidies a summary
-line; the commits after it change documents and records only.
+line; the commits after it change documents and records only. CI of commit
+c8751c3 (`.ci/run` on a clean clone with an empty HOME) passed in 24
+minutes and built the same routed DEFs of release 1.2 and revision 2.
 
 **Release 1.2, commit 503fae0** (run R27), is the base that the chip holds:
 92 clusters of spare cells and the hold margin on the routed design. Its
 RTL, bench, cases, constraints and flow scripts stay as they are, so that
 `make` rebuilds its routed database (`make base_check` compares the DEF's
 SHA-256 with `eco/base_def.sha256`, from the clean build of run R28). In
-this checkout `make signoff_1_2` signs off release 1.2 alone, and a clean
-clone of 503fae0 with `make signoff THREADS=8` rebuilds it as released.
+this checkout `make signoff_1_2` runs release 1.2's own sign-off on that
+base (not run since R27, whose layout it rebuilds), and a clean clone of
+503fae0 with `make signoff THREADS=8` rebuilds it as released.
 **Release 1.1, commit c31f690** (run R23), and **release 1.0, commit
 384e203** (run R18), stay as they were signed off; to rebuild either, check
 out its commit in a clean clone and run `make signoff THREADS=8`.
