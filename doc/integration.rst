@@ -769,8 +769,8 @@ The limitations below stand at release 1.2 and at revision 2.
 - The clock tree draws 2.84 uW for each clocked pin against the target of
   2.0 uW (2.77 uW at release 1.1). Power is 90.44 mW at full occupancy,
   against 90.0 mW at release 1.1 and 157.4 mW at release 1.0. The reference
-  event drew 73.6 mW at release 1.1 (run R23) and was not run on release
-  1.2's layout.
+  event drew 73.6 mW at release 1.1 (run R23) and 74.15 mW on revision 2's
+  layout (run R31), and was not run on release 1.2's.
 - The whole sign-off runs the kit's DRC without its extra rules and
   density at this size. The extra rules were run once on the layouts of
   releases 1.0 and 1.1 and found no marker (runs R19 and R25). On release

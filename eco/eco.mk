@@ -306,6 +306,22 @@ rev2_record_bad: $(REV2_BAD_DEF) $(REV2_RECORD)
 	    echo "rev2_record: passed on a bad case" ; exit 1 ; fi
 	$(call pnr_fails,rev2_record,$(REV2_BAD)/record.log,$(REV2_BAD_CASES)/record_bad/expected.txt)
 
+# ------------------------------------------------------------------ reference event
+
+# Power of the reference event on revision 2's layout, and the power tables
+# of both of its power runs (make signoff's and this one)
+.PHONY: rev2_power_event rev2_power_table
+rev2_power_event: $(REV2_ECO)/$(DESIGN).gds
+	signoff run signoff/$(DESIGN)_rev2_event.toml -j $(THREADS) --only power --out $(BUILD)/signoff/$(DESIGN)_rev2_event
+
+rev2_power_table: $(REV2_SPARE_TABLE)
+	mkdir -p $(REV2)/power
+	for run in $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN)_rev2_event ; do \
+	    python3 $(FLOW_DIR)/power_table.py $$run --def $(REV2_ECO)/$(DESIGN).def --spares $(REV2_SPARE_TABLE) \
+	        --out $(REV2)/power/$$(basename $$run).rst ; \
+	    echo "rev2_power_table: $(REV2)/power/$$(basename $$run).rst" ; \
+	done
+
 # ------------------------------------------------------------------ landing test
 
 # Revision 2 on the base that make built: its bench, proof, model and their

@@ -155,5 +155,6 @@ signoff/woodbridge_trs_rev2_full_drc.toml -j 2 --only drc --out
 build/signoff/rev2_full_drc`` was started at 15:07 on the working
 checkout's revision 2 layout, whose routed DEF is R30's (SHA-256
 737590434aa9...), and had run 4 h without a verdict when this was
-written. The reference event's power was not run on revision 2. The
-spares and the new logic were not fault graded.
+written. The reference event's power was measured after the
+release runs (run R31). The spares and the new logic were not fault
+graded.

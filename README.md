@@ -70,7 +70,7 @@ are open, and the list under "Closed and open" gives each open item.
 | Clock, hold | every mode at every corner; goal at least 0.05 ns with the 50 ps uncertainty | func +0.111, off +0.129, shift +0.111 ns at fast; met | func +0.111, off +0.130, shift +0.111 ns at fast; met |
 | Full-occupancy power | at most 100 mW (power run, typical) | 90.4 mW; met | 90.5 mW; met |
 | Clock tree per clocked pin | 1.1 target: at most 2.0 uW | 2.84 uW; open, in `signoff/pending` | 2.84 uW; open, in `signoff/pending` |
-| Reference event | 31,200 / LANES cycles (6,240 at 5 lanes) | 6,205 cycles; met | 6,205 cycles; met |
+| Reference event | 31,200 / LANES cycles (6,240 at 5 lanes) | 6,205 cycles; met (power not measured) | 6,205 cycles, 74.15 mW (R31); met |
 | Cells | about 100,000 | 84,409 synthesized; met | 84,768 synthesized from revision 2's RTL; the layout is release 1.2's cells; met |
 | Outline and utilization | die at most 5,650,000 um2; outline, pins and taps of 1.1, within one point of 62.5% | 2939.52 x 1840.86 um, 63.1%; met | the same die, pins and taps, 63.1%; met |
 | Spare cells | both domains, inputs tied, within reach of every cell | 2,056 in 92 clusters; reach 249.2 um (seeder), 170.5 um (strip); met | 2,048 left in the same 92 clusters; reach unchanged; met |
@@ -219,7 +219,6 @@ Open:
 - The spares' stuck-at faults are untestable by construction and no fault
   grading was run. Revision 2's used flop is on chain 4 and its gates are
   functional, but no fault grading of them was run either.
-- The reference event's power was not run on release 1.2 or revision 2.
 - One macro clock, of layer-2 bank 3, arrives 0.394 ns ahead of its read
   registers against the plan's 0.3 ns, because every clock net up to the
   planned arrival already drove eight pins. Timing is met at every corner.
