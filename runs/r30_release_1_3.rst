@@ -152,9 +152,17 @@ R30 and CI).
 The kit's extra DRC rules and density were left out of the whole run, as
 the configuration sets for a design of this size. ``signoff run
 signoff/woodbridge_trs_rev2_full_drc.toml -j 2 --only drc --out
-build/signoff/rev2_full_drc`` was started at 15:07 on the working
+build/signoff/rev2_full_drc`` ran the extra rules on the working
 checkout's revision 2 layout, whose routed DEF is R30's (SHA-256
-737590434aa9...), and had run 4 h without a verdict when this was
-written. The reference event's power was measured after the
+737590434aa9...), to a verdict in 8,656 s, with no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8656 s
+         note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+         note: density was not checked
+   Number of DRC errors for maximum rule set: 0    (862 KLayout rules)
+
+Density is left to the chip, which adds the fill. The reference event's power was measured after the
 release runs (run R31). The spares and the new logic were not fault
 graded.
