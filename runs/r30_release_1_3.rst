@@ -142,9 +142,10 @@ spares.
 CI of commit c8751c3, whose flow and edit inputs are those of 63e21d1
 (``.ci/run`` on a clean clone with an empty HOME, 1,416 s), built the same
 routed DEFs of release 1.2 and revision 2, passed the frozen check and
-proved revision 2's routed netlist equal to its RTL. Revision 2's routed
-DEF has now come out the same in four builds (the working checkout, R29,
-R30 and CI).
+proved revision 2's routed netlist equal to its RTL. CI of commit b1dbd89
+passed again in 1,447 s with the same DEFs. Revision 2's routed DEF has
+come out the same in five builds (the working checkout, R29, R30 and both
+CI runs).
 
 3 Not checked
 =============

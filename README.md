@@ -38,9 +38,12 @@ signal layers, against release 1.2's routed DEF). Every own check passes on
 the same build, and the `--release` run passes on it. runs/signoff.csv
 holds R30's figures. Commit c8751c3 makes `make rev2_eco` write the edit's
 record, which R30 wrote on the same build afterwards, and tidies a summary
-line; the commits after it change documents and records only. CI of commit
-c8751c3 (`.ci/run` on a clean clone with an empty HOME) passed in 24
-minutes and built the same routed DEFs of release 1.2 and revision 2.
+line. Later commits add the reference event's power run of revision 2
+(`make rev2_power_event`, not part of CI or `make signoff`), documents and
+records. CI (`.ci/run` on a clean clone with an empty HOME) passed on
+commit c8751c3 in 24 minutes and on commit b1dbd89 in 24 minutes, and built
+the same routed DEFs of release 1.2 and revision 2 each time; the commits
+after b1dbd89 change the README and run records only.
 
 **Release 1.2, commit 503fae0** (run R27), is the base that the chip holds:
 92 clusters of spare cells and the hold margin on the routed design. Its
@@ -65,7 +68,7 @@ are open, and the list under "Closed and open" gives each open item.
 |---|---|---|---|
 | Function of revision 2 | trailer bit 61 truncated, ID 0x5452_5302, both revisions specified | revision 1 | bench with the 65,535 and 65,536-seed cases and the ID read, model self-test and trailer proof pass; each fails on release 1.2's RTL or on a broken bit; met |
 | Metal-only change | base layers, pins, pin order and outline of 1.2; no cell added, moved or resized | not applicable | frozen check: base layers, pins, pin order, outline and TopVia1 to TopMetal2 unchanged; 8 spares renamed (8 added, 8 removed by name), 0 resized, 0 moved, 28 nets rerouted; GDS layer comparison: only Metal1 to Metal5 and Via1 to Via4 differ; met |
-| Equivalence | routed netlist equals the RTL | proved by sign-off and by the own equivalence run; met | revision 2's routed netlist proved equal to its synthesized RTL by sign-off and to its RTL by the own equivalence run; met |
+| Equivalence | routed netlist equals the RTL | proved by sign-off and by the own equivalence run; met | revision 2's routed netlist: sign-off proves it equal to revision 2's synthesized netlist and compares it with its RTL (220 of 58,941 points by random runs); the own equivalence run proves it equal to its RTL; met |
 | Clock, setup | 125 MHz at slow, 5% OCV, 3% uncertainty | func +0.418, off +0.409, shift +22.71 ns; met | func +0.418, off +0.409, shift +22.49 ns; met |
 | Clock, hold | every mode at every corner; goal at least 0.05 ns with the 50 ps uncertainty | func +0.111, off +0.129, shift +0.111 ns at fast; met | func +0.111, off +0.130, shift +0.111 ns at fast; met |
 | Full-occupancy power | at most 100 mW (power run, typical) | 90.4 mW; met | 90.5 mW; met |
@@ -88,9 +91,11 @@ are open, and the list under "Closed and open" gives each open item.
 ## Documents
 
 - [Interface specification](doc/interface.rst): ports, formats, registers,
-  power control, resets and concurrent requests.
+  power control, resets and concurrent requests, and what reads differently
+  in revision 1.
 - [Implementation plan](doc/plan.rst): units, memories, throughput, clocks,
-  power domains, floorplan and budgets.
+  power domains, floorplan and budgets, the spare cells (section 16) and
+  revision 2's edit (section 17).
 - [Integration notes](doc/integration.rst): pins, supply taps and their
   currents, clock arrivals, port budgets by mode, power sequence, resets,
   test, the hand-off views and their read-backs.
