@@ -204,7 +204,7 @@ $(REV2_EQUIV)/inputs.sha: $(REV2_DB) $(SYNTH_NETLIST) FORCE
 	$(call update_stamp,$(REV2_JSON) $(REV2_RTL) $(REV2_DB) $(SYNTH_NETLIST) $(EQUIV_JOB) $(EXPORT_SCRIPT) tools/remove_outputs.py tools/tools.mk,$(EQUIV_BUDGET) $(THREADS))
 
 $(REV2_EQUIV)/verdict.txt: $(REV2_EQUIV)/inputs.sha
-	rm -rf $(REV2_EQUIV)/in $(REV2_EQUIV)/report.json $(REV2_EQUIV)/eqcheck.log
+	rm -rf $(REV2_EQUIV)/in $(REV2_EQUIV)/report.json $(REV2_EQUIV)/*.log
 	mkdir -p $(REV2_EQUIV)/in
 	IN_DB=$(REV2_DB) VERILOG_OUT=$(REV2_EQUIV)/in/layout.v \
 	    $(PNR_RUN) -log $(REV2_EQUIV)/export.log $(EXPORT_SCRIPT) > /dev/null
