@@ -142,10 +142,10 @@ spares.
 CI of commit c8751c3, whose flow and edit inputs are those of 63e21d1
 (``.ci/run`` on a clean clone with an empty HOME, 1,416 s), built the same
 routed DEFs of release 1.2 and revision 2, passed the frozen check and
-proved revision 2's routed netlist equal to its RTL. CI of commit b1dbd89
-passed again in 1,447 s with the same DEFs. Revision 2's routed DEF has
-come out the same in five builds (the working checkout, R29, R30 and both
-CI runs).
+proved revision 2's routed netlist equal to its RTL. CI of commits
+b1dbd89 and bf77e98 passed again in 1,447 s and 1,442 s with the same DEFs.
+Revision 2's routed DEF has come out the same in six builds (the working
+checkout, R29, R30 and three CI runs).
 
 3 Not checked
 =============

@@ -40,10 +40,11 @@ holds R30's figures. Commit c8751c3 makes `make rev2_eco` write the edit's
 record, which R30 wrote on the same build afterwards, and tidies a summary
 line. Later commits add the reference event's power run of revision 2
 (`make rev2_power_event`, not part of CI or `make signoff`), documents and
-records. CI (`.ci/run` on a clean clone with an empty HOME) passed on
-commit c8751c3 in 24 minutes and on commit b1dbd89 in 24 minutes, and built
-the same routed DEFs of release 1.2 and revision 2 each time; the commits
-after b1dbd89 change the README and run records only.
+records, and commit bf77e98 clears the equivalence job's old logs by
+pattern. CI (`.ci/run` on a clean clone with an empty HOME) passed on
+commits c8751c3, b1dbd89 and bf77e98, in 24 minutes each, and built the
+same routed DEFs of release 1.2 and revision 2 each time; the commits after
+bf77e98 change the README and run records only.
 
 **Release 1.2, commit 503fae0** (run R27), is the base that the chip holds:
 92 clusters of spare cells and the hold margin on the routed design. Its
