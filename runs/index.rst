@@ -44,7 +44,7 @@ R27  503fae0    sign-off  +0.409    0.00      +0.111 n/a       0     84,409     
 R28  503fae0    eco       +0.378    n/a       +0.103 n/a       0     84,409      second build of release 1.2    
 R29  e286a6e    sign-off  +0.409    0.00      +0.111 n/a       0     84,768      revision 2, first sign-off     
 R30  63e21d1    sign-off  +0.409    0.00      +0.111 n/a       0     84,768      release 1.3 sign-off           
-R31  3107056    power     n/a       n/a       n/a    n/a       n/a   84,768      reference event, revision 2    
+R31  a6712ab    power     n/a       n/a       n/a    n/a       n/a   84,768      reference event, revision 2    
 ==== ========== ========= ========= ========= ====== ========= ===== =========== ================================
 
 R1 is at six lanes, on the working copy before commit 5534d65 with LANES = 6,
@@ -94,4 +94,4 @@ power workload's name alone. R30 is release 1.3: ``make signoff``, the
 the cells are those synthesized from revision 2's RTL; the layout holds
 release 1.2's cells, and the slack is the sign-off's worst over the modes.
 R31 is the reference event's power on revision 2's layout in the working
-checkout.
+checkout, with the configuration of commit a6712ab before it was committed.

@@ -12,12 +12,13 @@ strip along the south edge.
 
 ![Routed layout](doc/images/woodbridge_trs_eco.png)
 
-The picture is the routed design of release 1.2 (`make readme_picture` on
-the ECO's DEF of run R26, which the release run R27 rebuilt), with cells
-coloured by placement density: the layer-1 and layer-2 bank columns at the
-west and east edges, the two layer-3 rows, the lane band between them and
-the always-on strip at the bottom. The small bars spread over the die are
-the spare clusters. Revision 2 moves no cell, so its picture is the same.
+The picture is the routed design of revision 2 (`make readme_picture
+PICTURE_DEF=build/rev2/eco/woodbridge_trs.def` on the DEF that runs R29, R30
+and CI built, SHA-256 737590434aa9...), with cells coloured by placement
+density: the layer-1 and layer-2 bank columns at the west and east edges,
+the two layer-3 rows, the lane band between them and the always-on strip at
+the bottom. The small bars spread over the die are the spare clusters.
+Revision 2 moves no cell, so release 1.2's picture is the same.
 
 **Release 1.3, commit 63e21d1: revision 2.** Release 1.3 is the first
 change of function on release 1.2's base layers, made in the metal and via
@@ -44,7 +45,7 @@ records, and commit bf77e98 clears the equivalence job's old logs by
 pattern. CI (`.ci/run` on a clean clone with an empty HOME) passed on
 commits c8751c3, b1dbd89 and bf77e98, in 24 minutes each, and built the
 same routed DEFs of release 1.2 and revision 2 each time; the commits after
-bf77e98 change the README and run records only.
+bf77e98 change the README, the run records and the layout picture only.
 
 **Release 1.2, commit 503fae0** (run R27), is the base that the chip holds:
 92 clusters of spare cells and the hold margin on the routed design. Its
@@ -74,7 +75,7 @@ are open, and the list under "Closed and open" gives each open item.
 | Clock, hold | every mode at every corner; goal at least 0.05 ns with the 50 ps uncertainty | func +0.111, off +0.129, shift +0.111 ns at fast; met | func +0.111, off +0.130, shift +0.111 ns at fast; met |
 | Full-occupancy power | at most 100 mW (power run, typical) | 90.4 mW; met | 90.5 mW; met |
 | Clock tree per clocked pin | 1.1 target: at most 2.0 uW | 2.84 uW; open, in `signoff/pending` | 2.84 uW; open, in `signoff/pending` |
-| Reference event | 31,200 / LANES cycles (6,240 at 5 lanes) | 6,205 cycles; met (power not measured) | 6,205 cycles, 74.15 mW (R31); met |
+| Reference event | 31,200 / LANES cycles (6,240 at 5 lanes) | 6,205 cycles; met (power not measured) | 6,205 cycles; power 74.15 mW (R31, a6712ab, working checkout on R30's layout); met |
 | Cells | about 100,000 | 84,409 synthesized; met | 84,768 synthesized from revision 2's RTL; the layout is release 1.2's cells; met |
 | Outline and utilization | die at most 5,650,000 um2; outline, pins and taps of 1.1, within one point of 62.5% | 2939.52 x 1840.86 um, 63.1%; met | the same die, pins and taps, 63.1%; met |
 | Spare cells | both domains, inputs tied, within reach of every cell | 2,056 in 92 clusters; reach 249.2 um (seeder), 170.5 um (strip); met | 2,048 left in the same 92 clusters; reach unchanged; met |
@@ -85,7 +86,7 @@ are open, and the list under "Closed and open" gives each open item.
 | Clamps | every crossing passes a clamp | 106 clamps and 24 idle spare clamps; met | 106 clamps and 23 idle spare clamps; met |
 | BIST on the final netlist | all 16 macros pass | pass; met | pass; met |
 | Scan | every chain shifts, one clock and one domain each | 18 chains of up to 1,125 flops, 192 spare flops off them; met | 18 chains, chain 4 of 1,126 flops with the truncated register, 191 spare flops off them; met |
-| DRC, LVS, routing, antennas | clean | clean; met (extra rules: stopped after 2 h 34 min without a verdict, open) | clean, and the extra rules on revision 2's layout: 862 rules, 0 markers (R30); met |
+| DRC, LVS, routing, antennas | clean | clean; met (extra rules: stopped after 2 h 34 min without a verdict, open) | clean; extra rules on revision 2's layout: 862 rules, 0 markers (recorded with R30, run in the working checkout on R30's DEF); met |
 | Bench, coverage, mutants | every run; 90%; 85% and 70% | 99.1% / 98.6%; 28 of 30 and 17 of 20; met | revision 2's bench, 12 runs: 99.1% / 98.6%; 28 of 30 and 17 of 20 (16 of 20 at the release); met |
 | Hand-off views | readable alone, true of the layout | all read-backs pass, 456 of 456 model comparisons; spare table in the hand-off | all read-backs pass, 456 of 456 model comparisons; abstract and pin table equal release 1.2's; spare table after the edit; met |
 
