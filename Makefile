@@ -8,6 +8,11 @@ BUILD          := $(CURDIR)/build
 FLOW_DIR       ?= flow
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
+# The configuration's name keys the own checks' rows in signoff/pending
+CHECK_NAME     := $(shell python3 -c 'import pathlib, sys, tomllib; path = pathlib.Path(sys.argv[1]); \
+                  print(tomllib.loads(path.read_text()).get("name", path.stem))' $(SIGNOFF_CONFIG))
+export CHECK_NAME
+
 SHELL          := /bin/bash
 .SHELLFLAGS    := -o pipefail -ec
 .DELETE_ON_ERROR:
@@ -57,6 +62,10 @@ export DESIGN_NETLIST := $(SYNTH_NETLIST)
 export FLOW_DIR
 export SIGNOFF_MODE := func
 
+# A derivative's own layout settings, read by flow/settings.tcl
+FLOW_SETTINGS  ?=
+export FLOW_SETTINGS
+
 .PHONY: all synth floorplan pdn place cts grt drt eco gds handoff early bench ci signoff pictures readme_picture pin_table tap_currents power_event power_table power_table_bad check_floorplan_bad check_floorplan check_domains check_route check_route_bad check_upf check_upf_bad clean FORCE
 all: $(LAST_STAGE)
 
@@ -98,7 +107,8 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
 
 # Every stage reads the previous checkpoint (IN_DB) and writes its own into
 # OUT_DIR. Settings and the pin order count for every stage.
-LAYOUT_COMMON   = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/domains.tcl $(FLOW_DIR)/check_domains.tcl $(SDC_FILE) $(UPF_FILE) $(PIN_ORDER) tools/tools.mk
+LAYOUT_COMMON   = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/domains.tcl $(FLOW_DIR)/check_domains.tcl $(SDC_FILE) $(UPF_FILE) $(PIN_ORDER) tools/tools.mk \
+                  $(FLOW_SETTINGS)
 floorplan_INPUTS = $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(LAYOUT_COMMON)
 pdn_INPUTS       = $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_DIR)/pdn.tcl $(LAYOUT_COMMON)
 place_INPUTS     = $(BUILD)/pdn/$(DESIGN).odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/spares.tcl $(LAYOUT_COMMON)
@@ -402,8 +412,10 @@ readme_picture: pictures
 	convert $(PICTURE_PNG) -resize 640x -colors 64 doc/images/$(DESIGN)_$(LAST_STAGE).png
 
 # The pin table of the integration notes, from the routed DEF
+PIN_TABLE      ?= doc/pins.rst
+
 pin_table: $(BUILD)/eco/$(DESIGN).gds
-	python3 $(FLOW_DIR)/pin_table.py $(BUILD)/eco/$(DESIGN).def --out doc/pins.rst
+	python3 $(FLOW_DIR)/pin_table.py $(BUILD)/eco/$(DESIGN).def --out $(PIN_TABLE)
 
 # Each supply tap's current in the whole sign-off run's static drop analysis
 SIGNOFF_IR ?= $(BUILD)/signoff/$(DESIGN)/ir
@@ -598,6 +610,7 @@ signoff:
 	$(MAKE) eco LAST_STAGE=eco
 	$(MAKE) base_check
 	$(MAKE) rev2_synth rev2_eco rev2_layers
+	$(MAKE) rev2_check
 	signoff run $(REV2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) rev2_checks rev2_function
 

@@ -37,23 +37,28 @@ DELAY_SHARE = 0.005
 CONTEXTS = ("start", "drive")
 
 # A miss that is understood and listed in the pending file, as
-# "view_models:GROUP:CLOCK:QUANTITY  reason", is reported as open and does
-# not fail the check. A listed row under which nothing fails does.
+# "NAME.view_models.GROUP.CLOCK.QUANTITY  reason" with NAME the sign-off
+# configuration's (CHECK_NAME), is reported as open and does not fail the
+# check. A listed row under which nothing fails does.
 PENDING_FILE = os.environ.get("PENDING_FILE", "signoff/pending")
+CHECK_NAME = os.environ.get("CHECK_NAME", "")
 
 
 def read_pending():
     listed = {}
+    if not re.fullmatch(r"\w+", CHECK_NAME):
+        fail_input("CHECK_NAME must name the sign-off configuration")
     if not os.path.isfile(PENDING_FILE):
-        return listed
+        fail_input(f"no pending file {PENDING_FILE}")
+    prefix = f"{CHECK_NAME}.view_models."
     for line in open(PENDING_FILE):
-        match = re.match(r"view_models:(\S+)\s+(.+)", line.strip())
-        if not match:
+        fields = line.split(None, 1)
+        if not fields or not fields[0].startswith(prefix):
             continue
-        parts = match.group(1).split(":")
-        if len(parts) != 3 or len(match.group(2).split()) < 3:
-            fail_input(f"{PENDING_FILE}: {match.group(1)} needs GROUP:CLOCK:QUANTITY and a reason")
-        listed[tuple(parts)] = match.group(2)
+        parts = fields[0][len(prefix):].split(".")
+        if len(parts) != 3 or len(fields) < 2 or len(fields[1].split()) < 3:
+            fail_input(f"{PENDING_FILE}: {fields[0]} needs GROUP.CLOCK.QUANTITY and a reason")
+        listed[tuple(parts)] = fields[1].strip()
     return listed
 
 
@@ -154,7 +159,7 @@ def main():
         print(line)
     stale = sorted(set(listed) - used)
     for row in stale:
-        print(f"check_view_models: FAIL, the listed row view_models:{':'.join(row)} covers no failing row")
+        print(f"check_view_models: FAIL, the listed row {CHECK_NAME}.view_models.{'.'.join(row)} covers no failing row")
     found = {key[2] for key in rows}
     largest = ", ".join(f"{worst[context] * 1000:.2f} ps in {context}" for context in CONTEXTS if context in found)
     passed = not failed and not stale

@@ -24,7 +24,11 @@ REV2_SRC_FILES  = $(wildcard rtl/*.sv tb/*.sv model/*.py formal/*) \
 # of commit 503fae0 (run R28), which runs R27 and R28 give in prefix.
 BASE_DEF_SHA   := eco/base_def.sha256
 
-.PHONY: rev2_src rev2_synth base_check
+# Revision 2's routed DEF, byte for byte: its SHA-256 from run R30's clean
+# build of commit 63e21d1, which every later build has matched.
+REV2_DEF_SHA   := eco/rev2_def.sha256
+
+.PHONY: rev2_src rev2_synth base_check rev2_check
 
 # ------------------------------------------------------------------ base
 
@@ -38,6 +42,16 @@ base_check: $(BUILD)/eco/$(DESIGN).gds
 	    echo "base_check: the routed DEF $(BASE_DEF) is not release 1.2's" ; \
 	    echo "base_check: SHA-256 $$have, release 1.2 has $$want ($(BASE_DEF_SHA))" ; exit 1 ; fi ; \
 	echo "base_check: the routed DEF is release 1.2's (SHA-256 $$have)"
+
+# Stops with a message when revision 2's routed DEF is not release 1.3's.
+REV2_DEF       ?= $(BUILD)/rev2/eco/$(DESIGN).def
+
+rev2_check: $(BUILD)/rev2/eco/$(DESIGN).gds
+	@want=$$(awk '{print $$1}' $(REV2_DEF_SHA)) ; have=$$(sha256sum $(REV2_DEF) | awk '{print $$1}') ; \
+	if [ "$$want" != "$$have" ] ; then \
+	    echo "rev2_check: the routed DEF $(REV2_DEF) is not release 1.3's" ; \
+	    echo "rev2_check: SHA-256 $$have, release 1.3 has $$want ($(REV2_DEF_SHA))" ; exit 1 ; fi ; \
+	echo "rev2_check: the routed DEF is release 1.3's (SHA-256 $$have)"
 
 # ------------------------------------------------------------------ sources
 
@@ -272,8 +286,8 @@ $(REV2_LAYERS): $(BUILD)/eco/$(DESIGN).gds $(REV2_ECO)/$(DESIGN).gds eco/gds_lay
 REV2_BAD       := $(REV2)/bad
 REV2_BAD_DEF   := $(REV2_BAD)/moved_cell.def
 
-.PHONY: rev2_bad_cases base_check_bad rev2_edit_bad rev2_layers_bad rev2_record_bad
-rev2_bad_cases: base_check_bad rev2_edit_bad rev2_layers_bad rev2_record_bad
+.PHONY: rev2_bad_cases base_check_bad rev2_check_bad rev2_edit_bad rev2_layers_bad rev2_record_bad
+rev2_bad_cases: base_check_bad rev2_check_bad rev2_edit_bad rev2_layers_bad rev2_record_bad
 
 $(REV2_BAD_DEF): $(BUILD)/eco/$(DESIGN).gds $(REV2_BAD_CASES)/base_check_bad/move_cell.sed
 	mkdir -p $(@D)
@@ -284,6 +298,13 @@ base_check_bad: $(REV2_BAD_DEF)
 	if $(MAKE) --no-print-directory base_check BASE_DEF=$< > $(REV2_BAD)/base_check.log 2>&1 ; then \
 	    echo "base_check: passed on a bad case" ; exit 1 ; fi
 	$(call pnr_fails,base_check,$(REV2_BAD)/base_check.log,$(REV2_BAD_CASES)/base_check_bad/expected.txt)
+
+# Revision 2's check on release 1.2's routed DEF must fail.
+rev2_check_bad: $(BUILD)/rev2/eco/$(DESIGN).gds
+	mkdir -p $(REV2_BAD)
+	if $(MAKE) --no-print-directory rev2_check REV2_DEF=$(BUILD)/eco/$(DESIGN).def > $(REV2_BAD)/rev2_check.log 2>&1 ; then \
+	    echo "rev2_check: passed on a bad case" ; exit 1 ; fi
+	$(call pnr_fails,rev2_check,$(REV2_BAD)/rev2_check.log,eco/cases/rev2_check_bad/expected.txt)
 
 rev2_edit_bad: $(BUILD)/eco/$(DESIGN).gds $(REV2_BAD_CASES)/edit_bad/edit.tsv
 	mkdir -p $(REV2_BAD)/edit
@@ -335,6 +356,7 @@ rev2_ci:
 	signoff run $(REV2_CONFIG) -j $(THREADS) --only design,bench --out $(BUILD)/signoff/rev2_bench
 	$(MAKE) rev2_function
 	$(MAKE) rev2_eco rev2_layers
+	$(MAKE) rev2_check
 	signoff run $(REV2_CONFIG) -j $(THREADS) --only frozen --out $(BUILD)/signoff/rev2_frozen
 	$(MAKE) rev2_equivalence
 	$(MAKE) rev2_bad_cases

@@ -60,9 +60,9 @@ result utilization [expr {$utilization <= $utilization_limit}] [format \
   [expr {$cell_area / $dbu / $dbu / 1e6}] [expr {$macro_area / $dbu / $dbu / 1e6}] \
   [expr {100 * $utilization_limit}]]
 
-# Spares and hold cells share the room left in release 1.1's outline
+# Spares and hold cells share the room left in the outline
 result room [expr {$utilization <= $spare_utilization_limit}] [format \
-  "%.2f%% of the core, limit %.1f%% in the outline of release 1.1" \
+  "%.2f%% of the core, limit %.1f%% with spares and hold cells" \
   [expr {100 * $utilization}] [expr {100 * $spare_utilization_limit}]]
 
 # ---------------------------------------------------------------- keep-outs

@@ -34,10 +34,16 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 }
 
 # ---------------------------------------------------------------- pending
+# Rows are keyed by the sign-off configuration's name (CHECK_NAME), so that
+# a derivative's miss never stands for another layout's.
+if {![info exists ::env(CHECK_NAME)] || ![regexp {^\w+$} $::env(CHECK_NAME)]} {
+  error "check_route: CHECK_NAME must name the sign-off configuration"
+}
+set check_name $::env(CHECK_NAME)
 set pending {}
 set file [open $::env(PENDING_FILE)]
 foreach line [split [read $file] "\n"] {
-  if {[regexp {^(\S+:\S+)\s} "$line " -> key]} {
+  if {[regexp {^(\S+)\s} "$line " -> key] && [string first $check_name. $key] == 0} {
     lappend pending $key
   }
 }
@@ -65,7 +71,7 @@ proc result {key passed text} {
 # Sign-off's own mode func, with scan enable held low
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
-result $design_name:slack [expr {$setup_slack >= 0 && $hold_slack >= 0}] \
+result $check_name.slack [expr {$setup_slack >= 0 && $hold_slack >= 0}] \
   [format "setup %.3f ns, hold %.3f ns at the flow's extraction" $setup_slack $hold_slack]
 
 # ---------------------------------------------------------------- routing
@@ -88,7 +94,7 @@ if {$violations eq ""} {
   error "check_route: no router violation count in the eco or drt log"
 }
 set opens [check_wiring]
-result $design_name:routing [expr {$violations == 0 && $opens == 0}] \
+result $check_name.routing [expr {$violations == 0 && $opens == 0}] \
   "$violations router violations, $opens wiring faults"
 
 # ---------------------------------------------------------------- verdict

@@ -66,8 +66,13 @@ proc report_hold {name} {
 # The routed design is saved as it stands before extraction, which drops
 # the router's patches. Each round of repair saves it again. A round runs
 # while setup misses or fast-corner hold lies under the flow's margin at
-# any endpoint, in the one constraint set that holds the func and shift
-# paths (scan enable free), and at most eco_rounds times.
+# any endpoint, or a pin breaks its capacitance or slew limit, in the one
+# constraint set that holds the func and shift paths (scan enable free),
+# and at most eco_rounds times.
+proc electrical_violations {} {
+  return [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+}
+
 save
 keep_def round_0
 extract
@@ -80,10 +85,15 @@ set rounds_run 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_slack [worst_slack -max]
   set hold_slack  [worst_slack -min -scene fast]
-  if {$setup_slack >= 0 && $hold_slack >= $hold_margin} {
+  set electrical  [electrical_violations]
+  if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $electrical == 0} {
     puts [expr {$round == 1 ? "eco: setup met and hold within its margin, the routed design is kept as it is" \
                             : "eco: setup met and hold within its margin after round [expr {$round - 1}]"}]
     break
+  }
+  if {$electrical > 0} {
+    puts "eco: round $round, $electrical pins over their capacitance or slew limit"
+    report_check_types -max_capacitance -max_slew -violators
   }
   report_checks -path_delay max -slack_max 0 -group_path_count 5 -format end
   report_checks -path_delay min -scene fast -slack_max $hold_margin -group_path_count 5 -format end
@@ -100,6 +110,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   global_route -start_incremental
+  if {$electrical > 0} {
+    repair_design
+  }
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin 0
   }
@@ -172,6 +185,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts $record [join [list $round [format %.3f [worst_slack -max -scene slow]] \
     [format %.3f [worst_slack -min -scene fast]] [llength $added] [dict size $touched] $violations] "\t"]
   set rounds_run $round
+}
+set electrical [electrical_violations]
+if {$electrical > 0} {
+  puts "eco: after $rounds_run rounds $electrical pins are over their capacitance or slew limit"
 }
 set hold_slack [worst_slack -min -scene fast]
 if {$hold_slack < $hold_margin} {

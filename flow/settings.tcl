@@ -11,6 +11,24 @@ proc snap_near {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
 
+# A derivative's own file (FLOW_SETTINGS) is read first and holds a dict
+# of the values that differ, which take the place of those set by setting.
+set derivative {}
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+
+set settings_taken {}
+proc setting {name value} {
+  upvar #0 $name variable
+  lappend ::settings_taken $name
+  if {[dict exists $::derivative $name]} {
+    set variable [dict get $::derivative $name]
+  } else {
+    set variable $value
+  }
+}
+
 # ---------------------------------------------------------------- kit
 set design_name          woodbridge_trs
 set site_name            CoreSite
@@ -32,7 +50,7 @@ set clamp_cell           sg13g2_and2_1
 # target utilization, rows first, so that the width takes the rounding.
 # Release 1.1's register clock gates took the standard cells from 2.17 to
 # 2.05 mm2 (macros 1.28 mm2), so its core is smaller than 1.0's.
-set placed_area          3.31e6
+setting placed_area      3.31e6
 set target_utilization   0.62
 set aspect_ratio         1.6
 set core_area            [expr {$placed_area / $target_utilization}]
@@ -58,7 +76,7 @@ set strip_target         80.0
 set strip_rows           [expr {2 * int(ceil($strip_target / $row_height / 2))}]
 set strip_height         [expr {$strip_rows * $row_height}]
 set domain_gap_rows      1
-set front_band_height    360.0
+setting front_band_height 360.0
 set macro_halo           20.0
 set channel_registers    40.0
 set channel_width        [expr {2 * $macro_halo + $channel_registers}]
@@ -204,7 +222,8 @@ set snake_band           [expr {$snake_rows * $row_height}]
 # OR2 are named as clamps, so that a crossing added later passes the clamp
 # checks. Every standard cell must lie within the reach limit of a cluster
 # of its domain, and the routed design within one point of release 1.1's
-# 62.5% utilization, since the outline stays.
+# 62.5% utilization, since the outline stays. A derivative in its own
+# outline keeps within one point of the 62% target.
 set spare_seed_mix {
   sg13g2_inv_1 2  sg13g2_buf_2 1  sg13g2_buf_4 1  sg13g2_nand2_1 2  sg13g2_nor2_1 2
   sg13g2_a21o_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_xor2_1 1  sg13g2_xnor2_1 1
@@ -218,7 +237,7 @@ set spare_strip_mix {
 set spare_seed_pitch      250.0
 set spare_strip_pitch     370.0
 set spare_reach_limit     250.0
-set spare_utilization_limit 0.635
+setting spare_utilization_limit 0.635
 set spare_tie_cell        sg13g2_tielo
 set spare_tie_fanout      8
 set spare_clamp_high_cell sg13g2_or2_1
@@ -336,3 +355,10 @@ proc extract_corners {spef corners} {
 # each round is extracted and timed again, and rounds repeat until hold at
 # the fast corner keeps its margin or three have run.
 set eco_rounds           3
+
+# ---------------------------------------------------------------- derivative check
+foreach name [dict keys $derivative] {
+  if {$name ni $settings_taken} {
+    error "settings: $::env(FLOW_SETTINGS) sets $name, which no setting takes"
+  }
+}

@@ -1,0 +1,1 @@
+is not release 1.3's
