@@ -494,6 +494,7 @@ check_domains: $(CHECK_DB)
 
 include checks/checks.mk
 include eco/eco.mk
+include six_lanes/six_lanes.mk
 
 # ------------------------------------------------------------------ formal proofs
 
@@ -624,7 +625,8 @@ signoff_1_2:
 # The landing test: the bench checks, the flow at full size as far as it
 # goes, early sign-off on the placed DEF, the floorplan targets and the
 # equivalence of the last netlist with the RTL; then revision 2 on that
-# routed design (eco/eco.mk).
+# routed design (eco/eco.mk), and the six-lane derivative in its own build
+# folder (six_lanes/six_lanes.mk).
 ci:
 	$(MAKE) bench BENCH_CHECKS=lock,design,bench,coverage,mutants
 	$(MAKE) formal
@@ -638,6 +640,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) handoff
 	$(MAKE) rev2_ci
+	$(MAKE) six_ci
 
 # ------------------------------------------------------------------ housekeeping
 
