@@ -15,7 +15,7 @@ SIX_MAKE        = $(MAKE) --no-print-directory BUILD=$(SIX) DESIGN_JSON=$(SIX_JS
                   SIGNOFF_CONFIG=$(SIX_CONFIG) FLOW_SETTINGS=$(SIX_SETTINGS)
 SIX_SIGNOFF    := $(BUILD)/signoff/$(SIX_NAME)
 
-.PHONY: six_synth six_counts six_layout six_checks six_signoff six_release six_handoff six_full_drc six_ci six_pin_table six_xbar_paths six_route_key_bad
+.PHONY: six_synth six_counts six_layout six_checks six_signoff six_release six_handoff six_full_drc six_ci six_pin_table six_xbar_paths six_route_key_bad six_power_event six_power_table six_picture
 
 # ------------------------------------------------------------------ synthesis and layout
 
@@ -105,3 +105,25 @@ six_route_key_bad: $(BUILD)/eco/$(DESIGN).odb
 	    $(PNR_RUN) -log $(BUILD)/checks/route_key_bad/route.log $(FLOW_DIR)/check_route.tcl > /dev/null
 	grep "woodbridge_trs.slack *FAIL" $(BUILD)/checks/route_key_bad/check_route.rpt
 	echo "check_route: fails as expected on six_lanes/cases/route_key_bad/"
+
+# ------------------------------------------------------------------ power
+
+# The reference event's power on the routed derivative, and the power
+# tables of both of its power runs (six_signoff's and this one)
+SIX_POWER_RUNS := $(SIX_SIGNOFF) $(BUILD)/signoff/$(SIX_NAME)_event
+
+six_power_event: six_layout
+	signoff run signoff/$(SIX_NAME)_event.toml -j $(THREADS) --only power --out $(BUILD)/signoff/$(SIX_NAME)_event
+
+six_power_table: six_layout
+	mkdir -p $(SIX)/power
+	for run in $(SIX_POWER_RUNS) ; do \
+	    python3 $(FLOW_DIR)/power_table.py $$run --def $(SIX)/eco/$(DESIGN).def --spares $(SIX)/eco/spare_cells.tsv \
+	        --out $(SIX)/power/$$(basename $$run).rst ; \
+	    echo "six_power_table: $(SIX)/power/$$(basename $$run).rst" ; \
+	done
+
+# The derivative's layout picture, reduced as the README's is
+six_picture: six_layout
+	$(SIX_MAKE) pictures PICTURE_DEF=$(SIX)/eco/$(DESIGN).def PICTURE_PNG=$(SIX)/pictures/$(DESIGN).png
+	convert $(SIX)/pictures/$(DESIGN).png -resize 640x -colors 64 doc/images/$(SIX_NAME).png
