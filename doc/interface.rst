@@ -26,7 +26,10 @@ the Woodbridge-TRS implementation plan.
 This document describes revision 2 of the block (release 1.3), whose ID
 register reads 0x5452_5302. Revision 1 (releases 1.0 to 1.2, ID 0x5452_5301)
 has the same ports, timing, formats and behaviour but for the points listed
-in section 11.
+in section 11. The six-lane derivative (release 1.4) has revision 2's
+function with six lanes in place of five, and its ID register reads
+0x5452_5361. Everything in this document applies to both, but for the points
+listed in section 11.3.
 
 2 Ports
 =======
@@ -344,7 +347,8 @@ The registers are listed below. Reset values apply on hresetn.
 ======= ========= ====== ===========================================================
 Offset  Name      Access Fields (reset value)
 ======= ========= ====== ===========================================================
-0x000   ID        RO     [31:0] 0x5452_5302 (revision 1: 0x5452_5301)
+0x000   ID        RO     [31:0] 0x5452_5302 (revision 1: 0x5452_5301, six-lane
+                         derivative: 0x5452_5361)
 0x004   CONFIG0   RW     [11:0] K0 (0x400), [27:16] K1 (0x400)
 0x008   CONFIG1   RW     [11:0] K2 (0x400), [22:16] DPHI_MAX (64)
 0x00C   CONFIG2   RW     [11:0] ZLUM_LO (-200), [27:16] ZLUM_HI (200), signed
@@ -580,3 +584,28 @@ more: both send seeds 65535 with bit 61 clear. A receiver that serves both
 revisions reads the ID register to know whether bit 61 carries the truncated
 bit, or takes a trailer with bit 61 set as truncated, since revision 1 never
 sets it.
+
+11.3 Six-lane derivative
+------------------------
+
+The six-lane derivative (release 1.4) is a block of its own for a chip that
+runs at a higher event rate. It has revision 2's function and six doublet
+lanes, and it is laid out in its own outline. Its pins, their order on the
+south edge and their timing budgets, the clocks, modes, formats and
+registers are those of revision 2, and the items below read differently.
+
+=============================== ========================== ==========================
+Item                            Revision 2                 Six-lane derivative
+=============================== ========================== ==========================
+ID register [31:0]              0x5452_5302                0x5452_5361
+Doublet lanes                   5                          6
+Reference event, bound          6,240 cycles               5,200 cycles
+Reference event, measured       6,205 cycles               5,095 cycles
+=============================== ========================== ==========================
+
+The bound is 31,200 / LANES cycles (section 4.5), and the measured figures
+are those of the testbench's workload run (runs R30 and R33 of the
+Woodbridge-TRS runs). The pin positions along the edge follow the
+derivative's own outline, as its pin table in the Woodbridge-TRS
+integration notes gives them.
+
