@@ -21,7 +21,9 @@ engineer who had no part in it, who worked a sample fix against one seeder
 cluster and one strip cluster, seeder off, scan, equivalence and
 utilization through it. MC-1 to MC-11 came from a reading of the job of
 revision 2 (release 1.3, a change of function in metal and via layers on
-release 1.2) before its edit was made. Every fix stands in the
+release 1.2) before its edit was made. DV-1 to DV-6 came from a reading of
+the job of the six-lane derivative (release 1.4) before its sources and
+layout were made. Every fix stands in the
 Woodbridge-TRS implementation plan or the Woodbridge-TRS interface
 specification, and the last column names the testbench run or the check that
 covers it.
@@ -611,3 +613,71 @@ The findings are listed below.
        nets that their pins leave, and fails on any other marked cell or
        net that the edit would touch.
      - the stage's log (marks cleared on 8 cells and 7 tie nets)
+   * - DV-1
+     - The case dense_lanes has 10 inner hits a window, sized so that every
+       lane holds one in both rounds at five lanes. At six lanes round 2
+       fills only lanes 0 to 3, so the backpressure run's lane rotation
+       check is never armed, and the run passes without checking it.
+     - high
+     - The derivative's patch adds dense_lanes_six, 12 inner hits a window
+       (two full rounds at six lanes), to the backpressure run, and
+       dense_lanes stays. The testbench keeps the list of cases that must
+       arm the check and fails at the end of such a case when it never ran.
+       Two bad cases show it: the list naming dense_lanes, and
+       dense_lanes_six holding dense_lanes's files (plan, section 18.1).
+     - backpressure run of run R33 (6 layer-1 hits in the first 6 seeds
+       after the stall), ``make six_bench_bad``
+   * - DV-2
+     - The route check keys its rows as woodbridge_trs:slack and
+       woodbridge_trs:routing from the shared design name, and the model
+       read-back rows carry no design. A derivative's miss listed under
+       such a key would also excuse release 1.2's route check, and the
+       sign-off reads it as NAME:CHECK for revision 2's configuration,
+       where nothing fails under it, so release 1.3's sign-off would fail.
+     - high
+     - Each own check takes its key from the name of the sign-off
+       configuration that make passes (CHECK_NAME), written without a
+       colon: NAME.slack, NAME.routing and NAME.view_models.GROUP.CLOCK.QUANTITY.
+       The clock tree row is woodbridge_trs.clock_tree.per_pin. A row under
+       another configuration's name excuses nothing.
+     - route checks of both layouts in run R33, ``make six_route_key_bad``,
+       ``make check_view_models_stale_bad``
+   * - DV-3
+     - Full-occupancy power rises with the sixth lane, and a goal copied
+       from release 1.2 (100 mW) would be missed for a known reason, while
+       none at all would leave the figure unjudged.
+     - medium
+     - The derivative's configuration sets a goal of at most 110 mW. The
+       plan estimates 11 to 13 mW over release 1.3's 90.46 mW before the
+       first layout and gives the measured figure after it (section 18.7).
+     - power and goals of run R33
+   * - DV-4
+     - CI could route the derivative only globally, or fall back to global
+       route when detailed routing is slow, and leave router faults to the
+       sign-off.
+     - medium
+     - make six_ci routes the derivative in full, with the ECO rounds, and
+       runs its route check, early sign-off, floorplan check and
+       equivalence beside the base. A whole flow to GDS takes minutes, and
+       CI's time with it is recorded.
+     - CI on commit 26c71d8, 2,282 s with the derivative (run R33)
+   * - DV-5
+     - Shared scripts and checks change for the derivative, so release
+       1.3's sign-off could break without a run, and CI compared only
+       release 1.2's routed DEF with a digest.
+     - high
+     - On the clean checkout of the derivative's release run, make signoff
+       for release 1.3 runs too. make rev2_check compares revision 2's
+       routed DEF with run R30's full digest in CI and in make signoff,
+       with a bad case on release 1.2's DEF.
+     - make signoff of run R33, ``make rev2_check_bad``
+   * - DV-6
+     - The derivative's locked limits leave the die area out, because this
+       job derives the outline, so no check would hold the outline once it
+       is derived.
+     - medium
+     - The plan gives the derivation from the first routed trial (section
+       18.2), and the derivative's configuration holds the resulting die
+       area as a goal (at most 6,000,000 um2 for 3091.68 by 1939.14 um).
+     - goals of run R33
+

@@ -27,7 +27,8 @@ The figures in these notes are those of release 1.2 (commit 503fae0) and
 come from the whole sign-off run R27, the release run, on the layout that
 ``make`` builds, unless a section names another run. Section 11 gives
 revision 2 (release 1.3, commit 63e21d1, run R30), which changes the
-metal and via layers alone. Release 1.1 (commit
+metal and via layers alone, and section 12 the six-lane derivative
+(release 1.4), a block of its own in its own outline. Release 1.1 (commit
 c31f690, run R23) had the same die, pins and supply taps. Release 1.0
 (commit 384e203, run R18) had a die of 3001.44 by 1878.66 um with the same
 pins, taps and chains in the same order.
@@ -748,7 +749,122 @@ Static drop, worst rail                0.35%              0.35%
 Utilization of the core                63.15%             63.15%
 ====================================== ================== ==================
 
-12 Known limitations
+12 Six-lane derivative
+======================
+
+The six-lane derivative (release 1.4) is a block of its own,
+``woodbridge_trs`` with six doublet lanes and revision 2's function, for a
+chip that runs at a higher event rate. Its ID register reads 0x5452_5361
+(Woodbridge-TRS interface specification, section 11.3). It measures
+3091.68 by 1939.14 um, and its 303 signal pins lie on Metal2 along the
+south edge in the same order as the five-lane block's, at a pitch of
+8.16 um with clk_core at x 1546.08 um. The derivative's pin table,
+included at the end of this section, gives every position. Its supplies, domains, clamps, modes, scan chains and
+power sequence are those of sections 3 to 8, and the figures below are
+from its release run R33 (commit 99ce9ae) unless a row names another run.
+
+12.1 Supplies
+-------------
+
+The current through each supply pin at the full-occupancy workload of the
+typical corner (108.93 mW) and at 1.25 times that power is below, from the
+static drop analysis of run R33 with every pin an ideal source.
+
+======== ========== ========== ========== ============= ==================
+Net      Layer      x (um)     y (um)     Current (mA)  At 1.25 x (mA)
+======== ========== ========== ========== ============= ==================
+VDD_AON  TopMetal1  385.68     49.14      1.20          1.50
+VDD_AON  TopMetal1  1171.92    49.14      1.24          1.55
+VDD_AON  TopMetal1  1958.16    49.14      1.19          1.49
+VDD_AON  TopMetal1  2683.92    49.14      1.03          1.29
+VDD_SEED TopMetal1  506.64     680.97     12.49         15.61
+VDD_SEED TopMetal1  1534.80    680.97     16.59         20.74
+VDD_SEED TopMetal1  2562.96    680.97     13.07         16.34
+VDD_SEED TopMetal1  506.64     1450.58    10.59         13.24
+VDD_SEED TopMetal1  1534.80    1450.58    19.10         23.88
+VDD_SEED TopMetal1  2562.96    1450.58    14.27         17.84
+VSS      TopMetal1  536.88     680.97     13.73         17.16
+VSS      TopMetal1  1565.04    680.97     16.95         21.19
+VSS      TopMetal1  2593.20    680.97     13.56         16.95
+VSS      TopMetal1  536.88     1450.58    11.74         14.67
+VSS      TopMetal1  1565.04    1450.58    20.18         25.23
+VSS      TopMetal1  2593.20    1450.58    14.62         18.27
+======== ========== ========== ========== ============= ==================
+
+The rails carry 4.66 mA (VDD_AON), 86.11 mA (VDD_SEED) and 90.78 mA (VSS)
+in all. The static drop is 0.14% on VDD_AON, 0.37% on VDD_SEED and 0.41%
+on VSS, 0.51% at 1.25 times. The reference event draws 85.03 mW.
+
+12.2 Clocks
+-----------
+
+The clock arrival at the port budgets' reference register in each mode and
+corner is below, from the timing output of run R33.
+
+====== ========= ========== ============= ==========
+Mode   Clock     Slow (ns)  Typical (ns)  Fast (ns)
+====== ========= ========== ============= ==========
+func   clk_core  3.328      2.077         1.365
+func   hclk      0.970      0.612         0.412
+off    clk_core  3.411      2.112         1.413
+off    hclk      0.970      0.612         0.412
+shift  clk_core  3.328      2.077         1.365
+shift  hclk      0.970      0.612         0.412
+====== ========= ========== ============= ==========
+
+The clk_core arrivals at the port registers spread over 0.191 ns at slow
+in func and 0.231 ns in the sign-off's worst case. Across every register
+and macro of the block, clk_core arrives from 3.169 to 3.683 ns at slow
+(mean 3.490 ns) by the project's clock check on the routed design.
+
+12.3 Views and figures
+----------------------
+
+``make six_handoff`` writes the derivative's views into
+``build/six_lanes/handoff`` and reads each back, as section 9 describes for
+the five-lane block. The views are the nine timing
+models (each written in a session of its own), the abstract with both
+rails and their taps, the standalone constraints of each mode, the UPF,
+netlist, parasitics, GDS and the spare table (2,522 spares). In run R33
+the abstract's 14 points pass, the constraints of each mode time the block
+within their limits (worst setup 0.031 ns from the sign-off's in func),
+the power intent reads back with 18 and 9 idle spare clamps, and 453 of
+the 456 model comparisons pass, the largest difference 28.20 ps at the
+table start and 24.30 ps at the drive and load. The three others are open
+and listed in ``signoff/pending``. In shift mode the model's hold of a
+falling seed_ready lies 9.5, 17.5 and 28.2 ps under the block's at the
+fast, typical and slow corner, while its rising hold and the func and off
+models agree with the block within 1 ps. A chip that times scan shift
+with the model must therefore allow 30 ps more hold at seed_ready. The
+read-back passed after the first hand-off run had failed on these rows
+and they were listed.
+
+The derivative's figures against release 1.3's are below.
+
+====================================== ================== ==================
+Figure                                 Release 1.3 (R30)  Derivative (R33)
+====================================== ================== ==================
+Setup at slow, func (ns)               +0.418             +0.162
+Setup at slow, off (ns)                +0.409             +0.110
+Setup at slow, shift (ns)              +22.49             +23.29
+Hold at fast, func (ns)                +0.111             +0.100
+Hold at fast, off (ns)                 +0.130             +0.112
+Hold at fast, shift (ns)               +0.111             +0.100
+Power at full occupancy (mW)           90.46              108.93
+Reference event (cycles, mW)           6,205, 74.15 (R31) 5,095, 85.03
+Clock latency, skew at sign-off (ns)   3.07, 0.329        3.41, 0.462
+Port-register skew (ns)                0.111              0.231
+Static drop, worst rail                0.35%              0.41%
+Utilization of the core                63.15%             61.12%
+Spare cells, clusters                  2,048, 92          2,522, 113
+====================================== ================== ==================
+
+12.4 Pin table
+--------------
+
+.. include:: pins_six_lanes.rst
+
+13 Known limitations
 ====================
 
 The limitations below stand at release 1.2 and at revision 2.

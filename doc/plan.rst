@@ -1675,7 +1675,10 @@ hierarchy does not apply to a single level. The design is signed off when one
 ``make signoff`` from a clean checkout gives SIGNOFF PASS and every check of
 section 14.2 passes. ``make handoff`` then writes the views for chip
 integration and reads each of them back against the routed block, as
-section 9 of the Woodbridge-TRS integration notes describes.
+section 9 of the Woodbridge-TRS integration notes describes. The six-lane
+derivative is signed off by ``make six_signoff`` with its own
+configuration, limits and goals (section 18), and ``make signoff`` stays
+release 1.3's.
 
 16 ECO provision
 ================
@@ -2154,3 +2157,312 @@ every shape of TopVia1, TopMetal1, TopVia2 and TopMetal2, the layers above
 the signal layers. ``eco/gds_layers.py`` compares the two GDS files layer
 by layer, placed vias included, and fails on any base layer or cell
 instance that differs.
+
+18 Six-lane derivative
+======================
+
+The six-lane derivative (release 1.4) serves a second chip that runs at a
+higher event rate. It has revision 2's function with six doublet lanes, the
+lane count for which the plan was first sized, and it is a full-mask block
+with its own outline, synthesized, laid out and signed off from its own
+sources. Release 1.3 stays exactly as it is. The derivative's ID register
+reads 0x5452_5361 (interface specification, section 11.3), and its sign-off
+configuration is ``signoff/woodbridge_trs_six_lanes.toml``.
+
+18.1 Sources and size
+---------------------
+
+The derivative's sources are revision 2's patched copy with the patches of
+``six_lanes/`` applied on top, in ``build/six_lanes/src``, with the design
+description ``six_lanes/design.json``. The RTL patch sets LANES to 6 and
+the ID value. The bench patch gives the testbench its own lane count, so
+that every check that depends on it (the rotation check after a stall, the
+event-time bound, the lane figures and the lane clock-gate count) fails on
+a five-lane design. It adds two cases. dense_lanes_six has 12 inner hits a
+window, two full rounds at six lanes, and arms the rotation check that
+dense_lanes (10 inner hits) arms only at five lanes. sparse_bins kills a
+mutant of the layer-2 walker that the first six-lane draw left alive. The
+model writes revision 2's cases byte for byte, since no expected word
+depends on the lane count.
+
+Release 1.1's register clock gates brought five lanes to 84,768 cells, so
+six lanes were estimated at about 94,000. The flow's synthesis of the
+derivative gives 92,545 cells (92,529 as the sign-off counts them),
+20,995 of them registers, and meets the clock at its estimate with
+0.07 ns to spare. The hierarchical count of the
+same RTL by unit is given below against release 1.2's
+(``flow/unit_counts.py``, ``make six_counts``).
+
+=============== =========== =========== ==========
+Unit            Release 1.2 Derivative  Change
+=============== =========== =========== ==========
+Lanes           33,275 (5)  39,972 (6)  +6,697
+Crossbar        16,524      16,816      +292
+Merger          828         972         +144
+Shared units    34,325      35,803      +1,478
+Total           84,952      93,563      +8,611
+=============== =========== =========== ==========
+
+A lane is 6,662 cells. The crossbar grows by its sixth request port on
+each of the eight banks. Of the shared units, the seed core's own logic
+between the units grows by 1,320 cells and the binner by 172, and the
+strip is unchanged.
+
+18.2 Outline
+------------
+
+The outline is derived as release 1.1's was (section 11.1). A first routed
+trial was laid out in a core sized from an estimate of 3.62 mm2 (release
+1.2's cells scaled by the synthesized area), and its placed area after
+scan, clock tree and repair was measured. The outline then follows from
+that area at 62% utilization, 1.6 to 1 with the long edge south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Derivative
+   * - Standard cells from synthesis
+     - 1.70 mm2 (92,545 cells)
+   * - Standard cells after scan, clock tree and repair, first routed
+       trial
+     - 2.392 mm2
+   * - 16 macros of 416.64 by 191.34 um
+     - 1.276 mm2
+   * - Placed area
+     - 3.67 mm2
+   * - Core at 62% utilization
+     - 5.92 mm2
+
+The core is 509 rows of 3.78 um by 6,409 sites of 0.48 um, 3076.32 by
+1924.02 um. The die adds 16 sites at the west and east edges and two rows
+at the south and north edges, so the core's corner stays on the site and
+track grids, and measures 3091.68 by 1939.14 um (5.995 mm2). The
+derivative's configuration holds this area as its die-area goal (at most
+6,000,000 um2), since its locked limits leave the die area to this
+derivation. The routed design fills 61.1% of the core (run R33), within
+one point of the target. The outline's placed area is the derivative's
+only layout setting of its own (``six_lanes/flow.tcl``), together with
+the limit of 63% on utilization with spares and hold cells.
+
+18.3 Bands
+----------
+
+The bands of section 11.2 are kept in their order and sized again for the
+wider and taller core. The columns keep their height, since they hold the
+same macros, and the front band keeps its 360 um, since it holds the same
+binner, sequencer, configuration shadow and BIST as at five lanes. The
+lane band takes the rest of the height and is 98 um taller than release
+1.1's. A trial with a front band of 330 um (run R32) pushed lane logic
+south of the layer-3 row, crossed it with 1,122 wires and lost 46 ps of
+setup, so the front band stays at 360 um. The bands are given below in um
+from the core's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Region
+     - Extent (um)
+     - Contents
+   * - Always-on strip
+     - full width, y 0 to 83.16
+     - as section 11.2
+   * - Layer-1 column
+     - x 0 to 416.64, y 83.16 to 1088.52
+     - four banks as two facing pairs, channels opening east
+   * - Layer-2 column
+     - x 2659.68 to 3076.32, y 83.16 to 1088.52
+     - four banks as two facing pairs, channels opening west
+   * - Front band
+     - between the columns, y 83.16 to 442.26
+     - binner, sequencer, configuration shadow, BIST
+   * - Layer-3 south row
+     - x 614.88 to 2461.44, y 442.26 to 633.60
+     - banks 0 to 3, pins facing north, at x 614.88, 1091.52, 1568.16 and
+       2044.80
+   * - Lane band
+     - full width above the columns, y 633.60 to 1732.68
+     - the six lanes, the crossbar with its arbiters, counts and retiming
+       stage, the layer-3 bank logic along both rows, the merger
+   * - Layer-3 north row
+     - x 614.88 to 2461.44, y 1732.68 to 1924.02
+     - banks 4 to 7, pins facing south, at the same x
+
+The layer-3 rows stay centred between the columns, where the crossbar's
+request and return paths from every lane are shortest, and the upper bank
+pairs of both columns open into the lane band, where the binner's layer-1
+and layer-2 reads meet the lanes' broadcast. The crossbar's ports and the
+merger's inputs take the lanes in index order, but the placement does not
+fence the lanes. The timing-driven placer spreads each lane's cells over
+the lane band and interleaves the six lanes, as it does the five of
+release 1.3.
+The lanes' cells lie mostly between x 900 and 2900 um, with the crossbar's
+west of them.
+
+18.4 Crossings
+--------------
+
+The count of section 11.4 was made at six lanes and holds for the
+derivative: 763 wires cross beside the layer-3 south row. The row's two
+ends are 198.24 um wide each and its three gaps 60 um, which gives 2,400
+vertical tracks on Metal2 and Metal4, so the count uses 31.8% of them
+against the budget of 40%. The global route of the derivative (run R33)
+counts 766 wires there, 31.9%, with gap 1 the busiest at 42.8% and the east
+end at 37.9%. The first trial in a core sized from the estimate crossed the
+row with 1,099 wires (47%), because lanes 2 to 5 spilled into the front band.
+
+18.5 Pins and taps
+------------------
+
+The pins keep the pin table's order on the south edge, with clk_core at
+the middle of the edge (x 1546.08 um) and a pitch of 8.16 um. The supply
+taps are placed by the rule of section 11.5 in the new outline, each on
+the nearest strap. Four VDD_AON taps stand along the strip at x 385.68,
+1171.92, 1958.16 and 2683.92 um, six VDD_SEED taps at x 506.64, 1534.80
+and 2562.96 um and y 680.97 and 1450.58 um, and six VSS taps 30.24 um
+east of them (die coordinates). The static drop is judged at 1.6% of the
+workload's power as in section 13.2. At the derivative's 108.93 mW it is
+0.14% on VDD_AON, 0.37% on VDD_SEED and 0.41% on VSS (run R33), 0.51% at
+1.25 times, and the VDD_SEED taps carry 10.6 to 19.1 mA each.
+
+18.6 Timing
+-----------
+
+The clocks, modes, uncertainties, OCV, port budgets and corners are those
+of the block. Layer-3 arbitration stays one cycle with six requesters. The
+round-robin grant, the bank's read enable and the bank address multiplexer
+across the macro field are one clock stage, and a granted request returns
+its hit three cycles after the grant. The RTL assertions of the crossbar
+(one grant per bank, a grant only to a requester, the return latency and
+one return per lane) hold in all 12 testbench runs at six lanes. The worst
+paths of the routed derivative at the flow's extraction (``make
+six_xbar_paths``) are below.
+
+=================================== ============== ==============
+Path                                Setup, slow    Hold, fast
+=================================== ============== ==============
+Requests into the round-robin masks +3.150 ns      +0.258 ns
+Grant out of the masks to the lanes +1.663 ns      +0.144 ns
+Bank address multiplexer            +1.630 ns      +0.241 ns
+Bank read enable                    +1.092 ns      +0.273 ns
+Layer-3 read data to its registers  +0.460 ns      +2.102 ns
+=================================== ============== ==============
+
+The layer-3 read data register stays the binding path of the crossbar, as
+section 12.2 plans. No assertion checks the round-robin order itself or
+that a bank's address is its granted lane's. The testbench's comparison of
+every seed with the model would show either fault as a wrong or missing
+seed.
+
+18.7 Power
+----------
+
+The derivative must draw at most 110 mW in the power run. Before the first
+layout it was estimated from release 1.3's 90.46 mW (run R30), whose power
+table gives each lane about 7.1 mW (4.2 mW of registers, 2.6 mW of clock
+tree and 0.3 mW of logic) and the macros 16.4 mW. The estimate is given
+below.
+
+======================================== ==================================== ============
+Change                                   Estimate                             Power (mW)
+======================================== ==================================== ============
+Sixth lane                               its free-running registers, tree     7.1
+                                         and multipliers, as a fifth-lane
+                                         figure
+Macro accesses                           20 to 30% more a cycle, of 16.4 mW   3.3 to 4.9
+Hit port, crossbar and broadcast logic   20 to 30% more accesses a cycle      about 1
+Total                                                                         11.4 to 13.0
+======================================== ==================================== ============
+
+The estimate was therefore 102 to 103.5 mW. The measured figures of run
+R33 are given below.
+
+========================== ============== ============== ==========
+Group                      Release 1.3    Derivative     Change
+                           (R30, mW)      (R33, mW)      (mW)
+========================== ============== ============== ==========
+Registers                  41.54          47.82          +6.29
+Clock buffers              21.28          25.33          +4.05
+SRAM macros                16.42          22.85          +6.44
+Data buffers and inverters 6.75           7.73           +0.99
+Other logic, gates, hold   4.48           5.20           +0.72
+Total                      90.46          108.93         +18.48
+========================== ============== ============== ==========
+
+The derivative draws 108.93 mW, under the goal of 110 mW but 5.4 to
+6.9 mW over the estimate. The lanes take 43.4 mW against 34.9 mW, so the
+sixth lane costs 8.5 mW with its share of the tree, 1.4 mW over the
+fifth-lane figure. The macros account for the rest of the miss. The power
+run keeps the layer-3 banks busy in 68.1% of its cycles against 57.6% at
+five lanes, so the crossbar's macros draw 22.04 mW against 15.78 mW,
+40% more where 20 to 30% was assumed. VDD_SEED carries 103.34 mW and
+VDD_AON 5.60 mW. The reference event draws 85.03 mW (run R33) against
+74.15 mW at five lanes (run R31).
+
+18.8 Clock tree
+---------------
+
+The tree is built by the flow's own rules (section 7) for the new
+floorplan, from the clock port at the middle of the south edge. The
+derivative's clk_core tree has 5,698 buffers and inverters and 204
+clock gates up to three deep. Its insertion delay at the slow corner is
+3.169 to 3.683 ns (mean 3.490 ns) in the own clock check of run R33, and
+3.41 ns at the sign-off's reference register, against the plan's 2 ns. It
+draws 2.96 uW for each clocked pin (run R33) against the 2.0 uW target.
+Both are set by the same cause as at release 1.2. With the kit's fanout
+limit of eight, 20,677 clock pins need at least five levels of buffers under the
+root, the gates add up to three more, and the leaf buffers are kept small
+for the slew aim, so paths from the port are 17 to 24 cells deep. The
+insertion delay is 0.42 ns longer than release 1.3's 3.07 ns, on a die
+152 um wider and 98 um taller with 2,179 more clock pins.
+
+18.9 Spares and scan
+--------------------
+
+The spare clusters follow section 16 in the new outline, with the same mix
+and pitches: 104 seeder clusters on a grid of 13 by 8 and 9 strip clusters
+along the strip, 2,522 spare cells. Every standard cell lies within
+224.1 um of a seeder cluster or 159.2 um of a strip cluster (limit 250 um),
+and the spare table is part of the hand-off. The 18 scan chains keep their
+clocks and domains, with 20,995 scan flops and 235 spare flops left off
+them, and every chain shifts in the own scan check.
+
+18.10 Verification
+------------------
+
+The derivative's testbench is the whole testbench at six lanes, all 12
+runs and the lane clock-gate top, with coverage and mutants at the
+sign-off's bars. In run R33 every run passes, coverage is 99.1% of lines
+and 98.6% of branches, and 29 of 30 mutants and 17 of 20 control mutants
+are caught. The survivors are those of release 1.3 in the same logic,
+each with the cause that section 14.3 gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor at six lanes
+     - Cause
+   * - bist_hold's arm never taken (trs_mbist)
+     - rests on the proof bist_hold, which passes at six lanes
+   * - window end without trailer_due (trs_merger)
+     - rests on the proof merger_trailer, both tasks at six lanes
+   * - layer-3 write entry's push stuck at 1 (trs_l3_xbar, bank 4)
+     - changes power only; rests on the proof l3_write_entry
+   * - lane 0's current_present stuck at 1 (trs_lane)
+     - rests on the proof lane0_current
+
+Two more survive at a release, where the design's own bench counts alone
+(run R33, 15 of 20 control mutants). One keeps lane 3's clock gate closed
+during reset, as a lane gate mutant does at five lanes (section 14.3), and
+one holds lane 5's gate open through flight_busy. Only the lane clock-gate
+top catches either.
+``make six_proofs`` runs the four proofs on the derivative's RTL with their
+bad cases. The function checks of ``make six_function`` (model self-test,
+trailer proof, and the bench's bad cases on revision 2's RTL, on revision
+2's ID and on the rotation list) pass and fail as each should. The first
+six-lane draw left a mutant of the layer-2 walker alive (run R32), which the
+case sparse_bins now kills. The five-lane bench has the same gap, since
+that mutant was never drawn there, and release 1.3's cases are not changed.

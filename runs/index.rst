@@ -45,6 +45,9 @@ R28  503fae0    eco       +0.378    n/a       +0.103 n/a       0     84,409     
 R29  e286a6e    sign-off  +0.409    0.00      +0.111 n/a       0     84,768      revision 2, first sign-off     
 R30  63e21d1    sign-off  +0.409    0.00      +0.111 n/a       0     84,768      release 1.3 sign-off           
 R31  a6712ab    power     n/a       n/a       n/a    n/a       n/a   84,768      reference event, revision 2    
+R32  99ce9ae    eco       +0.130    n/a       +0.100 n/a       0     92,545      six-lane trials and outline    
+R33  99ce9ae    sign-off  +0.110    0.00      +0.100 n/a       0     92,529      release 1.4 sign-off           
+R34  99ce9ae    DRC       n/a       n/a       n/a    n/a       0     92,529      extra DRC rules, six lanes     
 ==== ========== ========= ========= ========= ====== ========= ===== =========== ================================
 
 R1 is at six lanes, on the working copy before commit 5534d65 with LANES = 6,
@@ -95,3 +98,14 @@ the cells are those synthesized from revision 2's RTL; the layout holds
 release 1.2's cells, and the slack is the sign-off's worst over the modes.
 R31 is the reference event's power on revision 2's layout in the working
 checkout, with the configuration of commit a6712ab before it was committed.
+R32 holds the first synthesis of the six-lane derivative and its layout
+trials in the working checkout, each to GDS in a build folder of its own,
+which derived its outline, and its first physical sign-off; the slack is
+the flow's own after the ECO, with the sources and flow of commit 99ce9ae
+before it was committed. R33 is release 1.4, the six-lane derivative:
+``make six_signoff``, the ``--release`` run and ``make six_handoff`` on a
+fresh clone of commit 99ce9ae, and release 1.3's ``make signoff`` on the
+same clone; its cells are the sign-off's count of the derivative's
+synthesis. R34 is the kit's extra DRC rules on the derivative's layout in
+the working checkout, on a copy of the routed DEF that R33 also built.
+
