@@ -28,7 +28,7 @@ met are open.
 
 | Target | Requirement | Release 1.3, R30 (commit 63e21d1) | Release 1.4, six-lane derivative, R33 (commit 99ce9ae) |
 |---|---|---|---|
-| Reference event | at most 31,200 / LANES cycles (6,240 at 5 lanes, 5,200 at 6) | 6,205 cycles; power 74.15 mW (R31, a6712ab, working checkout on R30's layout); met | 5,095 cycles (lane_cycles 30,570 of 31,200); power 85.03 mW (working checkout on R33's routed DEF); met |
+| Reference event | at most 31,200 / LANES cycles (6,240 at 5 lanes, 5,200 at 6) | 6,205 cycles; power 74.15 mW (R31, a6712ab, working checkout on R30's layout); met | 5,095 cycles (lane_cycles 30,570 of 31,200); power 85.03 mW (recorded in R33, `make six_power_event` at commit 5743405 in the working checkout on R33's routed DEF); met |
 | Setup, each mode | 125 MHz at slow, 5% OCV, 3% uncertainty | func +0.418, off +0.409, shift +22.49 ns; met | func +0.162, off +0.110, shift +23.29 ns; met |
 | Hold | every mode at every corner; goal at least 0.05 ns with the 50 ps uncertainty | func +0.111, off +0.130, shift +0.111 ns at fast; met | func +0.100, off +0.112, shift +0.100 ns at fast; met |
 | Full-occupancy power | goal at most 100 mW (1.3) and 110 mW (derivative), power run, typical | 90.46 mW; met | 108.93 mW against 110 mW (estimate 102 to 103.5 mW); met |
@@ -49,7 +49,7 @@ met are open.
 | BIST on the final netlist | all 16 macros pass | pass; met | pass; met |
 | Scan | every chain shifts, one clock and one domain each | 18 chains, chain 4 of 1,126 flops, 191 spare flops off them; met | 18 chains, chains 0 to 15 of 1,260 or 1,261 flops, 235 spare flops off them; met |
 | DRC, LVS, routing, antennas | clean | clean; the kit's 862 extra rules found 0 markers (recorded with R30, run in the working checkout on R30's DEF); met | clean; the kit's 862 extra rules found 0 markers (R34, working checkout on R33's routed DEF); met |
-| Hand-off views | readable alone, true of the layout | all read-backs pass, 456 of 456 model comparisons; abstract and pin table equal release 1.2's; met | every read-back passes but 3 of 456 model comparisons, shift-mode hold of a falling seed_ready up to 28.2 ps under the block's, listed in `signoff/pending`; open |
+| Hand-off views | readable alone, true of the layout | all read-backs pass, 456 of 456 model comparisons; abstract and pin table equal release 1.2's; met | R33 at commit 26c71d8 on the same clone and layout: every read-back passes but 3 of 456 model comparisons, shift-mode hold of a falling seed_ready up to 28.2 ps under the block's, listed in `signoff/pending`; open |
 
 ## Building and testing
 
