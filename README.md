@@ -28,7 +28,7 @@ met are open.
 
 | Target | Requirement | Release 1.3, R30 (commit 63e21d1) | Release 1.4, six-lane derivative, R33 (commit 99ce9ae) |
 |---|---|---|---|
-| Reference event | at most 31,200 / LANES cycles (6,240 at 5 lanes, 5,200 at 6) | 6,205 cycles; power 74.15 mW (R31, a6712ab, working checkout on R30's layout); met | 5,095 cycles (lane_cycles 30,570 of 31,200); power 85.03 mW (recorded in R33, `make six_power_event` at commit 5743405 in the working checkout on R33's routed DEF); met |
+| Reference event | at most 31,200 / LANES cycles (6,240 at 5 lanes, 5,200 at 6) | 6,205 cycles; power 74.15 mW (R31, a6712ab, working checkout on R30's layout); met | 5,095 cycles (lane_cycles 30,570 of 31,200); power 85.03 mW (recorded in R33: the event configuration of commit 5743405, run before it was committed, in the working checkout on R33's routed DEF); met |
 | Setup, each mode | 125 MHz at slow, 5% OCV, 3% uncertainty | func +0.418, off +0.409, shift +22.49 ns; met | func +0.162, off +0.110, shift +23.29 ns; met |
 | Hold | every mode at every corner; goal at least 0.05 ns with the 50 ps uncertainty | func +0.111, off +0.130, shift +0.111 ns at fast; met | func +0.100, off +0.112, shift +0.100 ns at fast; met |
 | Full-occupancy power | goal at most 100 mW (1.3) and 110 mW (derivative), power run, typical | 90.46 mW; met | 108.93 mW against 110 mW (estimate 102 to 103.5 mW); met |
