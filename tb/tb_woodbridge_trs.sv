@@ -1175,10 +1175,15 @@ module tb_woodbridge_trs;
       fail("workload needs at least two events");
       return;
     end
-    event_cycles    = real'(trailer_cycle[n-1] - trailer_cycle[0]) / real'(n - 1);
+    // each trailer interval is one event's time, and the longest is judged
+    event_cycles = 0.0;
+    for (int i = 1; i < n; i++) begin
+      if (real'(trailer_cycle[i] - trailer_cycle[i-1]) > event_cycles)
+        event_cycles = real'(trailer_cycle[i] - trailer_cycle[i-1]);
+    end
     seeds_per_event = real'(case_seeds) / real'(n_events);
     reads_per_event = real'(size_mem[5]) / real'(n_events);
-    $display("FIGURE event_cycles %0d", longint'(event_cycles + 0.5));
+    $display("FIGURE event_cycles %0d", longint'(event_cycles));
     $display("FIGURE lanes %0d", trs_pkg::LANES);
     $display("FIGURE cycles %0d", trailer_cycle[n-1] - start);
     // seeds and layer-3 reads per event are the model's counts (sizes.mem, expect.mem)
