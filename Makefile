@@ -494,6 +494,7 @@ check_domains: $(CHECK_DB)
 
 include checks/checks.mk
 include eco/eco.mk
+include rev3/rev3.mk
 include six_lanes/six_lanes.mk
 
 # ------------------------------------------------------------------ formal proofs
@@ -600,14 +601,19 @@ bad_cases: check_bench_bad
 
 # ------------------------------------------------------------------ sign-off of the routed design
 
-# Rebuilds release 1.2 to GDS and revision 2 on it, runs the sign-off
-# command whole on revision 2 and then the project's own netlist checks on
-# the same layout. signoff_1_2 does the same for release 1.2 alone.
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run.
+# make signoff builds revision 3 of the five-lane block to GDS, runs the
+# sign-off command whole on it and then the project's own checks on the
+# same layout (rev3/rev3.mk); make six_signoff does the same for the
+# six-lane derivative. signoff_1_3 and signoff_1_2 sign off the earlier
+# releases, revision 2 on release 1.2's routed database and release 1.2
+# itself. SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff_1_2
+.PHONY: signoff_1_3 signoff_1_2
 signoff:
+	$(MAKE) rev3_signoff
+
+signoff_1_3:
 	$(MAKE) eco LAST_STAGE=eco
 	$(MAKE) base_check
 	$(MAKE) rev2_synth rev2_eco rev2_layers
@@ -622,24 +628,19 @@ signoff_1_2:
 
 # ------------------------------------------------------------------ continuous integration
 
-# The landing test: the bench checks, the flow at full size as far as it
-# goes, early sign-off on the placed DEF, the floorplan targets and the
-# equivalence of the last netlist with the RTL; then revision 2 on that
-# routed design (eco/eco.mk), and the six-lane derivative in its own build
-# folder (six_lanes/six_lanes.mk).
+# The landing test, for both delivered blocks: revision 3's bench with
+# coverage and mutants, its function checks and the event time at every
+# lane count, synthesis, the flow at full size through detailed routing and
+# the ECO rounds, the route check, early sign-off on the placed DEF, the
+# floorplan targets, the equivalence of the last netlist with the RTL and
+# the hand-off views with their read-backs, with the own checks' bad cases;
+# then the six-lane derivative in its own build folder.
 ci:
-	$(MAKE) bench BENCH_CHECKS=lock,design,bench,coverage,mutants
-	$(MAKE) formal
-	$(MAKE) $(LAST_STAGE)
-	$(MAKE) base_check
-	$(MAKE) check_route
-	$(MAKE) check_route_bad
-	$(MAKE) early
-	$(MAKE) check_floorplan
-	$(MAKE) check_floorplan_spare_bad check_floorplan_room_bad check_stitch_bad check_scan_spare_bad
-	$(MAKE) equivalence
-	$(MAKE) handoff
-	$(MAKE) rev2_ci
+	$(MAKE) rev3_ci
+	$(REV3_MAKE) check_route_bad
+	$(REV3_MAKE) check_floorplan_spare_bad check_floorplan_room_bad check_stitch_bad check_scan_spare_bad
+	$(REV3_MAKE) handoff
+	$(MAKE) rev2_function
 	$(MAKE) six_ci
 
 # ------------------------------------------------------------------ housekeeping

@@ -127,6 +127,21 @@ to     = ["u_bus_core_reset_sync.stage1", "u_bus_core_reset_sync.stage2", "u_bus
           "u_bus_reset_sync.stage2"]
 reason = "asynchronous bus reset, released through its synchronizers in both clocks"
 
+# The core reset also clears the hclk ends of the status channel and of the
+# seeder's two flags, and the configuration word is cleared only while both
+# resets are asserted.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_bus_reset_sync.stage1", "u_core_bus_reset_sync.stage2"]
+reason = "asynchronous core reset, released through its synchronizer in hclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "hresetn"]
+to     = ["u_hold_reset_sync.stage1", "u_hold_reset_sync.stage2"]
+reason = "both resets together, released through their synchronizer in hclk"
+
 # Held words of the four-phase channels: each is stable from before its
 # request rises until its acknowledge falls, and is taken only on the
 # synchronized request or acknowledge.
@@ -134,7 +149,7 @@ reason = "asynchronous bus reset, released through its synchronizers in both clo
 scheme = "qualified"
 from   = ["u_ahb_regs.cfg_data"]
 to     = ["u_seed.u_cfg_shadow.pending_set"]
-reason = "staging set, held until acknowledged and taken on the synchronized request"
+reason = "staging set, loaded only as a request rises, which waits for the last acknowledge to fall, and taken on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

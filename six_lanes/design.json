@@ -60,15 +60,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=reference +case_root=build/six_lanes/src/tests/cases",
+      "+test=workload +case=reference,tracks +case_root=build/six_lanes/src/tests/cases",
       "+test=power +case=full_occupancy +case_root=build/six_lanes/src/tests/cases",
       "+test=random +case=random_1,random_2,random_3,random_4,no_region +case_root=build/six_lanes/src/tests/cases",
       "+test=backpressure +case=reference,dense_window,random_3,dense_lanes,dense_lanes_six +case_root=build/six_lanes/src/tests/cases",
-      "+test=reset_alone +case=small,no_hits +case_root=build/six_lanes/src/tests/cases",
+      "+test=reset_alone,reset_reads +case=small,no_hits +case_root=build/six_lanes/src/tests/cases",
       "+test=reset_all +case=small +case_root=build/six_lanes/src/tests/cases",
       "+test=power_down +case=small,reference +case_root=build/six_lanes/src/tests/cases",
       "+test=cut +case=small +case_root=build/six_lanes/src/tests/cases",
-      "+test=config +case=small,config_b,random_1 +case_root=build/six_lanes/src/tests/cases",
+      "+test=config,apply_reset +case=small,config_b,random_1 +case_root=build/six_lanes/src/tests/cases",
       "+test=bist +case=small +case_root=build/six_lanes/src/tests/cases",
       "+test=overflow +case=overflow,full_bins,seeds_65535,seeds_65536 +watchdog_us=4100 +case_root=build/six_lanes/src/tests/cases",
       "+test=directed +case=first_slots,wide_windows,busy_banks,sparse_bins,far_near +case_root=build/six_lanes/src/tests/cases"

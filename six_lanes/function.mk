@@ -73,8 +73,10 @@ six_formal_bad: $(SIX_SRC)/done
 
 # The other proofs of the implementation plan, on which the reasons of the
 # surviving mutants rest, and their bad cases, on the six-lane RTL. They
-# take minutes, so six_function leaves them out.
-SIX_PROOFS       := lane0_current bist_hold l3_write_entry
+# take minutes, so six_function leaves them out. The deal starts at a
+# different lane in each window, so lane 0 is not dealt in every round and
+# the proof of lane0_current does not apply.
+SIX_PROOFS       := bist_hold l3_write_entry
 
 .PHONY: six_proofs
 six_proofs: $(SIX_SRC)/done

@@ -1,15 +1,15 @@
 # ==============================================================================
-# sources.mk : six-lane derivative sources, built on revision 2's
+# sources.mk : six-lane derivative sources, built on revision 3's
 # ==============================================================================
 
-# The derivative's sources are revision 2's patched copy (eco/eco.mk) with
+# The derivative's sources are revision 3's patched copy (rev3/sources.mk) with
 # the patches of six_lanes/ applied on top, in a folder of their own.
 SIX            := $(CURDIR)/build/six_lanes
 SIX_SRC        := $(SIX)/src
 SIX_JSON       := six_lanes/design.json
 SIX_PATCHES    := six_lanes/rtl.patch $(wildcard six_lanes/bench.patch)
 SIX_RTL         = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIX_JSON)"))["files"]))' 2>/dev/null)
-SIX_REV2_SRC   := $(CURDIR)/build/rev2/src
+SIX_BASE_SRC   := $(CURDIR)/build/rev3/src
 SIX_CASES_OUT  := $(SIX)/f_cases
 
 .PHONY: six_src
@@ -19,22 +19,22 @@ $(SIX)/src.sha: FORCE
 
 # The patched model writes every case again. No expected word depends on
 # the lane count, because the order of seeds within a window is free at the
-# block, so revision 2's cases must come out byte for byte as they are. The
+# block, so revision 3's cases must come out byte for byte as they are. The
 # derivative's own cases join them.
-$(SIX_SRC)/done: $(SIX)/src.sha $(SIX_REV2_SRC)/done
+$(SIX_SRC)/done: $(SIX)/src.sha $(SIX_BASE_SRC)/done
 	rm -rf $(SIX_SRC) && mkdir -p $(SIX_SRC)
-	cp -r $(SIX_REV2_SRC)/rtl $(SIX_REV2_SRC)/tb $(SIX_REV2_SRC)/model $(SIX_REV2_SRC)/formal $(SIX_REV2_SRC)/tests $(SIX_SRC)/
+	cp -r $(SIX_BASE_SRC)/rtl $(SIX_BASE_SRC)/tb $(SIX_BASE_SRC)/model $(SIX_BASE_SRC)/formal $(SIX_BASE_SRC)/tests $(SIX_SRC)/
 	for p in $(SIX_PATCHES) ; do patch -s -p1 -d $(SIX_SRC) < $$p || { echo "six_src: $$p does not apply" ; exit 1 ; } ; done
 	find $(SIX_SRC) -name '*.orig' -delete
 	rm -rf $(SIX_CASES_OUT) && mkdir -p $(SIX_CASES_OUT)
 	python3 $(SIX_SRC)/model/trs_model.py generate --out $(SIX_CASES_OUT) > $(SIX_CASES_OUT).log
-	for sizes in $(SIX_REV2_SRC)/tests/cases/*/sizes.mem ; do \
+	for sizes in $(SIX_BASE_SRC)/tests/cases/*/sizes.mem ; do \
 	    dir=$$(basename $$(dirname $$sizes)) ; case $$dir in *_bad) continue ;; esac ; \
-	    diff -r -q $(SIX_REV2_SRC)/tests/cases/$$dir $(SIX_CASES_OUT)/$$dir \
-	        || { echo "six_src: the derivative's model changes revision 2's case $$dir" ; exit 1 ; } ; done
+	    diff -r -q $(SIX_BASE_SRC)/tests/cases/$$dir $(SIX_CASES_OUT)/$$dir \
+	        || { echo "six_src: the derivative's model changes revision 3's case $$dir" ; exit 1 ; } ; done
 	for sizes in $(SIX_CASES_OUT)/*/sizes.mem ; do \
 	    dir=$$(basename $$(dirname $$sizes)) ; \
-	    test -d $(SIX_REV2_SRC)/tests/cases/$$dir || echo "six_src: case $$dir is the derivative's own" ; done
+	    test -d $(SIX_BASE_SRC)/tests/cases/$$dir || echo "six_src: case $$dir is the derivative's own" ; done
 	cp -r $(SIX_CASES_OUT)/. $(SIX_SRC)/tests/cases/
 	touch $@
 
