@@ -23,13 +23,13 @@ event order and in window order. This document gives everything that is seen
 at the ports and registers. The unit structure, floorplan and budgets are in
 the Woodbridge-TRS implementation plan.
 
-This document describes revision 2 of the block (release 1.3), whose ID
-register reads 0x5452_5302. Revision 1 (releases 1.0 to 1.2, ID 0x5452_5301)
-has the same ports, timing, formats and behaviour but for the points listed
-in section 11. The six-lane derivative (release 1.4) has revision 2's
+This document describes revision 3 of the block (release 1.5), whose ID
+register reads 0x5452_5302 as revision 2's does. Revisions 1 and 2 (releases
+1.0 to 1.3) have the same ports, timing and formats but for the points listed
+in section 11. The six-lane derivative (release 1.6) has revision 3's
 function with six lanes in place of five, and its ID register reads
 0x5452_5361. Everything in this document applies to both, but for the points
-listed in section 11.3.
+listed in section 11.4.
 
 2 Ports
 =======
@@ -317,14 +317,15 @@ The following hold for every word on seed_data.
 Event time is the interval between the trailers of consecutive events in a
 sustained stream, in clk_core cycles. For the reference event of the
 implementation plan (40 windows, each with 16 inner and 32 second-layer hits)
-it must be at most 31,200 / LANES cycles: 5,200 at six lanes. The reference
+every event must take at most 31,200 / LANES cycles: 6,240 at five lanes and
+5,200 at six. The reference
 event is the test case ``reference``. Its pairs pass the doublet cuts one in
 eight, each predicted window holds about one layer-3 hit, and the layer-3
 bins that a predicted window overlaps hold about six hits, so that a window
 gives about 64 seeds and 380 layer-3 reads. The hit port
-takes one beat a cycle and the window port one word a cycle while the block
-has room, and the seed port delivers one word a cycle while seed_ready is
-high.
+takes one beat a cycle while the block has room, the window port one word a
+cycle while fewer than four words wait for the sequencer, and the seed port
+delivers one word a cycle while seed_ready is high.
 
 5 Registers
 ===========
@@ -335,8 +336,9 @@ high.
 The AHB-Lite slave has no wait states: ahb_hreadyout is always high and
 ahb_hresp is always OKAY. Every register is 32 bits wide and word aligned.
 A transfer of any size reads or writes the whole word, and ahb_haddr[1:0] is
-ignored. A read of an unmapped address returns zero, and a write to it or to a
-read-only field has no effect. Read data of a register follows a write to the
+ignored. A read of an unmapped address returns zero. Bits outside the fields,
+and CLEAR, read as zero. A write to an unmapped address or to a read-only
+field has no effect. Read data of a register follows a write to the
 same register in the next transfer.
 
 5.2 Register map
@@ -361,7 +363,8 @@ Offset  Name      Access Fields (reset value)
                          read [0] busy
 0x01C   STATUS    RO     [2:0] power state, [4] cut, [5] BIST running,
                          [6] BIST done, [7] BIST pass, [31:16] BIST fail per macro
-0x020   EVENTS    RO     [15:0] next trailer event number, [31:16] hit-port events
+0x020   EVENTS    RO     [15:0] next trailer event number, [31:16] events begun on
+                         the hit port
 0x024   CLEAR     WO     write [0] = 1: clear the cut flag
 ======= ========= ====== ===========================================================
 
@@ -377,7 +380,8 @@ Code   State        Meaning
 ====== ============ ==============================================================
 
 A read of STATUS or EVENTS shows the clk_core logic as it stood in one
-cycle, at most 16 hclk cycles before the read.
+cycle, at most 16 hclk cycles before the read. The cut flag falls within 12
+hclk cycles of a write to CLEAR, a CLEAR still in flight included.
 
 5.3 Configuration apply
 -----------------------
@@ -395,7 +399,9 @@ The staging set is kept until the next apply. After its own reset, a soft
 reset or a power-up, the seeder requests a reload and the staging set is sent
 again. The reload does not show as busy. An apply written while a reload is
 in flight copies the registers at once and is sent when the reload ends, so
-the set that the seeder holds last is the applied one. The seeder accepts no
+the set that the seeder holds last is the applied one. An apply written while
+the block is OFF stays busy until the seeder takes it after the power up. The
+seeder accepts no
 hit and no window until it holds a configuration. APPLY [1] reads 1 while the
 seeder holds one, and shows the seeder as it stood at most two hclk cycles
 before the end of the read.
@@ -405,9 +411,11 @@ before the end of the read.
 
 A write to COMMAND with exactly one of bits [4:0] set issues that command and
 sets busy until the clk_core logic has taken it. A write while busy, or with
-more or fewer than one bit set, is ignored. A power-down command outside ON, a
-forced power down or a soft reset in OFF, a power-up outside OFF, and a BIST
-start outside ON are ignored.
+more or fewer than one of bits [4:0] set, is ignored. Bits [31:5] are
+ignored. A power-down command outside ON, a forced power down or a soft reset
+in OFF, a power-up outside OFF, and a BIST start outside ON are ignored. A
+BIST start during a BIST is ignored. A power down during a BIST takes effect
+after the test, whose result is then lost.
 
 6 Power control
 ===============
@@ -429,9 +437,10 @@ begun on either port, or the last completed one if neither port is inside an
 event. Each port stays open until it completes the stop event and then holds
 ready low. The state reads DRAINING until the trailer of the stop event has
 left on seed_data and both port stages are empty. The block then sets the
-clamps, asserts the seed reset, stops the seed clock and enters OFF. No
-accepted hit or window is lost, and every event begun on either port ends with
-its trailer.
+clamps, asserts the seed reset, stops the seed clock and enters OFF. If every
+event begun has sent its trailer or was lost to a cut, the block enters OFF
+once both port stages are empty. No accepted hit or window is lost, and every
+event begun on either port ends with its trailer.
 
 A port that has completed the stop event accepts nothing more. A hit source
 that is an event ahead of the window source is therefore served to the end of
@@ -488,13 +497,17 @@ Reset          Length    Effect
 rst_core_n     4 cycles  clears the clk_core logic of the strip (port stages, event
                clk_core  counts, power control, status) and the seeder. The power
                          control then restarts the seeder as in section 6.4, without a
-                         command. The event count and numbering restart at 0. The
-                         registers keep their values and the staging set is sent again
-                         on the seeder's request. A command in flight is taken once.
+                         command. The event count and numbering restart at 0. STATUS
+                         and EVENTS read zero until the first snapshot after the
+                         reset. The registers keep their values and the staging set is
+                         sent again on the seeder's request. A command in flight is
+                         taken once.
 hresetn        4 cycles  clears the registers and the staging set to their reset
-               hclk      values and ends any handshake. The clk_core logic and the
-                         seeder's configuration are not changed, and events in flight
-                         continue.
+               hclk      values and ends any apply, command or clear handshake. The
+                         clk_core logic, the seeder's configuration and the snapshots
+                         read in STATUS, EVENTS and APPLY [1] are not changed, and
+                         events in flight continue. The seeder can still take the set
+                         of an apply that hresetn ended.
 seed reset     16 cycles clears the seeder (every unit on VDD_SEED). It is held by the
                clk_core  power control in OFF and RESTARTING and by soft reset. The
                          strip's event counts and the registers are kept.
@@ -527,18 +540,23 @@ Apply during an event                     taken at the next event boundary (sect
 Power down during a transfer              the transfer completes; section 6.2
 Forced power down during a transfer       the word is lost; section 6.3
 Command while a command is busy           ignored (section 5.4)
-BIST start during traffic                 inputs close, BIST waits until the seeder is idle
+CLEAR against a cut                       either order; the flag ends set or clear
+BIST start during traffic                 each input port closes at the stop event (section 6.2),
+                                          BIST waits until the seeder is idle
 ========================================= ======================================================
 
 9 Memory BIST
 =============
 
-The start-BIST command closes both input ports, waits until every accepted
-event has sent its trailer, and runs March C- on all sixteen SRAMs at once
-through their BIST ports. STATUS shows BIST running while it runs, then BIST
-done, BIST pass when no macro failed, and one fail bit per macro: bits [19:16]
-for the layer-1 banks 0 to 3, [23:20] for the layer-2 banks and [31:24] for the
-layer-3 banks 0 to 7. The ports then open again. BIST overwrites the memory
+The start-BIST command closes each input port at the stop event (section
+6.2), waits until every accepted event has sent its trailer, and runs March C-
+on all sixteen SRAMs at once through their BIST ports. STATUS [5] reads 1 from
+the command until the test ends. Then [6] shows BIST done, [7] BIST pass when
+no macro failed, and [31:16] one fail bit per macro: bits [19:16] for the
+layer-1 banks 0 to 3, [23:20] for the layer-2 banks and [31:24] for the
+layer-3 banks 0 to 7. [6], [7] and [31:16] keep the previous result until
+March C- starts, and [5] and [6] can read 1 together in the test's last cycle.
+The ports then open again. BIST overwrites the memory
 contents, which hold no state between events. A BIST takes
 about 10 x 512 + 64 clk_core cycles.
 
@@ -555,7 +573,33 @@ or clamp a chain. scan_out is low while scan_mode is low.
 11 Revisions
 ============
 
-11.1 Revision 2
+11.1 Revision 3
+---------------
+
+Revision 3 (release 1.5) mends three faults of revision 2 and is laid out
+anew. Its ports, pin order, timing budgets, formats and register map are
+those of revision 2, and its ID register reads the same value. The table
+below lists what revision 2 does differently.
+
+=================================== =================================== ===============================
+Item                                Revision 2                          Revision 3
+=================================== =================================== ===============================
+Event time of the reference case    6,113 to 6,298 cycles, above the    5,200 cycles at most
+(section 4.5)                       bound of 6,240 in one event
+Event time of the track case        up to 6,909 cycles                  5,424 cycles at most
+hresetn 3 or 4 clk_core cycles      the seeder can take the register    the seeder keeps the applied
+into an apply                       reset values                        set or takes it
+First STATUS, EVENTS and APPLY      the first two read zero             every read as section 5.2 and
+reads after hresetn                                                     5.3 give it
+=================================== =================================== ===============================
+
+The track case holds six events of the reference statistics whose doublets
+come from tracks, so that the doublets of one inner hit reach its lane
+together. The figures are the longest trailer intervals of the testbench's
+workload run at five lanes. Revision 3 meets the bound of section 4.5 at
+every lane count from 3 to 8.
+
+11.2 Revision 2
 ---------------
 
 Revision 2 (release 1.3) is a change of function in the metal layers of
@@ -564,7 +608,7 @@ reads 0x5452_5302 in the ID register. Nothing else changes at the ports or
 registers: the pins and their timing budgets, the seeds, the trailer's other
 fields and every other register are those of revision 1.
 
-11.2 What reads differently in revision 1
+11.3 What reads differently in revision 1
 -----------------------------------------
 
 Revision 1 comprises releases 1.0, 1.1 and 1.2.
@@ -585,27 +629,26 @@ revisions reads the ID register to know whether bit 61 carries the truncated
 bit, or takes a trailer with bit 61 set as truncated, since revision 1 never
 sets it.
 
-11.3 Six-lane derivative
+11.4 Six-lane derivative
 ------------------------
 
-The six-lane derivative (release 1.4) is a block of its own for a chip that
-runs at a higher event rate. It has revision 2's function and six doublet
+The six-lane derivative (release 1.6) is a block of its own for a chip that
+runs at a higher event rate. It has revision 3's function and six doublet
 lanes, and it is laid out in its own outline. Its pins, their order on the
 south edge and their timing budgets, the clocks, modes, formats and
-registers are those of revision 2, and the items below read differently.
+registers are those of revision 3, and the items below read differently.
 
 =============================== ========================== ==========================
-Item                            Revision 2                 Six-lane derivative
+Item                            Revision 3                 Six-lane derivative
 =============================== ========================== ==========================
 ID register [31:0]              0x5452_5302                0x5452_5361
 Doublet lanes                   5                          6
 Reference event, bound          6,240 cycles               5,200 cycles
-Reference event, measured       6,205 cycles               5,095 cycles
+Reference case, longest event   5,200 cycles               3,967 cycles
+Track case, longest event       5,424 cycles               4,222 cycles
 =============================== ========================== ==========================
 
-The bound is 31,200 / LANES cycles (section 4.5), and the measured figures
-are those of the testbench's workload run (runs R30 and R33 of the
-Woodbridge-TRS runs). The pin positions along the edge follow the
-derivative's own outline, as its pin table in the Woodbridge-TRS
-integration notes gives them.
-
+The bound is 31,200 / LANES cycles (section 4.5), and each measured figure
+is the longest trailer interval of the testbench's workload run. The pin
+positions along the edge follow the derivative's own outline, as its pin
+table in the Woodbridge-TRS integration notes gives them.
