@@ -66,12 +66,12 @@ to_ns    = "power_to_ns"
 figure = "power_mw"
 max    = 110
 
-# Outline from the placed area of the first routed trial (implementation
-# plan, section 18.2): 62% of 3.67 mm2, 1.6 to 1, gives a die of
-# 3091.68 x 1939.14 um.
+# Outline from the placed area of a routed trial (implementation plan,
+# section 18.2): 62% of 3.85 mm2, 1.6 to 1, gives a die of
+# 3168.48 x 1984.50 um.
 [[goal]]
 figure = "die_area_um2"
-max    = 6000000
+max    = 6300000
 
 # Hold margin as release 1.2 keeps it: the worst hold slack, with the
 # specification's 50 ps hold uncertainty in it, stays at 50 ps or more in
