@@ -1,10 +1,10 @@
 # ============================================================================
-# woodbridge_trs_six_lanes_event.toml : power of the reference event, six lanes
+# woodbridge_trs_six_lanes_event.toml : power of the workload run, six lanes
 # ============================================================================
 
 # Run with --only power on a routed build. The bench's workload run prints
-# no time window, so the activity covers the whole run: reset, configuration
-# and the four reference events back to back.
+# no time window, so the activity covers the whole run: reset, configuration,
+# the four reference events and the six events of the track case.
 include = "signoff/woodbridge_trs_six_lanes.limits.toml"
 name    = "woodbridge_trs_six_lanes_event"
 design  = "six_lanes/design.json"
@@ -35,4 +35,4 @@ stage  = "layout"
 reason = "scan flops and chains are stitched after the floorplan; scan_mode stays in the RTL"
 
 [power]
-workload = "test=workload,case=reference,case_root=cases"
+workload = "test=workload,case=reference,tracks,case_root=cases"

@@ -95,12 +95,12 @@ six_xbar_paths: six_layout
 	    || { tail -5 $(SIX)/eco/xbar_paths.log ; exit 1 ; }
 	cat $(SIX)/eco/xbar_paths.txt
 
-# Release 1.2's route check at 150 MHz, with the derivative's slack row as
+# Revision 3's route check at 150 MHz, with the derivative's slack row as
 # the only pending row, must fail: a row keyed by another configuration's
 # name excuses nothing.
-six_route_key_bad: $(BUILD)/eco/$(DESIGN).odb
+six_route_key_bad: rev3_layout
 	mkdir -p $(BUILD)/checks/route_key_bad && rm -f $(BUILD)/checks/route_key_bad/check_route.rpt
-	! IN_DB=$(BUILD)/eco/$(DESIGN).odb OUT_DIR=$(BUILD)/checks/route_key_bad CHECK_NAME=woodbridge_trs \
+	! IN_DB=$(REV3)/eco/$(DESIGN).odb OUT_DIR=$(BUILD)/checks/route_key_bad CHECK_NAME=woodbridge_trs \
 	    PENDING_FILE=six_lanes/cases/route_key_bad/pending CHECK_EDIT=tests/cases/route_bad/fast_clock.tcl \
 	    $(PNR_RUN) -log $(BUILD)/checks/route_key_bad/route.log $(FLOW_DIR)/check_route.tcl > /dev/null
 	grep "woodbridge_trs.slack *FAIL" $(BUILD)/checks/route_key_bad/check_route.rpt
