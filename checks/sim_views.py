@@ -222,6 +222,144 @@ class Cones:
         return nets
 
 
+# ------------------------------------------------------------------ reset value
+
+def parse_function(text):
+    """A Liberty function as nested tuples: ('pin', name), ('not', x),
+    ('and', x, y), ('or', x, y), ('xor', x, y), ('const', v)."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z_0-9]*|[01]|[!*&+|^()']", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            node = ("not", primary())
+        elif token == "(":
+            node = expression()
+            take()
+        elif token in ("0", "1"):
+            node = ("const", int(token))
+        else:
+            node = ("pin", token)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def term():
+        node = primary()
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, primary())
+        return node
+
+    def expression():
+        node = term()
+        while peek() in ("+", "|", "^"):
+            kind = "xor" if take() == "^" else "or"
+            node = (kind, node, term())
+        return node
+
+    return expression()
+
+
+def evaluate(node, pins):
+    """Three-valued: 0, 1 or None for unknown."""
+    kind = node[0]
+    if kind == "const":
+        return node[1]
+    if kind == "pin":
+        return pins.get(node[1])
+    if kind == "not":
+        value = evaluate(node[1], pins)
+        return None if value is None else 1 - value
+    left, right = evaluate(node[1], pins), evaluate(node[2], pins)
+    if kind == "and":
+        if left == 0 or right == 0:
+            return 0
+        return None if None in (left, right) else 1
+    if kind == "or":
+        if left == 1 or right == 1:
+            return 1
+        return None if None in (left, right) else 0
+    return None if None in (left, right) else left ^ right
+
+
+class Values:
+    """Value of a net for given port values, through combinational cells.
+    Flops and undriven nets are unknown."""
+
+    def __init__(self, design, ports):
+        self.design = design
+        self.ports = ports
+        self.memo = {}
+        self.parsed = {}
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            if current.startswith("1'b"):
+                self.memo[current] = int(current[3:])
+                stack.pop()
+                continue
+            driver = self.design.driver.get(current)
+            if driver is None:
+                self.memo[current] = None
+                stack.pop()
+                continue
+            if driver[0] == "port":
+                self.memo[current] = self.ports.get(driver[1].split("[")[0])
+                stack.pop()
+                continue
+            if driver[0] == "assign":
+                if driver[1] in self.memo:
+                    self.memo[current] = self.memo[driver[1]]
+                    stack.pop()
+                else:
+                    stack.append(driver[1])
+                continue
+            instance = self.design.instances[driver[0]]
+            cell = self.design.cells[instance.cell]
+            if cell.sequential or not cell.functions:
+                self.memo[current] = None
+                stack.pop()
+                continue
+            pins = {}
+            missing = []
+            for pin in cell.inputs():
+                bits = instance.pins.get(pin, [])
+                if len(bits) != 1:
+                    pins[pin] = None
+                elif bits[0] in self.memo:
+                    pins[pin] = self.memo[bits[0]]
+                else:
+                    missing.append(bits[0])
+            if missing:
+                stack.extend(missing)
+                continue
+            names = [pin for pin in cell.outputs() if current in instance.pins.get(pin, [])]
+            function = cell.functions.get(names[0] if names else cell.outputs()[0], "")
+            if function not in self.parsed:
+                self.parsed[function] = parse_function(function) if function else ("const", None)
+            tree = self.parsed[function]
+            self.memo[current] = None if tree == ("const", None) else evaluate(tree, pins)
+            stack.pop()
+        return self.memo[net]
+
+
 def control_flops(design, cones):
     """Flops behind any reset pin, clamp enable or strip clock gate enable."""
     found = set()
@@ -310,19 +448,37 @@ def write_chains(design, out, spares):
     chains, left_out = trace_chains(design, spares)
     cones = Cones(design)
     longest = max(len(chain["flops"]) for chain in chains)
-    classes = {"core": 0, "bus": 0, "both": 0, "none": 0, "internal": 0}
-    core_masks, bus_masks, invert_masks = [], [], []
+    classes = {"core": 0, "bus": 0, "both": 0, "together": 0, "none": 0, "internal": 0}
+    core_masks, bus_masks, together_masks, invert_masks = [], [], [], []
+
+    # Each flop's reset pin in shift, with one reset pin low or both.
+    shift = {"scan_mode": 1, "scan_en": 1}
+    alone_core = Values(design, dict(shift, **{CORE_RESET_PORT: 0, BUS_RESET_PORT: 1}))
+    alone_bus = Values(design, dict(shift, **{CORE_RESET_PORT: 1, BUS_RESET_PORT: 0}))
+    both_low = Values(design, dict(shift, **{CORE_RESET_PORT: 0, BUS_RESET_PORT: 0}))
     internal = []
     for chain in chains:
-        core = bus = invert = 0
+        core = bus = together = invert = 0
         for position, (instance, parity) in enumerate(chain["flops"]):
             net = design.net(instance, "RESET_B")
             ports, flops, _ = cones.of(net) if net else (frozenset(), frozenset(), frozenset())
             on_core = CORE_RESET_PORT in ports
             on_bus = BUS_RESET_PORT in ports
+            on_together = on_core or on_bus
+
+            # A reset that both pins must assert together, as the
+            # configuration word's, is told apart by its value.
+            if net and on_core and on_bus:
+                values = (alone_core.of(net), alone_bus.of(net), both_low.of(net))
+                if values == (1, 1, 0):
+                    on_core = on_bus = False
+                    classes["together"] += 1
             core |= on_core << position
             bus |= on_bus << position
-            if on_core and on_bus:
+            together |= on_together << position
+            if not on_core and not on_bus and on_together:
+                pass
+            elif on_core and on_bus:
                 classes["both"] += 1
             elif on_core:
                 classes["core"] += 1
@@ -337,6 +493,7 @@ def write_chains(design, out, spares):
             invert |= (parity ^ previous) << position
         core_masks.append(core)
         bus_masks.append(bus)
+        together_masks.append(together)
         invert_masks.append(invert)
 
     controls = control_flops(design, cones)
@@ -351,7 +508,8 @@ def write_chains(design, out, spares):
             str(len(chain["flops"])) for chain in chains))
         handle.write("localparam bit CHAIN_OUT_INVERT [CHAINS] = '{%s};\n" % ", ".join(
             str(chain["out_parity"]) for chain in chains))
-        for name, masks in (("CORE_RESET", core_masks), ("BUS_RESET", bus_masks), ("SHIFT_INVERT", invert_masks)):
+        for name, masks in (("CORE_RESET", core_masks), ("BUS_RESET", bus_masks), ("BOTH_RESET", together_masks),
+                            ("SHIFT_INVERT", invert_masks)):
             handle.write("localparam bit [LONGEST-1:0] %s [CHAINS] = '{\n" % name)
             handle.write(",\n".join("  %d'h%0*x" % (longest, digits, mask) for mask in masks))
             handle.write("};\n")

@@ -73,14 +73,16 @@ module tb_scan_shift;
   // ---------------------------------------------------------------- chain model
   // Each chain is modelled as a shift register of its netlist length. A
   // position is cleared while the reset pin behind its flop is low, and
-  // it is marked clean while it holds a bit taken from scan_in.
+  // it is marked clean while it holds a bit taken from scan_in. A flop
+  // that both reset pins clear only together is in BOTH_RESET alone.
   logic model [CHAINS][LONGEST];
   bit   clean [CHAINS][LONGEST];
 
   function automatic void clear(bit core, bit bus);
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
-        if ((core && CORE_RESET[chain][position]) || (bus && BUS_RESET[chain][position])) begin
+        if ((core && bus) ? BOTH_RESET[chain][position]
+                          : ((core && CORE_RESET[chain][position]) || (bus && BUS_RESET[chain][position]))) begin
           model[chain][position] = 1'b0;
           clean[chain][position] = 1'b0;
         end
