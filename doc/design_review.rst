@@ -23,7 +23,9 @@ utilization through it. MC-1 to MC-11 came from a reading of the job of
 revision 2 (release 1.3, a change of function in metal and via layers on
 release 1.2) before its edit was made. DV-1 to DV-6 came from a reading of
 the job of the six-lane derivative (release 1.4) before its sources and
-layout were made. Every fix stands in the
+layout were made. RV-1 to RV-7 came from faults shown on the RTL of
+releases 1.3 and 1.4 and from a reading of revision 3's changes before its
+layout was made. Every fix stands in the
 Woodbridge-TRS implementation plan or the Woodbridge-TRS interface
 specification, and the last column names the testbench run or the check that
 covers it.
@@ -680,4 +682,77 @@ The findings are listed below.
        18.2), and the derivative's configuration holds the resulting die
        area as a goal (at most 6,000,000 um2 for 3091.68 by 1939.14 um).
      - goals of run R33
-
+   * - RV-1
+     - The reference case at five lanes has trailer intervals of 6,113, 6,298
+       and 6,203 cycles against 6,240, and events whose doublets come from
+       tracks take up to 6,909. A lane stalls the broadcast to every lane
+       once its 8-entry FIFO and pipeline could hold 7 items, each doublet
+       holds its entry for about six reads, and lane 0 takes the extra inner
+       hit of every window. The bench judged only the mean interval.
+     - high
+     - The bench judges every interval. Revision 3 has 12 entries, counts
+       an item in S1 or S2 only once it has passed that stage's cut, and
+       runs the deal on from window to window. The track case joins the
+       workload run, and the event time is measured at 3 to 8 lanes (plan,
+       sections 5.2 and 19).
+     - workload run of run R36 (5,424 cycles at five lanes, 4,222 at six),
+       ``make rev3_lanes``, ``make rev3_bench_bad``
+   * - RV-2
+     - hresetn 3 or 4 clk_core cycles after an APPLY write clears the
+       configuration word while the seeder's synchronizer already holds the
+       request, so the seeder takes the register reset values, or a mix of
+       old and reset bits, and APPLY [1] still reads 1.
+     - high
+     - The word is loaded only as a request rises, which waits until the
+       seeder's acknowledge has fallen, and hresetn no longer clears it. The
+       acknowledge's synchronizer sits on the core reset, so the bus side
+       sees the seeder's handshake through hresetn (plan, section 19.2).
+     - apply_reset in the config run of run R36 (hresetn at every clk_core
+       cycle of an apply, at two phases), ``make rev3_bench_bad``
+   * - RV-3
+     - After hresetn and the two idle cycles, the first STATUS and EVENTS
+       reads return zero, and APPLY [1] reads 0 for two cycles, because the
+       snapshot registers and the loaded flag's synchronizer are cleared by
+       hresetn and refill only after the channel restarts.
+     - medium
+     - Both ends of the status channel and the loaded flag's synchronizer
+       sit on the core reset, so hresetn leaves them and the snapshots
+       continue through it (interface specification, section 7.1).
+     - reset_reads in the reset_alone run of run R36 (six orders, block ON
+       and OFF), ``make rev3_bench_bad``
+   * - RV-4
+     - With the configuration word on the core reset alone, rst_core_n
+       clears it while the request, on hresetn, stays high, and the seeder,
+       released later, takes the reset values as its set. It then holds a
+       set, so the reload that section 7.1 of the specification promises
+       never comes.
+     - high
+     - The word is cleared only while both resets are asserted, through a
+       synchronizer of its own in hclk. Either reset alone leaves it.
+     - by reasoning; no bench run asserts rst_core_n during an apply, which
+       stays open
+   * - RV-5
+     - The proof lane0_current holds because the deal starts at lane 0 in
+       every window. With the deal running on, lane 0 is dealt an empty
+       slot in some rounds, and the proof no longer applies.
+     - low
+     - Revision 3 and the derivative run the other proofs only; lane 0's
+       current_present now changes the seeds when it is wrong.
+     - proofs of run R36, mutants of run R36
+   * - RV-6
+     - The five-lane block's die is locked at 5,650,000 um2 from the
+       RTL-freeze estimate of 3.449 mm2 placed at 62%. Revision 3's routed
+       cells and macros take 3.578 mm2, so the block fills 64.3% of that
+       core, over the room limit of 63.5%.
+     - medium
+     - The locked outline stays, at the placed area of the estimate, and
+       revision 3's room limit is 65%. The 2.3 points over the 62% target
+       stay open.
+     - floorplan check of run R36
+   * - RV-7
+     - The new reset synchronizers in hclk have no crossing entry, so the
+       sign-off's crossings check would fail on them.
+     - low
+     - Both configurations list the core reset's synchronizer in hclk and
+       the synchronizer that both resets clear.
+     - crossings of run R36

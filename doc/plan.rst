@@ -147,7 +147,7 @@ a cycle. Its pipeline has four stages, and none of them stalls.
        z3 = z2 + ((K2 dz) >>> 10)
    * - S4
      - window bounds and the range of layer-3 bins, push into the doublet
-       FIFO (8 entries)
+       FIFO (12 entries)
 
 The lane has three 13 by 12 multipliers, for K0 in S2 and for K1 and K2 in
 S3. The arithmetic is given in section 4.1 of the
@@ -174,7 +174,9 @@ An event passes through the block in the following steps.
    each window it reads the counts of its bins, fetches its inner and
    second-layer hits, and runs rounds. A round deals one inner hit to each
    lane and then broadcasts the window's second-layer hits, one a cycle.
-   After the last round it broadcasts an end-of-window mark.
+   After the last round it broadcasts an end-of-window mark. The deal runs
+   on from window to window: a window's first round starts at the first lane
+   that the last round of the window before left empty.
 #. Each lane tests its pairs and queues the doublets. The request generator
    reads the layer-3 bins of each doublet through the crossbar, and the
    matcher turns every matching hit into a seed.
@@ -342,7 +344,10 @@ The sequencer drives the lanes with the registered bus below.
 Every lane is dealt exactly once a round, between the previous ``bc_first``
 and the round's own. A window with no inner or no second-layer hits has only
 its ``bc_eow``. Each lane raises its stall early enough that no doublet or
-mark is lost, since its pipeline never stalls.
+mark is lost, since its pipeline never stalls. It counts its FIFO entries,
+the items in S3, the items in S1 and S2 that have passed that stage's cut,
+and the two items that can still reach S1 after the decision, and stalls
+when they would fill the FIFO.
 
 2.5 Layer-3 reads
 -----------------
@@ -547,7 +552,8 @@ reference model counts 64.4 seeds and 375.9 layer-3 reads a window.
 5.2 Bounds
 ----------
 
-Event time is the largest of four bounds, plus fill. They are listed below.
+Event time is the largest of four bounds, plus fill and stalls. They are
+listed below.
 
 * Rounds take ceil(16 / LANES) x 32 cycles for each of the 40 windows.
 * The busiest lane issues one layer-3 read a cycle.
@@ -558,8 +564,9 @@ The reference model computes the bounds from the four events of the
 testbench's reference case (``python3 model/trs_model.py bounds``), and the
 table gives the largest of the four events against the requirement of
 31,200 / LANES cycles. These figures are computed from the event content and
-are not measured on the RTL. The lane figures leave out the 40 end-of-window
-marks, which take one issue slot each.
+are not measured on the RTL. The deal runs on from window to window, so the
+model puts the i-th inner hit of an event on lane i mod LANES. The lane
+figures leave out the 40 end-of-window marks, which take one issue slot each.
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +582,7 @@ marks, which take one issue slot each.
      - Margin
    * - 3
      - 7,680
-     - 5,909
+     - 5,255
      - 5,203
      - 2,136
      - 2,671
@@ -593,7 +600,7 @@ marks, which take one issue slot each.
      - 2,680
    * - 5
      - 5,120
-     - 4,028
+     - 3,193
      - 3,122
      - 2,136
      - 2,671
@@ -602,7 +609,7 @@ marks, which take one issue slot each.
      - 1,120
    * - 6
      - 3,840
-     - 3,066
+     - 2,692
      - 2,602
      - 2,136
      - 2,671
@@ -611,7 +618,7 @@ marks, which take one issue slot each.
      - 1,360
    * - 7
      - 3,840
-     - 3,078
+     - 2,362
      - 2,230
      - 2,136
      - 2,671
@@ -630,13 +637,84 @@ marks, which take one issue slot each.
 
 The rounds bound sets event time from three to seven lanes, and the output
 words set it at eight. Seven lanes leave the least margin, 617 cycles or
-about 15 a window for fill. The next window's bins and first inner hits are
-fetched during the last round of a window, so rounds follow without a gap.
-Because the seed port carries one word a cycle, an event of more than about
-3,900 seeds would miss the requirement at eight lanes. The layer-3 writes of
-the next event take a read cycle from a bank only when its write buffer is
-full, and the hit port needs at most 653 beats for a reference event, far
-below every bound.
+about 15 a window for fill and stalls. The next window's bins and first
+inner hits are fetched during the last round of a window, so rounds follow
+without a gap while every lane has room for the next doublet. Because the
+seed port carries one word a cycle, an event of more than about 3,900 seeds
+would miss the requirement at eight lanes. The layer-3 writes of the next
+event take a read cycle from a bank only when its write buffer is full, and
+the hit port needs at most 653 beats for a reference event, far below every
+bound.
+
+A lane that cannot take another doublet stops the broadcast to every lane
+(section 2.4). The doublets of one inner hit reach its lane within a few
+cycles when they come from one track, and each holds its FIFO entry until
+its last layer-3 read is issued, about six reads later. Three measures keep
+the stall short. The FIFO holds 12 doublets. A lane counts an item in S1 or
+S2 against the room only once it has passed that stage's cut, so the
+broadcast stops only when the FIFO is full in fact. The deal runs on from
+window to window, so the extra inner hit of a window's short last round
+falls on each lane in turn and no lane takes a third more reads than the
+others.
+
+The table below gives the longest trailer interval of the testbench's
+workload run on the RTL at each lane count (``make rev3_lanes``). The run
+plays the reference case and the track case, whose six events have the
+reference statistics with the doublets of each inner hit taken from one
+track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Rounds
+     - Reference case
+     - Track case
+     - Requirement
+     - Margin
+   * - 3
+     - 7,680
+     - 7,749
+     - 8,035
+     - 10,400
+     - 2,365
+   * - 4
+     - 5,120
+     - 5,241
+     - 5,970
+     - 7,800
+     - 1,830
+   * - 5
+     - 5,120
+     - 5,200
+     - 5,424
+     - 6,240
+     - 816
+   * - 6
+     - 3,840
+     - 3,967
+     - 4,222
+     - 5,200
+     - 978
+   * - 7
+     - 3,840
+     - 3,944
+     - 4,047
+     - 4,457
+     - 410
+   * - 8
+     - 2,560
+     - 3,148
+     - 3,513
+     - 3,900
+     - 387
+
+From three to seven lanes the track case takes at most 850 cycles more than
+the rounds and the reference case at most 127, since its doublets spread
+over more lanes. At eight lanes, where the layer-3 banks are busiest, they
+take 953 and 588 cycles more. With 8 entries, no cut counted early and the deal restarting at
+lane 0, revision 2 took up to 6,298 cycles on the reference case and 6,909
+on the track case at five lanes (section 19.1).
 
 6 Clocks and modes
 ==================
@@ -2466,3 +2544,125 @@ trailer proof, and the bench's bad cases on revision 2's RTL, on revision
 six-lane draw left a mutant of the layer-2 walker alive (run R32), which the
 case sparse_bins now kills. The five-lane bench has the same gap, since
 that mutant was never drawn there, and release 1.3's cases are not changed.
+
+19 Revision 3
+=============
+
+Revision 3 mends three faults that revision 2 (release 1.3) and the
+six-lane derivative of release 1.4 share, and both delivered blocks are
+built from it: the five-lane block (release 1.5) and the six-lane
+derivative (release 1.6). It is laid out anew in full, since the repairs
+add registers. Its ports, pin order, timing budgets, formats and register
+map are revision 2's, and the ID registers keep their values. Its
+sign-off configurations are ``signoff/woodbridge_trs_rev3.toml`` and
+``signoff/woodbridge_trs_six_lanes.toml``.
+
+19.1 Faults
+-----------
+
+The three faults are listed below with their causes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Fault
+     - Cause
+   * - Reference events over 31,200 / LANES cycles: 6,298 cycles against
+       6,240 in the reference case at five lanes, and up to 6,909 in the
+       track case
+     - A lane stalled the broadcast to every lane once its 8-entry doublet
+       FIFO and pipeline could hold 7 items, counting S1 and the hit at its
+       input in nearly every cycle. The doublets of one track reach a lane
+       together and each holds its entry for about six reads. The deal
+       restarted at lane 0 in every window, so lane 0 took the extra inner
+       hit of each window's short last round. The testbench judged only
+       the mean interval (6,205 cycles).
+   * - hresetn 3 or 4 clk_core cycles after an APPLY write loads the
+       register reset values into the seeder
+     - hresetn cleared the configuration word and the request at once,
+       while the seeder's request synchronizer and capture, on the seed
+       reset, could still take the request already inside it.
+   * - The first STATUS and EVENTS reads after hresetn return zero, and
+       APPLY [1] reads 0 for two cycles
+     - hresetn cleared the snapshot registers and the loaded flag's
+       synchronizer, which refill only after the status channel and the
+       synchronizer restart.
+
+19.2 Changes
+------------
+
+The lane's doublet FIFO has 12 entries (``DOUBLET_DEPTH``). Its stall count
+takes an item in S1 or S2 only once it has passed that stage's cut, and the
+deal runs on from window to window (sections 1.3, 2.4 and 5.2). The
+register channels are placed on the resets below, so that no word or
+request that one reset clears can still be taken by a receiver on another.
+
+=============================================== ======================== ===========================
+Flops                                           Reset before             Reset in revision 3
+=============================================== ======================== ===========================
+configuration word (``cfg_data``), loaded only  hresetn                  both resets asserted
+as a request rises
+request, staging set, apply and reload flags    hresetn                  hresetn
+acknowledge and loaded flag synchronizers       hresetn                  rst_core_n, in hclk
+status request, snapshot and acknowledge,       hresetn (both clocks)    rst_core_n (both clocks)
+with their synchronizers
+command and clear channels                      hresetn (both clocks)    hresetn (both clocks)
+=============================================== ======================== ===========================
+
+The word is cleared only while both resets are asserted, through a
+synchronizer of its own in hclk, because either reset alone can leave a
+request that the seeder still takes: hresetn withdraws the request after
+the seeder's synchronizer may have seen it, and after rst_core_n the
+request, on hresetn, stays high and the seeder takes it once released. A
+new request waits until the synchronized acknowledge has fallen, and that
+synchronizer no longer clears on hresetn, so the word never changes while
+the seeder can capture it. The status channel runs through hresetn, so the
+first read after it shows a snapshot at most 16 hclk cycles old.
+
+19.3 Sources and size
+---------------------
+
+Revision 3's sources are revision 2's patched copy with the patches of
+``rev3/`` applied on top, in ``build/rev3/src``, with the design
+description ``rev3/design.json``. The six-lane derivative's patches apply
+on this copy. The RTL patch holds the changes of section 19.2. The bench
+patch adds the track case, the tests apply_reset and reset_reads, and runs
+that name several tests, so that the testbench keeps its twelve runs. The
+model writes revision 2's cases byte for byte and adds the track case and
+odd_config, three small events whose seeds differ between their own set
+and the register reset values.
+
+The flow's synthesis gives the counts below.
+
+================= ============ ============ ============ ============
+Block             Cells        Registers    Cells before Registers
+                                                         before
+================= ============ ============ ============ ============
+Five lanes        88,484       20,763       84,425       18,815
+Six lanes         97,719       23,330       92,545       20,995
+================= ============ ============ ============ ============
+
+Each lane holds 4 more doublet entries of 95 flops, which with their read
+multiplexers come to about 800 cells a lane.
+
+19.4 Outlines
+-------------
+
+The five-lane block keeps the outline that its locked limit fixes, a die
+of at most 5,650,000 um2 derived at RTL freeze from a placed area of
+3.449 mm2 at 62%. Revision 3 is laid out at that placed area, in a die of
+3000.48 by 1878.66 um. Its routed cells and macros
+take 3.578 mm2, which fills 64.3% of the core, so the utilization with
+spares and hold cells has a limit of 65% in ``rev3/flow.tcl`` and stands
+2.3 points over the 62% target. The derivative's outline is derived again
+as in section 18.2, from a routed trial of revision 3's RTL at six lanes:
+its cells and macros took 3.849 mm2, so its placed area is 3.85 mm2, its
+core 6.210 mm2 and its die 3168.48 by 1984.50 um (6,287,849 um2). The
+bands, the layer-3 rows, the pin order and pitch and the taps follow the
+outline by the same scripts.
+
+19.5 Results
+------------
+
+.. R36 results follow

@@ -12,12 +12,14 @@ Woodbridge-TRS release notes
 Woodbridge-TRS is the triplet seeder of a Level-2 tracking-trigger ASIC, one
 flat block (``woodbridge_trs``) in IHP SG13G2 at 125 MHz with 16 SRAM
 macros. Its seeding core is on the switched rail VDD_SEED, and the ports,
-registers and clamps sit in an always-on strip along the south edge. Each
-release was signed off by ``make signoff`` on a fresh clone of its commit,
-and the table of Woodbridge-TRS runs records every run.
+registers and clamps sit in an always-on strip along the south edge. The
+six-lane derivative is a block of its own with six doublet lanes for a chip
+that runs at a higher event rate. Each release was signed off by ``make
+signoff`` or ``make six_signoff`` on a fresh clone of its commit, and the
+table of Woodbridge-TRS runs records every run.
 
 The releases are listed below. The cells are those of each release's
-synthesis, from the table of runs.
+synthesis.
 
 ======= ======== ==== ======== ================================================
 Release Commit   Run  Cells    Change
@@ -37,34 +39,106 @@ Release Commit   Run  Cells    Change
                                release 1.2 alone (trailer bit [61] and the ID
                                0x5452_5302). The layout holds release 1.2's
                                cells.
+1.4     99ce9ae  R33  92,529   Six-lane derivative with revision 2's function,
+                               a full-mask block in its own outline of 3091.68
+                               by 1939.14 um (ID 0x5452_5361)
+1.5     8333941  R36  88,484   Revision 3, with the reference event within its
+                               bound and hresetn clear of the seeder's
+                               channels, laid out in full in the locked
+                               outline of 3000.48 by 1878.66 um (ID
+                               0x5452_5302)
+1.6     8333941  R36  97,719   Six-lane derivative rebuilt on revision 3, in a
+                               new outline of 3168.48 by 1984.50 um (ID
+                               0x5452_5361)
 ======= ======== ==== ======== ================================================
 
-2 Release 1.4, the six-lane derivative
+2 Releases 1.5 and 1.6, revision 3
+==================================
+
+Release 1.5 is revision 3 of the five-lane block, and release 1.6 is the
+six-lane derivative rebuilt on revision 3. Both are built from commit
+8333941 and were signed off in run R36. Their ID registers are those of
+releases 1.3 and 1.4, 0x5452_5302 at five lanes and 0x5452_5361 at six.
+
+Revision 3 mends three faults of releases 1.3 and 1.4, which are listed
+below.
+
+- The reference event could take longer than its bound of 31,200 / LANES
+  cycles. The testbench now judges every trailer interval of the workload
+  run rather than their mean. Release 1.3's reference case has an interval
+  of 6,298 cycles against 6,240.
+- hresetn asserted during an apply could load the register reset values
+  into the seeder.
+- The first STATUS, EVENTS and APPLY reads after hresetn returned zero.
+
+The changes of revision 3 are listed below.
+
+- The doublet FIFO holds 12 entries, and the stall counts an item in S1 or
+  S2 only once it has passed that stage's cut.
+- The deal runs on from window to window instead of restarting at lane 0.
+- The configuration word is loaded only as a request rises, and it is
+  cleared only while both resets are asserted.
+- The status channel and the seeder's flag synchronizers are on the core
+  reset.
+
+Sections 5.2 and 19 of the Woodbridge-TRS implementation plan give the
+event time and revision 3's changes. Sections 7.1 and 11.1 of the
+Woodbridge-TRS interface specification give the effect of each reset and
+what revision 2 does differently. Findings RV-1 to RV-7 of the
+Woodbridge-TRS design review give each fault with its fix and the run or
+check that covers it.
+
+Revision 3's RTL, testbench and model changes are the patches of
+``rev3/``, which make applies to revision 2's patched copy
+(``build/rev2/src``) in ``build/rev3/src``. The patches of ``six_lanes/``
+now apply on revision 3's copy, in ``build/six_lanes/src``. Revision 3 is
+not a metal change. The shared flow lays it out in full in ``build/rev3``,
+in the locked outline of 3000.48 by 1878.66 um, and the derivative in a new
+outline of 3168.48 by 1984.50 um. The sign-off configurations are
+``signoff/woodbridge_trs_rev3.toml`` and
+``signoff/woodbridge_trs_six_lanes.toml``. The power of the workload run
+is measured with ``signoff/woodbridge_trs_rev3_event.toml``, which plays
+the reference case and the six events of the new track case.
+
+Both blocks run the trailer proof (``merger_trailer``, both tasks) and the
+proofs of ``bist_hold`` and ``l3_write_entry``, each with its bad cases.
+The proof of ``lane0_current`` no longer applies, because the deal does not
+start at lane 0 in every window.
+
+With the testbench from the lock, the sign-offs of releases 1.2 and 1.3
+fail their workload run on that interval. This is a known miss of those
+releases, which revision 3 repairs.
+
+.. R36 figures follow
+
+3 Release 1.4, the six-lane derivative
 ======================================
 
-Release 1.4 is the six-lane derivative of Woodbridge-TRS, a full-mask block
-in its own outline with revision 2's function.
+Release 1.4 (commit 99ce9ae, run R33) is the six-lane derivative of
+Woodbridge-TRS, a full-mask block in its own outline with revision 2's
+function.
 
-The derivative serves a second chip that runs at a higher event rate. It
-is built from revision 2's sources with the patches of ``six_lanes/``
-(six lanes, ID 0x5452_5361 and a testbench with its own lane count), laid
-out by the shared flow with its own settings file in a die of 3091.68 by
-1939.14 um, and signed off with ``signoff/woodbridge_trs_six_lanes.toml``.
-Section 18 of the Woodbridge-TRS implementation plan derives its sizes,
-outline, bands, budgets, clock tree, power and spares, and section 12 of
-the integration notes gives its supplies, clocks and views. Release 1.3
-stays as it was: the shared scripts and checks that changed for the
-derivative leave release 1.2's routed DEF and revision 2's byte for byte
-the same, and ``make signoff`` passes on the same clean checkout (run
-R33).
+At release 1.4 the derivative was built from revision 2's sources with the
+patches of ``six_lanes/`` (six lanes, ID 0x5452_5361 and a testbench with
+its own lane count), laid out by the shared flow with its own settings
+file in a die of 3091.68 by 1939.14 um, and signed off with
+``signoff/woodbridge_trs_six_lanes.toml``. Section 18 of the
+Woodbridge-TRS implementation plan derives its sizes, outline, bands,
+budgets, clock tree, power and spares, and section 12 of the integration
+notes gives its supplies, clocks and views. The shared scripts and checks
+that changed for the derivative left release 1.2's routed DEF and revision
+2's byte for byte the same, and release 1.3's ``make signoff`` passed on
+the same clean checkout of commit 99ce9ae (run R33).
 
-The derivative's routed layout is shown below, with cells coloured by
-placement density (``make six_picture``).
+Release 1.4's routed layout is shown below, with cells coloured by
+placement density (``make six_picture`` at commit 99ce9ae).
 
 .. image:: images/woodbridge_trs_six_lanes.png
    :width: 640
 
-The derivative's results against release 1.3's are given below.
+Release 1.4's results against release 1.3's are given below. The reference
+event is given as the mean of its trailer intervals, which the testbench
+judged at both releases (section 2).
 
 =============================== ===================== =====================
 Figure                          Release 1.3 (R30)     Release 1.4 (R33)
@@ -78,7 +152,7 @@ Die (um)                        2939.52 x 1840.86     3091.68 x 1939.14
 Synthesized cells               84,768                92,529
 =============================== ===================== =====================
 
-The items that stay open on the derivative are these.
+The items below were open on the derivative at release 1.4.
 
 - Power at full occupancy is 108.93 mW against the goal of 110 mW. The
   estimate before the layout was 102 to 103.5 mW. The sixth lane cost
@@ -89,8 +163,8 @@ The items that stay open on the derivative are these.
   2.0 uW, and clock insertion is 3.41 ns at the sign-off's reference
   register (3.169 to 3.683 ns over all sinks) against the plan's 2 ns, for
   the reasons of plan section 18.8.
-- The reference event takes 5,095 cycles against the bound of 5,200, a
-  margin of 2.0%.
+- The mean interval of the reference event is 5,095 cycles against the
+  bound of 5,200, a margin of 2.0%.
 - The lanes are not fenced. The timing-driven placer spreads each lane
   over the lane band and interleaves the six, as it does the five of
   release 1.3, so they do not stand in the index order in which the
@@ -123,15 +197,15 @@ The items that stay open on the derivative are these.
 - As at release 1.3, density is left to the chip and no fault grading was
   run.
 
-3 Release 1.3, revision 2
+4 Release 1.3, revision 2
 =========================
 
 Release 1.3 (commit 63e21d1) is the first change of function on release
 1.2's base layers, made in the metal and via layers alone. Trailer bit [61]
 now tells that an event sent more seeds than the seed count holds, because
 in revision 1 a receiver cannot tell 65,535 seeds from more. The ID register
-reads 0x5452_5302. The Woodbridge-TRS interface specification gives both
-revisions and what reads differently in revision 1.
+reads 0x5452_5302. The Woodbridge-TRS interface specification gives each
+revision and what reads differently in revision 1.
 
 The RTL, testbench, model and proof changes are patches in ``eco/rev2``,
 which make applies to a copy. The edit list ``eco/rev2/edit.tsv`` wires
@@ -172,7 +246,8 @@ release 1.2's picture is the same.
 The figures of release 1.3 against those of release 1.2 are given below.
 Each column names its run and commit, and a cell that rests on another run
 names it. The run records of R27 and R30 compare each release with the one
-before.
+before. The reference event is given as the mean of its trailer intervals,
+which the testbench judged at both releases (section 2).
 
 ================================ ================================== ==================================================
 Target                           Release 1.2 (R27, 503fae0)         Release 1.3, revision 2 (R30, 63e21d1)
@@ -243,13 +318,13 @@ The following were closed at release 1.3:
 - the own checks and the hand-off on the changed layout
 - the check that make rebuilds release 1.2's routed DEF byte for byte
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 (commit 503fae0, run R27) is the base that the chip holds. It
 added 92 clusters of spare cells and the hold margin on the routed design.
-Its RTL, testbench, cases, constraints and flow scripts stay as they are, so
-that ``make`` rebuilds its routed database. ``make base_check`` compares the
+Its RTL, cases, constraints and flow scripts stay as they are, so that
+``make`` rebuilds its routed database. ``make base_check`` compares the
 DEF's SHA-256 with ``eco/base_def.sha256``, from the clean build of run R28.
 
 The following were closed at release 1.2 and are unchanged since:
@@ -259,7 +334,7 @@ The following were closed at release 1.2 and are unchanged since:
 - the hold margin on the routed design
 - the ECO record of each round
 
-5 Releases 1.1 and 1.0
+6 Releases 1.1 and 1.0
 ======================
 
 Release 1.1 (commit c31f690, run R23) closed the power goal, the power
@@ -278,7 +353,7 @@ Run R21 gives release 1.0's power by cell group and unit.
 
 Both releases stay as they were signed off.
 
-6 Rebuilding a release
+7 Rebuilding a release
 ======================
 
 Each release is rebuilt by the command below, from the checkout that the
@@ -288,96 +363,121 @@ on the same build.
 ======= ============================== ============================================ ====================================
 Release Checkout                       Command                                      Result
 ======= ============================== ============================================ ====================================
-1.3     this checkout                  ``make signoff``                             release 1.3 on release 1.2's rebuilt
-                                                                                    base
+1.6     clean checkout of commit       ``make six_signoff THREADS=8                 as in run R36
+        8333941                        SIGNOFF_FLAGS=--record``
+1.6     this checkout                  ``make six_signoff``                         the derivative on revision 3
+1.5     clean checkout of commit       ``make signoff THREADS=8                     as in run R36
+        8333941                        SIGNOFF_FLAGS=--record``
+1.5     this checkout                  ``make signoff``                             revision 3 of the five-lane block
+1.4     clean checkout of commit       ``make six_signoff THREADS=8                 as in run R33
+        99ce9ae                        SIGNOFF_FLAGS=--record``
 1.3     clean checkout of commit       ``make signoff THREADS=8                     as in run R30
         63e21d1                        SIGNOFF_FLAGS=--record``
+1.3     this checkout                  ``make signoff_1_3``                         release 1.3 on release 1.2's rebuilt
+                                                                                    base, which fails the workload run
+                                                                                    of the testbench from the lock
+                                                                                    (section 2)
 1.2     this checkout                  ``make signoff_1_2``                         release 1.2's own sign-off on the
-                                                                                    base that make rebuilds, not run
-                                                                                    since R27, whose layout it rebuilds
+                                                                                    base that make rebuilds, which fails
+                                                                                    the workload run of the testbench
+                                                                                    from the lock (section 2)
 1.2     clean clone of commit 503fae0  ``make signoff THREADS=8``                   release 1.2 as released
 1.1     clean clone of commit c31f690  ``make signoff THREADS=8``                   release 1.1 as signed off in R23
 1.0     clean clone of commit 384e203  ``make signoff THREADS=8``                   release 1.0 as signed off in R18
 ======= ============================== ============================================ ====================================
 
-7 Building and testing
+8 Building and testing
 ======================
 
-7.1 Landing test
+8.1 Landing test
 ----------------
 
 The test command is ``make ci``, which ``.ci/run`` calls as ``make ci
 THREADS=8`` on a clean checkout with an empty HOME. Its steps are listed
-below in the order in which they run.
+below in the order in which they run. A step marked (build/rev3) runs the
+block's own targets on revision 3's build.
 
-========================== ============================================================================
-Step                       Checks
-========================== ============================================================================
-``make bench``             the sign-off command on the testbench, coverage and mutants (``signoff run
-                           signoff/woodbridge_trs.toml --only lock,design,bench,coverage,mutants``)
-``make formal``            the proofs of ``formal/``
-``make eco``               the flow at full size through the ECO and GDS, with the ECO record and the
-                           spare table check
-``make base_check``        the routed DEF is release 1.2's
-``make check_route``       slack, router violations and wiring faults against ``signoff/pending``, and
-                           the same check on its bad case
-``make early``             early sign-off on the placed DEF
-``make check_floorplan``   the floorplan and scan targets, and the spare cases
-``make equivalence``       the routed netlist equals the RTL
-``make handoff``           the hand-off views with their read-back checks
-``make rev2_ci``           revision 2's testbench, its proof, model self-test and their bad cases, the
-                           edit on the routed design, the check that revision 2's routed DEF is release
-                           1.3's, the sign-off's frozen check, the comparison of the mask layers, the
-                           equivalence of the changed netlist with the changed RTL, and the bad cases
-                           of the edit's own checks
-``make six_ci``            the six-lane derivative in ``build/six_lanes``: its testbench and function
-                           checks, its synthesis with the count of cells by unit, the flow through
-                           detailed routing and the ECO rounds, the route check, early sign-off on the
-                           placed DEF, the floorplan check and the equivalence of the last netlist with
-                           the derivative's RTL
-========================== ============================================================================
+=================================== ============================================================================
+Step                                Checks
+=================================== ============================================================================
+``make rev3_ci``                    revision 3 in ``build/rev3``: the sign-off command's lock, design, bench,
+                                    coverage and mutant checks, its function checks and the event time at 3 to
+                                    8 lanes, its synthesis with the count of cells by unit,
+                                    the flow through detailed routing and the ECO rounds, the route check,
+                                    early sign-off on the placed DEF, the floorplan check and the equivalence
+                                    of the last netlist with revision 3's RTL
+``check_route_bad`` (build/rev3)    the route check failing on slack with the clock at 150 MHz
+spare cases (build/rev3)            the floorplan, placement and scan checks failing on their spare cases
+                                    (``check_floorplan_spare_bad``, ``check_floorplan_room_bad``,
+                                    ``check_stitch_bad`` and ``check_scan_spare_bad``)
+``handoff`` (build/rev3)            revision 3's hand-off views with their read-back checks
+``make rev2_function``              revision 2's model self-test, trailer proof and testbench cases, with their
+                                    bad cases, on revision 2's own sources
+``make six_ci``                     the six-lane derivative in ``build/six_lanes``: its testbench and function
+                                    checks, the route check's key case (on release 1.2's routed database,
+                                    which make builds for it), its synthesis with the count of cells by unit,
+                                    the flow through detailed routing and the ECO rounds, the route check,
+                                    early sign-off on the placed DEF, the floorplan check and the equivalence
+                                    of the last netlist with the derivative's RTL
+=================================== ============================================================================
 
-7.2 Sign-off
+Release 1.2's base check, revision 2's edit with its checks (``make
+rev2_ci``), the frozen check and the comparison of the mask layers are
+outside ``make ci`` and ``make signoff``. They stay in the tree, and at
+commit ec48e39, the last commit of release 1.4's records, ``make ci`` runs
+them and ``make signoff`` signs off release 1.3 with them.
+
+8.2 Sign-off
 ------------
 
-``make signoff`` rebuilds release 1.2 to GDS, checks its routed DEF (``make
-base_check``), builds revision 2 on it and checks that revision 2's routed
-DEF is release 1.3's (``make rev2_check``, against ``eco/rev2_def.sha256``
-from run R30's clean build). It then runs the sign-off command whole with
-``signoff/woodbridge_trs_rev2.toml`` and the own checks on revision 2's
-layout (``make rev2_checks rev2_function``), which are listed below:
+``make signoff`` signs off revision 3 (``make rev3_signoff``). It builds
+revision 3 to GDS in ``build/rev3`` and runs the sign-off command whole
+with ``signoff/woodbridge_trs_rev3.toml``. It then runs the own checks on
+the layout (``make rev3_checks``), revision 3's function checks (``make
+rev3_function``) and the event time at every lane count (``make
+rev3_lanes``). The own checks are listed below:
 
-- scan shift through all 18 chains
+- the route check and the floorplan check
+- scan shift through every chain
 - four-state reset
 - seeder-off simulation with every VDD_SEED output unknown
 - the clamp trace
 - BIST of all 16 macros
 - clock and utilization figures
-- revision 2's proof, model and testbench cases
 
-``SIGNOFF_FLAGS=--record`` writes runs/signoff.csv from the run. ``make
-signoff_1_2`` does the same for release 1.2 alone with
-``signoff/woodbridge_trs.toml``. ``make formal`` runs the proofs of
-``formal/`` on the RTL. ``make bad_cases`` shows each own check, each view
-check, each proof, the testbench's reload and lane clock-gate checks and
-revision 2's checks failing on their own bad inputs, and ``make
-check_bench_bad`` runs the testbench's cases alone, from the sources.
-
-The six-lane derivative is built in ``build/six_lanes`` from revision 2's
-patched sources with the patches of ``six_lanes/`` applied on top, so that
-the results of release 1.2 and revision 2 stay where they are. ``make
-six_signoff`` builds it to GDS, runs the sign-off command whole with
-``signoff/woodbridge_trs_six_lanes.toml`` and then the own checks and the
-derivative's function checks. ``make six_release`` runs the sign-off
-command's ``--release`` run on the same build. ``make six_full_drc`` copies
-the derivative's routed GDS, DEF and netlist to ``build/six_lanes/full_drc``
+``make six_signoff`` builds the six-lane derivative to GDS in
+``build/six_lanes``, runs the sign-off command whole with
+``signoff/woodbridge_trs_six_lanes.toml``, and then the derivative's own
+checks, function checks and proofs. ``make rev3_release`` and ``make
+six_release`` run the sign-off command's ``--release`` run on the same
+builds. ``make six_full_drc`` copies the
+derivative's routed GDS, DEF and netlist to ``build/six_lanes/full_drc``
 and runs the kit's extra DRC rules on them with
 ``signoff/woodbridge_trs_six_lanes_full_drc.toml``.
+``SIGNOFF_FLAGS=--record`` writes runs/signoff.csv from the run.
 
-7.3 Make targets
+``make signoff_1_3`` is release 1.3's sign-off. It rebuilds release 1.2 to
+GDS, checks its routed DEF (``make base_check``), builds revision 2's edit
+on it with the comparison of the mask layers, and checks that revision 2's
+routed DEF is release 1.3's (``make rev2_check``, against
+``eco/rev2_def.sha256`` from run R30's clean build). It then runs the
+sign-off command whole with ``signoff/woodbridge_trs_rev2.toml`` and
+revision 2's own checks and function checks (``make rev2_checks
+rev2_function``). ``make signoff_1_2`` does the same for release 1.2 alone
+with ``signoff/woodbridge_trs.toml``.
+
+``make formal`` runs the proofs of ``formal/`` on release 1.2's RTL. ``make
+bad_cases`` shows each own check, each view check, each proof, the
+testbench's reload and lane clock-gate checks and revision 2's checks
+failing on their own bad inputs, and ``make check_bench_bad`` runs the
+testbench's cases alone, from the sources.
+
+8.3 Make targets
 ----------------
 
-The targets of release 1.2's flow and checks are given below.
+The targets of the flow and the own checks are given below. In this
+checkout they build release 1.2 in ``build/``, and the targets of
+revision 3 and of the derivative run them in their own build folders.
 
 ====================== ========================================================================
 Target                 Result
@@ -401,7 +501,40 @@ Target                 Result
                        runs
 ====================== ========================================================================
 
-Revision 2's targets, in ``eco/eco.mk``, are given below.
+Revision 3's targets, in ``rev3/rev3.mk`` and ``rev3/function.mk``, are
+given below.
+
+======================= =======================================================================
+Target                  Result
+======================= =======================================================================
+``rev3_src``            revision 3's sources in ``build/rev3/src``, with the cases that its
+                        model writes
+``rev3_synth``          revision 3's synthesized netlist
+``rev3_counts``         cells by unit from revision 3's synthesis
+``rev3_layout``         revision 3's routed ECO and GDS in ``build/rev3``
+``rev3_checks``         route, floorplan and own checks on revision 3's layout
+``rev3_signoff``        the sign-off command whole and the own, function and lane checks
+``rev3_release``        the sign-off command's release run
+``rev3_handoff``        revision 3's hand-off views in ``build/rev3/handoff/`` with their
+                        read-backs
+``rev3_power_event``    power of the workload run (``signoff/woodbridge_trs_rev3_event.toml``)
+``rev3_picture``        revision 3's layout picture, ``doc/images/woodbridge_trs_rev3.png``
+``rev3_ci``             revision 3's part of the landing test (section 8.1)
+``rev3_lanes``          the workload run on copies of revision 3's RTL at 3 to 8 lanes, each
+                        judged against its bound (section 2)
+``rev3_function``       the targets ``rev3_selftest`` to ``rev3_bench_bad`` below
+``rev3_selftest``       revision 3's model self-test
+``rev3_selftest_bad``   the self-test failing on revision 3's model with revision 2's bad edit
+``rev3_formal``         the trailer proof, both tasks, on revision 3's RTL
+``rev3_formal_bad``     the trailer proof failing on its three bad cases
+``rev3_proofs``         the proofs of ``bist_hold`` and ``l3_write_entry`` with their bad cases
+``rev3_bench_bad``      the workload, apply_reset and reset_reads runs, passing on revision
+                        3's RTL and failing on revision 2's
+======================= =======================================================================
+
+Revision 2's targets, in ``eco/eco.mk``, are given below. The targets of
+the edit and its checks, ``rev2_cones`` to ``rev2_handoff``, are outside
+``make ci`` and run at commit ec48e39 (section 8.1).
 
 ==================== ==========================================================================
 Target               Result
@@ -419,8 +552,8 @@ Target               Result
 ``rev2_power_event`` power of the reference event on revision 2's layout
 ==================== ==========================================================================
 
-The six-lane derivative's targets, in ``six_lanes/six_lanes.mk``, are given
-below.
+The six-lane derivative's targets, in ``six_lanes/six_lanes.mk`` and
+``six_lanes/function.mk``, are given below.
 
 ================== ============================================================================
 Target             Result
@@ -430,19 +563,20 @@ Target             Result
 ``six_layout``     the derivative's routed ECO and GDS
 ``six_checks``     route, floorplan and own checks on the derivative's layout
 ``six_function``   the derivative's model self-test, proofs and testbench bad cases
-``six_signoff``    the sign-off command whole and the own and function checks
+``six_signoff``    the sign-off command whole, the own and function checks and the proofs
 ``six_release``    the sign-off command's release run
 ``six_handoff``    the derivative's hand-off views in ``build/six_lanes/handoff/`` with their
                    read-backs
 ``six_full_drc``   the kit's extra DRC rules on a copy of the routed layout
-``six_ci``         the derivative's part of the landing test (section 7.1)
+``six_ci``         the derivative's part of the landing test (section 8.1)
 ================== ============================================================================
 
 The reference model is ``python3 model/trs_model.py`` (``generate``,
 ``bounds``, ``selftest``). Revision 2's is the patched copy in
-``build/rev2/src/model``.
+``build/rev2/src/model``, revision 3's is in ``build/rev3/src/model`` and
+the derivative's is in ``build/six_lanes/src/model``.
 
-7.4 Tools
+8.4 Tools
 ---------
 
 The project needs the ``signoff`` command (the project's sign-off), the four
@@ -450,13 +584,15 @@ flow tools given in Woodbridge-TRS flow tools, section 1, OpenROAD with
 OpenSTA, Verilator, KLayout and Python 3, with the IHP SG13G2 kit in
 ``$PDK_ROOT``. ``build/`` holds every result and is not committed.
 
-8 Hand-off views
+9 Hand-off views
 ================
 
-``make rev2_handoff`` fills ``build/rev2/view/handoff/`` with the views of
-revision 2, and ``make handoff`` fills ``build/handoff/`` with those of
-release 1.2. Each view is read back in a session that did not write it. The
-views are listed below.
+``make rev3_handoff`` fills ``build/rev3/handoff/`` with the views of
+revision 3, and ``make six_handoff`` fills ``build/six_lanes/handoff/`` with
+those of the six-lane derivative. The views of the earlier releases are
+made by ``make rev2_handoff`` for revision 2 (``build/rev2/view/handoff/``)
+and ``make handoff`` for release 1.2 (``build/handoff/``). Each view is read
+back in a session that did not write it. The views are listed below.
 
 - a Liberty timing model for each mode (``func``, ``off``, ``shift``) at
   each corner, compared with the block at every corner where its tables
@@ -468,51 +604,52 @@ views are listed below.
 - the UPF, read by OpenROAD and by a recorder of its commands
 - the GDS, DEF, netlist and SPEF of each corner
 - the spare table (cluster, domain, rail, place, cell and instance of each
-  spare) with the reach of its clusters, after the edit for revision 2
+  spare) with the reach of its clusters, for revision 2 after its edit
 
-The Woodbridge-TRS integration notes give the results (section 9) and the
-mask layers in which revision 2 differs (section 11).
+The Woodbridge-TRS integration notes give the results (section 9), the
+mask layers in which revision 2 differs (section 11) and the derivative's
+views (section 12).
 
-9 Open items
-============
+10 Open items
+=============
 
 The items below stand at release 1.3. Each is a known limitation of the
 block, or a check that was not run, with its reason.
 
-9.1 Density and the kit's extra DRC rules
------------------------------------------
+10.1 Density and the kit's extra DRC rules
+------------------------------------------
 
 Density is not checked on the block. It is left to the chip, which adds the
 fill. The kit's extra DRC rules ran on revision 2's layout, the one that the
 chip tapes out, with no marker (run R30, 2 h 24 min). The run on release
 1.2's own layout had been stopped without a verdict after 2 h 34 min.
 
-9.2 Mutants in revision 2's logic
----------------------------------
+10.2 Mutants in revision 2's logic
+----------------------------------
 
 No mutant was drawn in revision 2's new logic. The truncated bit is checked
 by the testbench's cases and by their bad cases (release 1.2's RTL, and
 revision 2's RTL with the bit never set or never cleared), and by the
 trailer proof and its bad cases.
 
-9.3 Trailer proof
------------------
+10.3 Trailer proof
+------------------
 
 The trailer proof of revision 2 assumes that the lanes' seeds have bit 63
 low, which an assertion of the RTL checks in simulation. Its run from any
 count reaches a full count at once. The proof from reset alone cannot reach
 65,535 seeds, and only ends without a verdict on a bad case.
 
-9.4 Output setup in shift mode
-------------------------------
+10.4 Output setup in shift mode
+-------------------------------
 
 The tap on data_read's buffer net (net6516) for read data bit 1 adds a load
 and about 180 um of wire, which slows the other read data bits. The shift
 mode's worst output setup, from data_read to ahb_hrdata[21] against the
 50 ns period of hclk, fell from +22.71 ns (run R27) to +22.49 ns (run R30).
 
-9.5 Clock tree power
---------------------
+10.5 Clock tree power
+---------------------
 
 The clock tree draws 2.84 uW for each clocked pin (runs R27 and R30) against
 release 1.1's target of 2.0 uW. Release 1.1 reached 2.77 uW after five
@@ -521,30 +658,30 @@ and trees of smaller buffers came out deeper and drew more. This is the one
 row of ``signoff/pending``, a row of the project's own that the sign-off
 command does not read.
 
-9.6 Antenna properties of the abstract
---------------------------------------
+10.6 Antenna properties of the abstract
+---------------------------------------
 
 The abstract of release 1.2 differs from release 1.1's in the antenna
 properties of 237 of its 306 pins, which follow the wiring inside the block
 (runs R26 and R27). The chip must run its antenna check again with release
 1.2's abstract, which revision 2's equals byte for byte (run R30).
 
-9.7 Fault grading
------------------
+10.7 Fault grading
+------------------
 
 The spares' stuck-at faults are untestable by construction, and no fault
 grading was run. Revision 2's used flop is on chain 4 and its gates are
 functional, but no fault grading of them was run either.
 
-9.8 Macro clock arrival
------------------------
+10.8 Macro clock arrival
+------------------------
 
 One macro clock, of layer-2 bank 3, arrives 0.394 ns ahead of its read
 registers against the plan's 0.3 ns (run R26), because every clock net up to
 the planned arrival already drove eight pins. Timing is met at every corner.
 
-9.9 Surviving mutants
----------------------
+10.9 Surviving mutants
+----------------------
 
 Five mutants survive the mutation check (run R30, as at release 1.2). They
 are listed below, and section 14.3 of the Woodbridge-TRS implementation plan
@@ -565,8 +702,8 @@ holds lane 3's clock gate closed during the seed reset (``~rst_n`` stuck at
 0 in its enable), which the lane clock-gate top fails and the testbench does
 not see at the ports.
 
-9.10 Lane clock-gate rule
--------------------------
+10.10 Lane clock-gate rule
+--------------------------
 
 The lane clock-gate rule is checked by a second testbench top, which the
 sign-off command counts for coverage and mutants but not at a release. On
@@ -577,40 +714,40 @@ of the block. The 80 entry gates inside the lanes are judged by that rule
 and during the seed reset, and never while their lane is idle, because their
 clock stops with the lane gate.
 
-9.11 Ready-until-reload check
------------------------------
+10.11 Ready-until-reload check
+------------------------------
 
 The ready-until-reload check resolves two hclk cycles (40 ns), the lag that
 the specification allows an APPLY read, so a port opening less early than
 that passes.
 
-9.12 Timing model comparison
-----------------------------
+10.12 Timing model comparison
+-----------------------------
 
 The timing models' comparison at the constraints' drive and load rests on a
 limit derived by reasoning, which is wide for clock to output
 (Woodbridge-TRS integration notes, section 9.3).
 
-9.13 Power intent read-back
----------------------------
+10.13 Power intent read-back
+----------------------------
 
 No tool on this machine reads the whole UPF. OpenROAD reads its domains and
 clamp strategies, and the rest is read by the project's own recorder of its
 commands.
 
-9.14 Reset ports
-----------------
+10.14 Reset ports
+-----------------
 
 hresetn and rst_core_n have no port budget. Each is bounded inside the block
 by a maximum delay of one clk_core period.
 
-9.15 Clock insertion
---------------------
+10.15 Clock insertion
+---------------------
 
 Clock insertion is 3.07 ns at slow (runs R27 and R30) against the plan's
 2 ns. Skew and slew pass, and no limit applies to it.
 
-10 Documents
+11 Documents
 ============
 
 The documents of the block are listed below.
@@ -619,15 +756,17 @@ The documents of the block are listed below.
 Document                                 Contents
 ======================================== ================================================================
 Woodbridge-TRS interface specification   ports, formats, registers, power control, resets and concurrent
-                                         requests, and what reads differently in revision 1
+                                         requests, and what reads differently in each revision and in
+                                         the six-lane derivative
 Woodbridge-TRS implementation plan       units, memories, throughput, clocks, power domains, floorplan
-                                         and budgets, the spare cells (section 16) and revision 2's edit
-                                         (section 17)
+                                         and budgets, the spare cells (section 16), revision 2's edit
+                                         (section 17), the six-lane derivative (section 18) and
+                                         revision 3 (section 19)
 Woodbridge-TRS integration notes         pins, supply taps and their currents, clock arrivals, port
                                          budgets by mode, power sequence, resets, test, the hand-off
                                          views and their read-backs
-Woodbridge-TRS design review             faults found in the plan, their fixes and the tests or runs for
-                                         each
+Woodbridge-TRS design review             faults found in the plan and the RTL, their fixes and the tests
+                                         or runs for each
 Woodbridge-TRS runs                      the table of flow runs and their records
 Woodbridge-TRS flow tools                the synthesis, layout, simulation and equivalence tools and the
                                          step that each runs
