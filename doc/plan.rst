@@ -1574,7 +1574,8 @@ Three of them now fail a run, as listed below.
      - reset_all
      - a status snapshot taken at the first clk_core edge of ``rst_core_n``
        carries the cleared hit-port count with the old trailer number, which
-       one EVENTS read shows
+       one EVENTS read shows. In revision 3 the snapshot clears with
+       ``rst_core_n`` and the mutant survives (section 19.6)
    * - A lane clock gate closed during reset
      - reset_all and cut of ``tb_lane_clock``
      - the gate enable is low while ``rst_core_n`` is asserted. Only the
@@ -1618,10 +1619,12 @@ leaves free. The table gives the reason for each and what the reason rests on.
        either form.
      - proof ``merger_trailer``
    * - ``current_present`` of lane 0 stuck at 1
-     - Lane 0 is dealt first in every round, and only the lanes after the last
-       inner hit of a window are dealt an empty slot, so lane 0 always holds an
-       inner hit while second-layer hits are broadcast.
-     - proof ``lane0_current``
+     - In revisions 1 and 2 lane 0 is dealt first in every round, and only
+       the lanes after the last inner hit of a window are dealt an empty
+       slot, so lane 0 always holds an inner hit while second-layer hits are
+       broadcast. Revision 3's deal runs on from window to window, and the
+       mutant changes the seeds (section 19.6).
+     - proof ``lane0_current``, revisions 1 and 2
    * - ``push`` stuck at 1 in the gate enable of one layer-3 write entry
      - The entry then loads whenever the write pointer points at it. It holds
        data still to be written only when the buffer is full, and a full
@@ -2244,8 +2247,13 @@ higher event rate. It has revision 2's function with six doublet lanes, the
 lane count for which the plan was first sized, and it is a full-mask block
 with its own outline, synthesized, laid out and signed off from its own
 sources. Release 1.3 stays exactly as it is. The derivative's ID register
-reads 0x5452_5361 (interface specification, section 11.3), and its sign-off
+reads 0x5452_5361 (interface specification, section 11.4), and its sign-off
 configuration is ``signoff/woodbridge_trs_six_lanes.toml``.
+
+Release 1.6 builds the derivative from revision 3's sources (section 19) by
+the same method. The figures of this section are release 1.4's, from which
+the bands, budgets and clock structure were derived. Release 1.6's outline
+and results are given in sections 19.4 and 19.5.
 
 18.1 Sources and size
 ---------------------
@@ -2665,4 +2673,67 @@ outline by the same scripts.
 19.5 Results
 ------------
 
-.. R36 results follow
+Both blocks were signed off in run R36 on a clean clone of commit 8333941,
+with the figures below against those of the releases that they replace.
+
+====================================== ============ ============ ============ ============
+Figure                                 Release 1.3  Release 1.5  Release 1.4  Release 1.6
+                                       (R30)        (R36)        (R33)        (R36)
+====================================== ============ ============ ============ ============
+Lanes                                  5            5            6            6
+Reference case, longest event (cycles) 6,298        5,200        5,179        3,967
+Track case, longest event (cycles)     6,909        5,424        5,772        4,222
+Setup at slow, worst mode (ns)         +0.409       +0.500       +0.110       +0.391
+Hold at fast, worst mode (ns)          +0.111       +0.102       +0.100       +0.102
+Power at full occupancy (mW)           90.46        94.60        108.93       110.92
+Clock buffers (mW)                     21.28        22.57        25.33        26.69
+Static drop, worst rail                0.35%        0.36%        0.41%        0.39%
+Utilization of the core                63.15%       64.30%       61.12%       61.61%
+Die (um)                               2939.52 x    3000.48 x    3091.68 x    3168.48 x
+                                       1840.86      1878.66      1939.14      1984.50
+Synthesized cells                      84,768       88,468       92,529       97,703
+====================================== ============ ============ ============ ============
+
+The event figures of releases 1.3 and 1.4 are the longest trailer intervals
+of their RTL in revision 3's workload run (run R36). Setup at five lanes gains 0.09 ns in the
+larger core. The five-lane block draws 4.14 mW more than release 1.3 and
+stays under its goal of 100 mW. The derivative draws 1.99 mW more than
+release 1.4 (registers +0.40, clock buffers +1.36, data buffers +0.36,
+other logic +0.25, macros -0.37 mW) and misses its goal of 110 mW by
+0.92 mW. The 2,335 new registers sit behind the entry clock gates and
+cost little, but the tree that reaches them and balances their branches
+grew by 1,207 buffers. A routed trial in release 1.4's smaller outline drew
+111.45 mW (run R35), since the denser layout needed more repair, so the
+outline is not the cause. The miss is listed in ``signoff/pending``, and
+release 1.6 is not signed off.
+
+19.6 Verification
+-----------------
+
+Each fault has a test that fails on revision 2's RTL (``make
+rev3_bench_bad``): the workload run on the track case (6,909 cycles at five
+lanes), apply_reset, which asserts hresetn at every clk_core cycle of an
+apply at two phases of the clocks and checks the events that follow, and
+reset_reads, which reads STATUS, EVENTS and APPLY in the first transfers
+that hresetn allows, in all six orders, with the block ON and OFF. ``make
+rev3_lanes`` runs the workload run at every lane count from 3 to 8
+(section 5.2).
+
+The mutation check of run R36 catches 28 of 30 mutants and 18 of 20 in
+control logic at five lanes, and 28 and 18 at six (16 of 20 at a release,
+where the design's own bench counts alone). The survivors are those of
+section 14.3 that rest on the proofs of ``bist_hold``, ``merger_trailer``
+and ``l3_write_entry``, which pass on revision 3's RTL at five and six
+lanes with their bad cases, and one more. ``next_event`` of the output
+stage without reset was caught by a status snapshot taken at the first
+clk_core edge of ``rst_core_n``. Revision 3's status channel clears with
+``rst_core_n``, so no snapshot can show the old trailer number, and the
+seed reset reloads ``next_event`` from ``first_event`` one cycle after the
+reset. No test can tell the mutant from the design at the ports, and this
+rests on reasoning without a proof. The proof ``lane0_current`` no longer
+applies, because lane 0 is not dealt in every round, and its mutant now
+changes the seeds.
+
+No bench run asserts ``rst_core_n`` during an apply, the case of review
+finding RV-4, which the reset of the configuration word covers by
+construction.

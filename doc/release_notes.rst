@@ -109,7 +109,40 @@ With the testbench from the lock, the sign-offs of releases 1.2 and 1.3
 fail their workload run on that interval. This is a known miss of those
 releases, which revision 3 repairs.
 
-.. R36 figures follow
+The results of run R36 are given below against those of the releases that
+the two blocks replace.
+
+=============================== ============ ============ ============ ============
+Figure                          Release 1.3  Release 1.5  Release 1.4  Release 1.6
+=============================== ============ ============ ============ ============
+Lanes, ID                       5, ..5302    5, ..5302    6, ..5361    6, ..5361
+Longest event, reference        6,298        5,200        5,179        3,967
+Longest event, track case       6,909        5,424        5,772        4,222
+Power, full occupancy (mW)      90.46        94.60        108.93       110.92
+Setup, worst mode, slow (ns)    +0.409       +0.500       +0.110       +0.391
+Hold, worst mode, fast (ns)     +0.111       +0.102       +0.100       +0.102
+Die (um)                        2939.52 x    3000.48 x    3091.68 x    3168.48 x
+                                1840.86      1878.66      1939.14      1984.50
+Utilization                     63.15%       64.30%       61.12%       61.61%
+Synthesized cells               84,768       88,468       92,529       97,703
+Sign-off                        PASS (R30)   PASS         PASS (R33)   power goal
+                                                                       open
+=============================== ============ ============ ============ ============
+
+The longest events of releases 1.3 and 1.4 are those of their RTL in revision
+3's workload run (run R36). Release 1.5 signs off. Release 1.6 passes every
+check of the sign-off command but its power goal (110.92 mW against 110 mW),
+which stays open (section 10.1).
+
+The routed layouts of release 1.5 (``make rev3_picture``) and release 1.6
+(``make six_picture``) are shown below, with cells coloured by placement
+density.
+
+.. image:: images/woodbridge_trs_rev3.png
+   :width: 640
+
+.. image:: images/woodbridge_trs_six_lanes.png
+   :width: 640
 
 3 Release 1.4, the six-lane derivative
 ======================================
@@ -129,12 +162,6 @@ notes gives its supplies, clocks and views. The shared scripts and checks
 that changed for the derivative left release 1.2's routed DEF and revision
 2's byte for byte the same, and release 1.3's ``make signoff`` passed on
 the same clean checkout of commit 99ce9ae (run R33).
-
-Release 1.4's routed layout is shown below, with cells coloured by
-placement density (``make six_picture`` at commit 99ce9ae).
-
-.. image:: images/woodbridge_trs_six_lanes.png
-   :width: 640
 
 Release 1.4's results against release 1.3's are given below. The reference
 event is given as the mean of its trailer intervals, which the testbench
@@ -613,96 +640,109 @@ views (section 12).
 10 Open items
 =============
 
-The items below stand at release 1.3. Each is a known limitation of the
-block, or a check that was not run, with its reason.
+The items below stand at releases 1.5 and 1.6. Each is a known limitation of
+the blocks, or a check that was not run, with its reason.
 
-10.1 Density and the kit's extra DRC rules
+10.1 Power of the derivative
+----------------------------
+
+Release 1.6 draws 110.92 mW in the full-occupancy power run (run R36)
+against its goal of 110 mW, so it is not signed off. Release 1.4 drew
+108.93 mW. Revision 3's deeper doublet FIFOs add 2,335 registers, which sit
+behind the entries' clock gates, but the clock tree that reaches and
+balances them grew by 1,207 buffers and 1.36 mW. A trial in release 1.4's
+smaller outline drew 111.45 mW (run R35). The miss stands in
+``signoff/pending`` as an open goal.
+
+10.2 Utilization of the five-lane block
+---------------------------------------
+
+Release 1.5 fills 64.30% of its core against the 62% target, because its die
+is locked at 5,650,000 um2 and revision 3 adds about 1,950 registers. Its
+room limit with spares and hold cells is 65% (implementation plan, section
+19.4).
+
+10.3 Event time
+---------------
+
+Every event of the reference and track cases meets 31,200 / LANES at every
+lane count from 3 to 8 on the RTL, with the least margin at seven lanes
+(4,047 cycles against 4,457, 9.2%) and eight (3,513 against 3,900, 9.9%).
+The bound depends on the event's content, and a lane still stops the
+broadcast when its FIFO is full, so events whose doublets gather on fewer
+lanes than the track case can take longer. Releases 1.3 and 1.4 miss the
+bound: release 1.3's reference case has an interval of 6,298 cycles against
+6,240, and release 1.4's track case one of 5,772 against 5,200. ``make
+signoff_1_3`` and ``make signoff_1_2`` therefore fail their workload run in
+this checkout.
+
+10.4 Surviving mutants
+----------------------
+
+Two mutants survive among 30 and two among 20 in control logic at each
+block (run R36), and one more in control logic at a release at five lanes
+and two at six, where the design's own testbench counts alone. Section 19.6
+of the implementation plan gives the reasons. Three rest on proofs.
+``next_event`` of the output stage without reset rests on reasoning without
+a proof, since revision 3's status snapshot clears with ``rst_core_n``.
+
+10.5 Reset during an apply
+--------------------------
+
+No testbench run asserts rst_core_n while an apply is in flight. The reset
+of the configuration word, cleared only while both resets are asserted,
+covers that case by construction (design review, RV-4).
+
+10.6 ID registers
+-----------------
+
+Revision 3 reads the same ID values as revision 2 (0x5452_5302 at five
+lanes, 0x5452_5361 at six), so software cannot tell the revisions apart by
+the ID register.
+
+10.7 Timing models of the derivative
+------------------------------------
+
+The derivative's hand-off read-back passes on every view but 2 of 456 model
+comparisons. In func and shift the model's setup of the scan inputs at the
+typical corner, at the constraints' drive and load, is 15.0 ps over the
+block's against a limit of 12.4 ps. The rows stand in ``signoff/pending``,
+and the chip must allow 15 ps more setup at scan_in there.
+
+10.8 Clock tree
+---------------
+
+The clock tree draws 2.96 uW for each clocked pin at five lanes and 3.10 uW
+at six (run R36) against release 1.1's target of 2.0 uW, both rows of
+``signoff/pending``. Clock insertion is 3.24 ns and 3.49 ns at the
+sign-off's reference (3.110 to 3.568 ns and 3.264 to 3.785 ns over all
+sinks) against the plan's 2 ns. Skew and slew pass, and no limit applies to
+it. The macro clocks arrive at most 0.156 ns and 0.198 ns ahead of their
+read registers against the plan's 0.3 ns, and timing is met at every
+corner.
+
+10.9 Density and the kit's extra DRC rules
 ------------------------------------------
 
 Density is not checked on the block. It is left to the chip, which adds the
-fill. The kit's extra DRC rules ran on revision 2's layout, the one that the
-chip tapes out, with no marker (run R30, 2 h 24 min). The run on release
-1.2's own layout had been stopped without a verdict after 2 h 34 min.
+fill. The kit's extra DRC rules were not run on releases 1.5 and 1.6. They
+found no marker on the layouts of releases 1.3 and 1.4.
 
-10.2 Mutants in revision 2's logic
-----------------------------------
-
-No mutant was drawn in revision 2's new logic. The truncated bit is checked
-by the testbench's cases and by their bad cases (release 1.2's RTL, and
-revision 2's RTL with the bit never set or never cleared), and by the
-trailer proof and its bad cases.
-
-10.3 Trailer proof
-------------------
-
-The trailer proof of revision 2 assumes that the lanes' seeds have bit 63
-low, which an assertion of the RTL checks in simulation. Its run from any
-count reaches a full count at once. The proof from reset alone cannot reach
-65,535 seeds, and only ends without a verdict on a bad case.
-
-10.4 Output setup in shift mode
--------------------------------
-
-The tap on data_read's buffer net (net6516) for read data bit 1 adds a load
-and about 180 um of wire, which slows the other read data bits. The shift
-mode's worst output setup, from data_read to ahb_hrdata[21] against the
-50 ns period of hclk, fell from +22.71 ns (run R27) to +22.49 ns (run R30).
-
-10.5 Clock tree power
----------------------
-
-The clock tree draws 2.84 uW for each clocked pin (runs R27 and R30) against
-release 1.1's target of 2.0 uW. Release 1.1 reached 2.77 uW after five
-trials of buffer sizes, slew aim, cluster size and skew bound in run R22,
-and trees of smaller buffers came out deeper and drew more. This is the one
-row of ``signoff/pending``, a row of the project's own that the sign-off
-command does not read.
-
-10.6 Antenna properties of the abstract
----------------------------------------
-
-The abstract of release 1.2 differs from release 1.1's in the antenna
-properties of 237 of its 306 pins, which follow the wiring inside the block
-(runs R26 and R27). The chip must run its antenna check again with release
-1.2's abstract, which revision 2's equals byte for byte (run R30).
-
-10.7 Fault grading
-------------------
+10.10 Fault grading
+-------------------
 
 The spares' stuck-at faults are untestable by construction, and no fault
-grading was run. Revision 2's used flop is on chain 4 and its gates are
-functional, but no fault grading of them was run either.
+grading was run.
 
-10.8 Macro clock arrival
-------------------------
+10.11 Trailer proof
+-------------------
 
-One macro clock, of layer-2 bank 3, arrives 0.394 ns ahead of its read
-registers against the plan's 0.3 ns (run R26), because every clock net up to
-the planned arrival already drove eight pins. Timing is met at every corner.
+The trailer proof assumes that the lanes' seeds have bit 63 low, which an
+assertion of the RTL checks in simulation. Its run from any count reaches a
+full count at once. The proof from reset alone cannot reach 65,535 seeds,
+and only ends without a verdict on a bad case.
 
-10.9 Surviving mutants
-----------------------
-
-Five mutants survive the mutation check (run R30, as at release 1.2). They
-are listed below, and section 14.3 of the Woodbridge-TRS implementation plan
-gives the reason for each.
-
-- the ``bist_start`` arm of ``u_mbist.bist_hold``
-- the lanes' ``~p1_keep`` in ``p1_done``
-- the merger's ``~trailer_due`` in ``window_end``
-- lane 0's ``current_present``
-- ``push`` stuck at 1 in one layer-3 write entry's gate enable
-
-Four of them rest on proofs (``make formal``). The BIST proof assumes
-scan_mode low and, without a proof, that the two input ports never stand
-exactly 32,768 events apart. The empty-bin mutant changes only output
-timing, which the specification leaves free. At a release the command counts
-the design's own testbench alone, and a sixth survives there (run R25). It
-holds lane 3's clock gate closed during the seed reset (``~rst_n`` stuck at
-0 in its enable), which the lane clock-gate top fails and the testbench does
-not see at the ports.
-
-10.10 Lane clock-gate rule
+10.12 Lane clock-gate rule
 --------------------------
 
 The lane clock-gate rule is checked by a second testbench top, which the
@@ -710,42 +750,44 @@ sign-off command counts for coverage and mutants but not at a release. On
 the RTL it judges each lane from its own pins as the plan states the rule.
 The mutation check simulates a flattened netlist in which the lane pins have
 no names, so there the top falls back to the looser rule of 48 empty cycles
-of the block. The 80 entry gates inside the lanes are judged by that rule
-and during the seed reset, and never while their lane is idle, because their
-clock stops with the lane gate.
+of the block. The 20 entry gates inside each lane are judged by that rule
+and during the seed reset, and never while their lane is idle, because
+their clock stops with the lane gate.
 
-10.11 Ready-until-reload check
+10.13 Checks of the derivative
+------------------------------
+
+The derivative's lanes are not fenced, so the placer interleaves them in
+the lane band. No RTL assertion checks the round-robin order of the
+layer-3 grant or that a bank's read address is its granted lane's; every
+seed is compared with the model.
+
+10.14 Ready-until-reload check
 ------------------------------
 
 The ready-until-reload check resolves two hclk cycles (40 ns), the lag that
 the specification allows an APPLY read, so a port opening less early than
 that passes.
 
-10.12 Timing model comparison
+10.15 Timing model comparison
 -----------------------------
 
 The timing models' comparison at the constraints' drive and load rests on a
 limit derived by reasoning, which is wide for clock to output
 (Woodbridge-TRS integration notes, section 9.3).
 
-10.13 Power intent read-back
+10.16 Power intent read-back
 ----------------------------
 
 No tool on this machine reads the whole UPF. OpenROAD reads its domains and
 clamp strategies, and the rest is read by the project's own recorder of its
 commands.
 
-10.14 Reset ports
+10.17 Reset ports
 -----------------
 
 hresetn and rst_core_n have no port budget. Each is bounded inside the block
 by a maximum delay of one clk_core period.
-
-10.15 Clock insertion
----------------------
-
-Clock insertion is 3.07 ns at slow (runs R27 and R30) against the plan's
-2 ns. Skew and slew pass, and no limit applies to it.
 
 11 Documents
 ============

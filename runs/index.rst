@@ -48,6 +48,8 @@ R31  a6712ab    power     n/a       n/a       n/a    n/a       n/a   84,768     
 R32  99ce9ae    eco       +0.130    n/a       +0.100 n/a       0     92,545      six-lane trials and outline    
 R33  99ce9ae    sign-off  +0.110    0.00      +0.100 n/a       0     92,529      release 1.4 sign-off           
 R34  99ce9ae    DRC       n/a       n/a       n/a    n/a       0     92,529      extra DRC rules, six lanes     
+R35  8333941    eco       +0.489    n/a       +0.084 n/a       0     88,484      revision 3 trials and outlines 
+R36  8333941    sign-off  +0.500    0.00      +0.102 n/a       0     88,468      releases 1.5 and 1.6 sign-off  
 ==== ========== ========= ========= ========= ====== ========= ===== =========== ================================
 
 R1 is at six lanes, on the working copy before commit 5534d65 with LANES = 6,
@@ -108,4 +110,12 @@ fresh clone of commit 99ce9ae, and release 1.3's ``make signoff`` on the
 same clone; its cells are the sign-off's count of the derivative's
 synthesis. R34 is the kit's extra DRC rules on the derivative's layout in
 the working checkout, on a copy of the routed DEF that R33 also built.
-
+R35 holds the event-time trials of revision 2's RTL and of the lane changes
+in the simulator, and the first layouts of revision 3 at five and six lanes
+in the working checkout, with the sources and flow of commit 8333941 before
+it was committed; its slack is the flow's own after the ECO at five lanes.
+R36 is releases 1.5 and 1.6: ``make signoff`` and ``make six_signoff`` on a
+fresh clone of commit 8333941, and the own and function checks and the
+hand-off on the same builds at commit 2746406. Its row gives the five-lane
+block; the six-lane derivative's setup is +0.391 ns, hold +0.102 ns, and
+synthesis 97,703 cells.
