@@ -123,8 +123,8 @@ end SIGNOFF OPEN; the whole run was not repeated.
 5 Hand-off
 ==========
 
-``make rev3_handoff`` on the clone wrote revision 3's views, and every
-read-back passed: 456 of 456 model comparisons (largest 11.50 ps at the
+``make rev3_handoff`` on the clone, at commit 8333941, wrote revision 3's
+views, and every read-back passed: 456 of 456 model comparisons (largest 11.50 ps at the
 table start, 12.80 ps at the drive and load), the abstract's 14 points, the
 constraints of each mode and the power intent with 104 and 2 clamps and 18
 and 9 idle spare clamps. ``make six_handoff`` on the working checkout's
@@ -139,7 +139,12 @@ items before this run:
 
 Release 1.4's shift-mode difference at seed_ready no longer appears, and
 its row is removed. The scan inputs' setup at the typical corner is listed
-in its place (15.0 ps over the block's against 12.4 ps).
+in its place (15.0 ps over the block's against 12.4 ps). ``make
+six_handoff`` on the clone at commit 2746406 then passed in 900 s, with the
+two rows open, the largest other difference 10.30 ps at the table start and
+17.60 ps at the drive and load, the abstract's 14 points and the
+constraints of each mode (worst setup within 0.019 ns of the sign-off's in
+off).
 
 6 Not run
 =========

@@ -47,7 +47,7 @@ of commit 8333941, unless a cell names another run. Every run is listed in
 | Cells | about 100,000 | 88,468 synthesized; met | 97,703 synthesized; met |
 | Bench, coverage, mutants | every run passes; coverage 90%; mutants 85% and 70% | 12 runs and the lane clock-gate top pass; 99.1% / 98.6% (lines / branches); 28 of 30 and 18 of 20 (17 of 20 at a release); met | the same; 99.1% / 98.6%; 28 of 30 and 18 of 20 (16 of 20 at a release); met |
 | Equivalence | routed netlist equals the RTL | the sign-off proves the routed netlist equal to the synthesized netlist, and the own run proves it equal to the RTL in CI; met | the same; met |
-| Own checks | scan through every chain, four-state reset, seeder-off, clamps, BIST of 16 macros | 18 chains shift; no control output unknown after reset; 106 seeder outputs unknown reach no always-on flop or port; 106 clamps, 27 idle spare clamps; BIST passes all 16 macros (R36, at commit 2746406); met | @@SIXOWN@@ |
+| Own checks | scan through every chain, four-state reset, seeder-off, clamps, BIST of 16 macros | 18 chains shift; no control output unknown after reset; 106 seeder outputs unknown reach no always-on flop or port, each through one clamp; 27 idle spare clamps; BIST passes all 16 macros (R36, at commit 2746406); met | 18 chains shift (0 to 15 of 1,406 or 1,407 flops); no control output unknown after reset; 105 seeder outputs unknown reach no always-on flop or port, each through one clamp; 27 idle spare clamps; BIST passes all 16 macros (R36, at commit 2746406); met |
 | Spare cells | both domains, inputs tied, within reach of every cell | 2,346 in 105 clusters; reach 194.4 um (seeder), 153.9 um (strip); met | 2,522 in 113 clusters; reach 196.2 um, 164.7 um; met |
 | DRC, LVS, routing, antennas | clean | clean; the kit's extra DRC rules not run on this layout; met | clean; extra rules not run; met |
 | Hand-off views | readable alone, true of the layout | every read-back passes, 456 of 456 model comparisons (largest 11.50 ps); met | every read-back passes but 2 of 456 model comparisons (scan inputs' setup at typical, 15.0 ps against 12.4 ps), in `signoff/pending`; open |
