@@ -712,9 +712,9 @@ track.
 From three to seven lanes the track case takes at most 850 cycles more than
 the rounds and the reference case at most 127, since its doublets spread
 over more lanes. At eight lanes, where the layer-3 banks are busiest, they
-take 953 and 588 cycles more. With 8 entries, no cut counted early and the deal restarting at
-lane 0, revision 2 took up to 6,298 cycles on the reference case and 6,909
-on the track case at five lanes (section 19.1).
+take 953 and 588 cycles more. With 8 entries, no cut counted early and the
+deal restarting at lane 0, revision 2 took up to 6,298 cycles on the
+reference case and 6,909 on the track case at five lanes (section 19.1).
 
 6 Clocks and modes
 ==================
@@ -783,7 +783,7 @@ in its activity, section 13.3).
 =============================== ====== ============ ===================================== ================
 Bank                            Gates  Flops each   Enable                                Duty (R18)
 =============================== ====== ============ ===================================== ================
-Lane doublet entry (walk and    40     95           push to the entry, or seed reset      0.8%
+Lane doublet entry (walk and    60     95           push to the entry, or seed reset      0.8%
 context)
 Lane seed entry                 40     65           push to the entry, or seed reset      0.8%
 Layer-3 bin counts, 8 bins of   32     40           clear of the half, or a kept hit to   0.3%
@@ -792,8 +792,10 @@ Layer-3 bank write entry        32     34           push to the entry           
 Binner bank write entry         32     40           push of either hit to the entry       2.1%
 =============================== ====== ============ ===================================== ================
 
-The lane's entry gates are clocked by the lane's own gated clock, so they sit
-one level deeper than the lane gate. Like the lane gate they are open while
+The gate counts are those of five lanes with revision 3's 12 doublet
+entries a lane, and the duty is release 1.0's, with 8. The lane's entry
+gates are clocked by the lane's own gated clock, so they sit one level
+deeper than the lane gate. Like the lane gate they are open while
 the seed reset is asserted, and they are closed whenever the lane is empty,
 since an empty lane pushes nothing. Every gate takes ``scan_en`` on its test
 enable, so that in shift every chain sees every edge of its clock. The gates
