@@ -869,6 +869,7 @@ Hold at fast, func (ns)                +0.102             +0.102
 Hold at fast, off (ns)                 +0.129             +0.129
 Hold at fast, shift (ns)               +0.102             +0.102
 Power at full occupancy (mW)           94.60              110.92
+Power of the workload run (mW)         81.92              97.73
 Longest reference event (cycles)       5,200              3,967
 Longest track-case event (cycles)      5,424              4,222
 Clock latency, skew at sign-off (ns)   3.24, 0.354        3.49, 0.329

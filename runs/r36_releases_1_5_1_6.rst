@@ -69,7 +69,7 @@ and 18 chains of 1,246 or 1,247 flops (0 to 15), 472 (16) and 354 (17).
 
 The workload run's power on revision 3's routed DEF, with
 ``signoff/woodbridge_trs_rev3_event.toml`` in the working checkout, is
-81.92 mW. The track case on release 1.4's RTL (revision 2 at six lanes)
+81.92 mW, and on the derivative's (``make six_power_event``) 97.73 mW. The track case on release 1.4's RTL (revision 2 at six lanes)
 takes up to 5,772 cycles, and on release 1.3's 6,909 (``make
 rev3_bench_bad``).
 

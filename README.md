@@ -25,7 +25,7 @@ placement density (`make rev3_picture`).
 
 ## Targets and results
 
-The figures are from run R36, which signed off both blocks on a clean clone
+The figures are from run R36, which ran the whole sign-off on both blocks on a clean clone
 of commit 8333941, unless a cell names another run. Every run is listed in
 [Woodbridge-TRS runs](runs/index.rst). Rows not marked met are open.
 
@@ -37,7 +37,7 @@ of commit 8333941, unless a cell names another run. Every run is listed in
 | Setup, each mode | 125 MHz at slow, 5% OCV, 3% uncertainty | func +0.530, off +0.500, shift +22.07 ns; met | func +0.391, off +0.413, shift +23.33 ns; met |
 | Hold | every mode at every corner; goal at least 0.05 ns with the 50 ps uncertainty | func +0.102, off +0.129, shift +0.102 ns at fast; met | func +0.102, off +0.129, shift +0.102 ns at fast; met |
 | Full-occupancy power | goal at most 100 mW (five lanes) and 110 mW (six lanes), power run, typical | 94.60 mW; met | 110.92 mW against 110 mW; open, in `signoff/pending` |
-| Workload run power | reference and track cases, no limit | 81.92 mW (the event configuration on R36's routed DEF in the working checkout) | not measured |
+| Workload run power | reference and track cases, no limit | 81.92 mW (the event configuration on R36's routed DEF in the working checkout) | 97.73 mW (the same) |
 | Static IR drop | under 2% at 1.25 x full-occupancy power | 0.36% at 94.60 mW, 0.45% at 1.25 x; met | 0.39% at 110.92 mW, 0.49% at 1.25 x; met |
 | Clock skew, sign-off | port skew within the bar | clock skew 0.354 ns, port-register skew 0.190 ns; met | clock skew 0.329 ns, port-register skew 0.127 ns; met |
 | Clock insertion | the plan's 2 ns at slow; no limit applies | 3.24 ns; skew and slew pass; open | 3.49 ns; skew and slew pass; open |
