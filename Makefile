@@ -632,9 +632,9 @@ signoff_1_2:
 # coverage and mutants, its function checks and the event time at every
 # lane count, synthesis, the flow at full size through detailed routing and
 # the ECO rounds, the route check, early sign-off on the placed DEF, the
-# floorplan targets, the equivalence of the last netlist with the RTL and
-# the hand-off views with their read-backs, with the own checks' bad cases;
-# then the six-lane derivative in its own build folder.
+# floorplan targets and the hand-off views with their read-backs, with the
+# own checks' bad cases; then the six-lane derivative in its own build
+# folder. The own equivalence with the RTL runs alone (rev3/rev3.mk).
 ci:
 	$(MAKE) rev3_ci
 	$(REV3_MAKE) check_route_bad

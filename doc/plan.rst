@@ -2739,3 +2739,11 @@ changes the seeds.
 No bench run asserts ``rst_core_n`` during an apply, the case of review
 finding RV-4, which the reset of the configuration word covers by
 construction.
+
+The sign-off proves each routed netlist equal to its synthesized netlist
+and compares the synthesized netlist with the RTL, 220 of 64,782 points by
+random simulation (run R36). The project's own proof of the routed netlist
+against the RTL ends without a verdict at revision 3, at both lane counts:
+it found no relation for 325 registers of the five-lane block within
+420 s, and with both resets named it had no answer after 1,500 s. It runs
+alone (``make rev3_equivalence``, ``make six_equivalence``) and stays open.

@@ -431,8 +431,7 @@ Step                                Checks
                                     coverage and mutant checks, its function checks and the event time at 3 to
                                     8 lanes, its synthesis with the count of cells by unit,
                                     the flow through detailed routing and the ECO rounds, the route check,
-                                    early sign-off on the placed DEF, the floorplan check and the equivalence
-                                    of the last netlist with revision 3's RTL
+                                    early sign-off on the placed DEF and the floorplan check
 ``check_route_bad`` (build/rev3)    the route check failing on slack with the clock at 150 MHz
 spare cases (build/rev3)            the floorplan, placement and scan checks failing on their spare cases
                                     (``check_floorplan_spare_bad``, ``check_floorplan_room_bad``,
@@ -441,11 +440,10 @@ spare cases (build/rev3)            the floorplan, placement and scan checks fai
 ``make rev2_function``              revision 2's model self-test, trailer proof and testbench cases, with their
                                     bad cases, on revision 2's own sources
 ``make six_ci``                     the six-lane derivative in ``build/six_lanes``: its testbench and function
-                                    checks, the route check's key case (on release 1.2's routed database,
-                                    which make builds for it), its synthesis with the count of cells by unit,
-                                    the flow through detailed routing and the ECO rounds, the route check,
-                                    early sign-off on the placed DEF, the floorplan check and the equivalence
-                                    of the last netlist with the derivative's RTL
+                                    checks, the route check's key case (on revision 3's routed database),
+                                    its synthesis with the count of cells by unit, the flow through detailed
+                                    routing and the ECO rounds, the route check, early sign-off on the placed
+                                    DEF and the floorplan check
 =================================== ============================================================================
 
 Release 1.2's base check, revision 2's edit with its checks (``make
@@ -654,7 +652,19 @@ balances them grew by 1,207 buffers and 1.36 mW. A trial in release 1.4's
 smaller outline drew 111.45 mW (run R35). The miss stands in
 ``signoff/pending`` as an open goal.
 
-10.2 Utilization of the five-lane block
+10.2 Equivalence with the RTL
+-----------------------------
+
+The project's own proof of each routed netlist against revision 3's RTL
+(``make rev3_equivalence``, ``make six_equivalence``) ends without a
+verdict. At five lanes it stopped after 420 s, finding no relation for 325
+registers, and with both resets named it had no answer after 1,500 s. It
+therefore stands outside ``make ci``. The sign-off proves each routed
+netlist equal to its synthesized netlist, and compares the synthesized
+netlist with the RTL, 220 of 64,782 points by 20,000 random cycles (run
+R36).
+
+10.3 Utilization of the five-lane block
 ---------------------------------------
 
 Release 1.5 fills 64.30% of its core against the 62% target, because its die
@@ -662,7 +672,7 @@ is locked at 5,650,000 um2 and revision 3 adds about 1,950 registers. Its
 room limit with spares and hold cells is 65% (implementation plan, section
 19.4).
 
-10.3 Event time
+10.4 Event time
 ---------------
 
 Every event of the reference and track cases meets 31,200 / LANES at every
@@ -676,7 +686,7 @@ bound: release 1.3's reference case has an interval of 6,298 cycles against
 signoff_1_3`` and ``make signoff_1_2`` therefore fail their workload run in
 this checkout.
 
-10.4 Surviving mutants
+10.5 Surviving mutants
 ----------------------
 
 Two mutants survive among 30 and two among 20 in control logic at each
@@ -686,21 +696,21 @@ of the implementation plan gives the reasons. Three rest on proofs.
 ``next_event`` of the output stage without reset rests on reasoning without
 a proof, since revision 3's status snapshot clears with ``rst_core_n``.
 
-10.5 Reset during an apply
+10.6 Reset during an apply
 --------------------------
 
 No testbench run asserts rst_core_n while an apply is in flight. The reset
 of the configuration word, cleared only while both resets are asserted,
 covers that case by construction (design review, RV-4).
 
-10.6 ID registers
+10.7 ID registers
 -----------------
 
 Revision 3 reads the same ID values as revision 2 (0x5452_5302 at five
 lanes, 0x5452_5361 at six), so software cannot tell the revisions apart by
 the ID register.
 
-10.7 Timing models of the derivative
+10.8 Timing models of the derivative
 ------------------------------------
 
 The derivative's hand-off read-back passes on every view but 2 of 456 model
@@ -709,7 +719,7 @@ typical corner, at the constraints' drive and load, is 15.0 ps over the
 block's against a limit of 12.4 ps. The rows stand in ``signoff/pending``,
 and the chip must allow 15 ps more setup at scan_in there.
 
-10.8 Clock tree
+10.9 Clock tree
 ---------------
 
 The clock tree draws 2.96 uW for each clocked pin at five lanes and 3.10 uW
@@ -721,20 +731,20 @@ it. The macro clocks arrive at most 0.156 ns and 0.198 ns ahead of their
 read registers against the plan's 0.3 ns, and timing is met at every
 corner.
 
-10.9 Density and the kit's extra DRC rules
-------------------------------------------
+10.10 Density and the kit's extra DRC rules
+-------------------------------------------
 
 Density is not checked on the block. It is left to the chip, which adds the
 fill. The kit's extra DRC rules were not run on releases 1.5 and 1.6. They
 found no marker on the layouts of releases 1.3 and 1.4.
 
-10.10 Fault grading
+10.11 Fault grading
 -------------------
 
 The spares' stuck-at faults are untestable by construction, and no fault
 grading was run.
 
-10.11 Trailer proof
+10.12 Trailer proof
 -------------------
 
 The trailer proof assumes that the lanes' seeds have bit 63 low, which an
@@ -742,7 +752,7 @@ assertion of the RTL checks in simulation. Its run from any count reaches a
 full count at once. The proof from reset alone cannot reach 65,535 seeds,
 and only ends without a verdict on a bad case.
 
-10.12 Lane clock-gate rule
+10.13 Lane clock-gate rule
 --------------------------
 
 The lane clock-gate rule is checked by a second testbench top, which the
@@ -754,7 +764,7 @@ of the block. The 20 entry gates inside each lane are judged by that rule
 and during the seed reset, and never while their lane is idle, because
 their clock stops with the lane gate.
 
-10.13 Checks of the derivative
+10.14 Checks of the derivative
 ------------------------------
 
 The derivative's lanes are not fenced, so the placer interleaves them in
@@ -762,28 +772,28 @@ the lane band. No RTL assertion checks the round-robin order of the
 layer-3 grant or that a bank's read address is its granted lane's; every
 seed is compared with the model.
 
-10.14 Ready-until-reload check
+10.15 Ready-until-reload check
 ------------------------------
 
 The ready-until-reload check resolves two hclk cycles (40 ns), the lag that
 the specification allows an APPLY read, so a port opening less early than
 that passes.
 
-10.15 Timing model comparison
+10.16 Timing model comparison
 -----------------------------
 
 The timing models' comparison at the constraints' drive and load rests on a
 limit derived by reasoning, which is wide for clock to output
 (Woodbridge-TRS integration notes, section 9.3).
 
-10.16 Power intent read-back
+10.17 Power intent read-back
 ----------------------------
 
 No tool on this machine reads the whole UPF. OpenROAD reads its domains and
 clamp strategies, and the rest is read by the project's own recorder of its
 commands.
 
-10.17 Reset ports
+10.18 Reset ports
 -----------------
 
 hresetn and rst_core_n have no port budget. Each is bounded inside the block

@@ -46,7 +46,7 @@ of commit 8333941, unless a cell names another run. Every run is listed in
 | Utilization and die | die at most 5,650,000 um2 (locked), 62%; the derivative's die from its own outline | 3000.48 x 1878.66 um, 64.30% against 62%; die met, utilization open | 3168.48 x 1984.50 um (goal at most 6,300,000 um2), 61.61%; met |
 | Cells | about 100,000 | 88,468 synthesized; met | 97,703 synthesized; met |
 | Bench, coverage, mutants | every run passes; coverage 90%; mutants 85% and 70% | 12 runs and the lane clock-gate top pass; 99.1% / 98.6% (lines / branches); 28 of 30 and 18 of 20 (17 of 20 at a release); met | the same; 99.1% / 98.6%; 28 of 30 and 18 of 20 (16 of 20 at a release); met |
-| Equivalence | routed netlist equals the RTL | the sign-off proves the routed netlist equal to the synthesized netlist, and the own run proves it equal to the RTL in CI; met | the same; met |
+| Equivalence | routed netlist equals the RTL | the sign-off proves the routed netlist equal to the synthesized netlist and compares the synthesized netlist with the RTL (220 of 64,782 points by 20,000 random cycles); the own proof against the RTL (`make rev3_equivalence`) ends without a verdict; open | the same (`make six_equivalence`); open |
 | Own checks | scan through every chain, four-state reset, seeder-off, clamps, BIST of 16 macros | 18 chains shift; no control output unknown after reset; 106 seeder outputs unknown reach no always-on flop or port, each through one clamp; 27 idle spare clamps; BIST passes all 16 macros (R36, at commit 2746406); met | 18 chains shift (0 to 15 of 1,406 or 1,407 flops); no control output unknown after reset; 105 seeder outputs unknown reach no always-on flop or port, each through one clamp; 27 idle spare clamps; BIST passes all 16 macros (R36, at commit 2746406); met |
 | Spare cells | both domains, inputs tied, within reach of every cell | 2,346 in 105 clusters; reach 194.4 um (seeder), 153.9 um (strip); met | 2,522 in 113 clusters; reach 196.2 um, 164.7 um; met |
 | DRC, LVS, routing, antennas | clean | clean; the kit's extra DRC rules not run on this layout; met | clean; extra rules not run; met |
@@ -64,7 +64,7 @@ It runs, for revision 3 of the five-lane block, the testbench with coverage
 and mutants through the sign-off command, the function checks and proofs,
 the event time at 3 to 8 lanes, synthesis, the flow at full size through
 the ECO rounds and GDS, the flow's own checks with their bad cases, early
-sign-off, equivalence and the hand-off views. It then runs revision 2's
+sign-off and the hand-off views. It then runs revision 2's
 function checks and the six-lane derivative in its own build folder
 (`make six_ci`).
 
@@ -105,6 +105,7 @@ Open:
 - The ID registers read the same at revisions 2 and 3.
 - Release 1.6's timing models differ from the block by 15.0 ps (limit 12.4 ps) in the scan inputs' setup at typical in func and shift, listed in `signoff/pending`.
 - The clock tree draws 2.96 uW (five lanes) and 3.10 uW (six lanes) for each clocked pin against release 1.1's target of 2.0 uW, and clock insertion is 3.24 and 3.49 ns against the plan's 2 ns.
+- The own equivalence proof of each routed netlist against revision 3's RTL ends without a verdict (none within 420 s, none after 1,500 s with both resets named), so it stands outside `make ci`; the sign-off's equiv and rtl checks stand in.
 - Two mutants survive in each block, and one or two more in control logic at a release; `next_event` without reset rests on reasoning without a proof.
 - The kit's extra DRC rules were not run on the new layouts; density is left to the chip; no fault grading was run.
 - Derivative: the lanes are not fenced, and no RTL assertion checks the round-robin order or a bank's address.
