@@ -545,6 +545,8 @@ Target                  Result
 ``rev3_power_event``    power of the workload run (``signoff/woodbridge_trs_rev3_event.toml``)
 ``rev3_picture``        revision 3's layout picture, ``doc/images/woodbridge_trs_rev3.png``
 ``rev3_ci``             revision 3's part of the landing test (section 8.1)
+``rev3_equivalence``    the own proof of the routed netlist against revision 3's RTL, which
+                        ends without a verdict (section 10.2)
 ``rev3_lanes``          the workload run on copies of revision 3's RTL at 3 to 8 lanes, each
                         judged against its bound (section 2)
 ``rev3_function``       the targets ``rev3_selftest`` to ``rev3_bench_bad`` below
@@ -580,21 +582,22 @@ Target               Result
 The six-lane derivative's targets, in ``six_lanes/six_lanes.mk`` and
 ``six_lanes/function.mk``, are given below.
 
-================== ============================================================================
-Target             Result
-================== ============================================================================
-``six_synth``      the derivative's synthesized netlist
-``six_counts``     cells by unit from the derivative's synthesis
-``six_layout``     the derivative's routed ECO and GDS
-``six_checks``     route, floorplan and own checks on the derivative's layout
-``six_function``   the derivative's model self-test, proofs and testbench bad cases
-``six_signoff``    the sign-off command whole, the own and function checks and the proofs
-``six_release``    the sign-off command's release run
-``six_handoff``    the derivative's hand-off views in ``build/six_lanes/handoff/`` with their
-                   read-backs
-``six_full_drc``   the kit's extra DRC rules on a copy of the routed layout
-``six_ci``         the derivative's part of the landing test (section 8.1)
-================== ============================================================================
+==================== ============================================================================
+Target               Result
+==================== ============================================================================
+``six_synth``        the derivative's synthesized netlist
+``six_counts``       cells by unit from the derivative's synthesis
+``six_layout``       the derivative's routed ECO and GDS
+``six_checks``       route, floorplan and own checks on the derivative's layout
+``six_function``     the derivative's model self-test, proofs and testbench bad cases
+``six_signoff``      the sign-off command whole, the own and function checks and the proofs
+``six_release``      the sign-off command's release run
+``six_handoff``      the derivative's hand-off views in ``build/six_lanes/handoff/`` with their
+                     read-backs
+``six_full_drc``     the kit's extra DRC rules on a copy of the routed layout
+``six_ci``           the derivative's part of the landing test (section 8.1)
+``six_equivalence``  the own proof against the derivative's RTL, which ends without a verdict
+==================== ============================================================================
 
 The reference model is ``python3 model/trs_model.py`` (``generate``,
 ``bounds``, ``selftest``). Revision 2's is the patched copy in
