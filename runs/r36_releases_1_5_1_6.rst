@@ -152,3 +152,12 @@ off).
 The kit's extra DRC rules were not run on either new layout, and the
 ``--release`` run of the sign-off command was not made. The whole
 derivative run was not repeated after the power goal was listed.
+
+7 Landing test
+==============
+
+``.ci/run`` on a clean clone of commit 99728f1 with an empty HOME passed in
+3,689 s, with revision 3's and the derivative's own equivalence proofs
+outside ``make ci``, since both end without a verdict (Woodbridge-TRS
+release notes, section 10.2). The commits after it change documents and
+records only.
