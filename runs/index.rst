@@ -116,6 +116,7 @@ in the working checkout, with the sources and flow of commit 8333941 before
 it was committed; its slack is the flow's own after the ECO at five lanes.
 R36 is releases 1.5 and 1.6: ``make signoff`` and ``make six_signoff`` on a
 fresh clone of commit 8333941, and the own and function checks and the
-hand-off on the same builds at commit 2746406. Its row gives the five-lane
+hand-off on the same builds at commit 2746406, and ``.ci/run`` on a fresh
+clone of commit 99728f1, which passed in 3,689 s. Its row gives the five-lane
 block; the six-lane derivative's setup is +0.391 ns, hold +0.102 ns, and
 synthesis 97,703 cells.

@@ -90,6 +90,7 @@ Verilator, KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT`.
 
 Closed:
 
+- Landing test: `.ci/run` passed on a clean clone of commit 99728f1 with an empty HOME in 3,689 s (run R36's record); later commits change records only.
 - Revision 3, releases 1.5 and 1.6: the three faults of releases 1.3 and 1.4 mended, each with a testbench run that fails on revision 2's RTL; every reference event within its bound at 3 to 8 lanes on the RTL; both blocks laid out anew and run through the whole sign-off (R36), release 1.5 signed off; the review rows RV-1 to RV-7.
 - Release 1.4: the six-lane derivative in its own outline (R33), now rebuilt as release 1.6.
 - Release 1.3: revision 2's function, made in metal on release 1.2 (R30); its edit scripts stay in `eco/` and run at commit ec48e39.
