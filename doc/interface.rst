@@ -414,8 +414,8 @@ sets busy until the clk_core logic has taken it. A write while busy, or with
 more or fewer than one of bits [4:0] set, is ignored. Bits [31:5] are
 ignored. A power-down command outside ON, a forced power down or a soft reset
 in OFF, a power-up outside OFF, and a BIST start outside ON are ignored. A
-BIST start during a BIST is ignored. A power down during a BIST takes effect
-after the test, whose result is then lost.
+BIST start during a BIST is ignored. A power down during a BIST reads
+DRAINING at once and enters OFF after the test, whose result is then lost.
 
 6 Power control
 ===============
