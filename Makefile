@@ -495,6 +495,7 @@ check_domains: $(CHECK_DB)
 include checks/checks.mk
 include eco/eco.mk
 include rev3/rev3.mk
+include rev4/rev4.mk
 include six_lanes/six_lanes.mk
 
 # ------------------------------------------------------------------ formal proofs
@@ -601,17 +602,18 @@ bad_cases: check_bench_bad
 
 # ------------------------------------------------------------------ sign-off of the routed design
 
-# make signoff builds revision 3 of the five-lane block to GDS, runs the
+# make signoff builds revision 4 of the five-lane block to GDS, runs the
 # sign-off command whole on it and then the project's own checks on the
-# same layout (rev3/rev3.mk); make six_signoff does the same for the
-# six-lane derivative. signoff_1_3 and signoff_1_2 sign off the earlier
-# releases, revision 2 on release 1.2's routed database and release 1.2
-# itself. SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run.
+# same layout (rev4/rev4.mk); make six_signoff does the same for the
+# six-lane derivative. rev3_signoff, signoff_1_3 and signoff_1_2 sign off
+# the earlier releases: revision 3 (release 1.5), revision 2 on release
+# 1.2's routed database, and release 1.2 itself. SIGNOFF_FLAGS=--record
+# writes runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff_1_3 signoff_1_2
 signoff:
-	$(MAKE) rev3_signoff
+	$(MAKE) rev4_signoff
 
 signoff_1_3:
 	$(MAKE) eco LAST_STAGE=eco
@@ -628,18 +630,18 @@ signoff_1_2:
 
 # ------------------------------------------------------------------ continuous integration
 
-# The landing test, for both delivered blocks: revision 3's bench with
+# The landing test, for both delivered blocks: revision 4's bench with
 # coverage and mutants, its function checks and the event time at every
 # lane count, synthesis, the flow at full size through detailed routing and
 # the ECO rounds, the route check, early sign-off on the placed DEF, the
 # floorplan targets and the hand-off views with their read-backs, with the
 # own checks' bad cases; then the six-lane derivative in its own build
-# folder. The own equivalence with the RTL runs alone (rev3/rev3.mk).
+# folder. The own equivalence with the RTL runs alone (rev4/rev4.mk).
 ci:
-	$(MAKE) rev3_ci
-	$(REV3_MAKE) check_route_bad
-	$(REV3_MAKE) check_floorplan_spare_bad check_floorplan_room_bad check_stitch_bad check_scan_spare_bad
-	$(REV3_MAKE) handoff
+	$(MAKE) rev4_ci
+	$(REV4_MAKE) check_route_bad
+	$(REV4_MAKE) check_floorplan_spare_bad check_floorplan_room_bad check_stitch_bad check_scan_spare_bad
+	$(REV4_MAKE) handoff
 	$(MAKE) rev2_function
 	$(MAKE) six_ci
 

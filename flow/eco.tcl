@@ -167,6 +167,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental
 
   # ---------------------------------------------------------------- route
+  # A new cell that join_domains moved across the domain edge keeps the
+  # supply it was given until connect_supplies, so the supplies are joined
+  # before routing, or the router sees its rail pin on the other domain's
+  # rail as a short.
+  connect_supplies
   detailed_route -output_drc $::env(OUT_DIR)/drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
   puts "eco: round $round, $violations router violations left"
