@@ -25,7 +25,8 @@ release 1.2) before its edit was made. DV-1 to DV-6 came from a reading of
 the job of the six-lane derivative (release 1.4) before its sources and
 layout were made. RV-1 to RV-7 came from faults shown on the RTL of
 releases 1.3 and 1.4 and from a reading of revision 3's changes before its
-layout was made. Every fix stands in the
+layout was made. RV-8 came from a fault shown on revision 3's RTL, and RV-9
+from revision 4's first layout. Every fix stands in the
 Woodbridge-TRS implementation plan or the Woodbridge-TRS interface
 specification, and the last column names the testbench run or the check that
 covers it.
@@ -756,3 +757,27 @@ The findings are listed below.
      - Both configurations list the core reset's synchronizer in hclk and
        the synchronizer that both resets clear.
      - crossings of run R36
+   * - RV-8
+     - Events of the reference statistics whose doublets sit on half the
+       inner hits, eight on each, take up to 6,746 cycles at five lanes and
+       5,628 at six on revision 3's RTL. A lane whose FIFO is full stops
+       the broadcast to every lane; the doublets of one such inner hit, about
+       48 read cycles of work, reach its lane within a round of 32 cycles,
+       and the next round can deal the same lane another.
+     - high
+     - Revision 4: a doublet leaving S4 goes into the next lane's FIFO when
+       that lane holds fewer doublets and has room, the FIFO holds 14
+       entries (16 at seven and eight lanes), and only the FIFO tag travels
+       with a layer-3 read, which also takes the 4 x 78-bit context delay
+       line out of every lane (plan, sections 2.4, 5.2 and 20). The
+       half-track case joins the workload run.
+     - workload run of run R37, ``make rev4_lanes``, ``make rev4_bench_bad``
+   * - RV-9
+     - In the ECO round, a hold buffer that the domain rule moved into the
+       first seeder row kept VDD_AON on its rail pin until the supplies were
+       joined after routing, so the router counted shorts between VDD_AON
+       and VDD_SEED and the route check failed.
+     - low
+     - The ECO joins the supplies before its detailed route as well as after
+       it (``flow/eco.tcl``).
+     - route check of run R37

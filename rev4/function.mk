@@ -8,9 +8,9 @@
 REV4_FORMAL_DIR  := $(REV4)/f_formal
 
 .PHONY: rev4_formal rev4_formal_bad rev4_selftest_bad
-.NOTPARALLEL: rev4_function rev4_formal rev4_formal_bad rev4_proofs rev4_bench_bad
+.NOTPARALLEL: rev4_function rev4_formal rev4_formal_bad rev4_proofs rev4_bench_bad rev4_room_bad
 
-rev4_function: rev4_selftest rev4_selftest_bad rev4_formal rev4_formal_bad rev4_proofs rev4_bench_bad
+rev4_function: rev4_selftest rev4_selftest_bad rev4_formal rev4_formal_bad rev4_proofs rev4_bench_bad rev4_room_bad
 
 # ------------------------------------------------------------------ model
 
@@ -108,3 +108,27 @@ endef
 $(eval $(call rev4_bench_rule,workload,$(REV4_BASE_SRC),3,$(REV4_BAD_CASES)))
 $(eval $(call rev4_bench_rule,apply_reset,$(REV3_BASE_SRC),2,$(REV3_BAD_CASES)))
 $(eval $(call rev4_bench_rule,reset_reads,$(REV3_BASE_SRC),2,$(REV3_BAD_CASES)))
+
+# ------------------------------------------------------------------ hand-over room
+
+# The doublet FIFO's room assertion must fail in the workload run when the
+# hand-over ignores the next lane's room and load.
+REV4_ROOM_BAD    := $(REV4_CHECK_DIR)/room_bad
+
+.PHONY: rev4_room_bad
+rev4_room_bad: RTL_FILES = $(patsubst $(REV4_SRC_PATH)/%,%,$(REV4_RTL))
+rev4_room_bad: rev4_src
+	rm -rf $(REV4_ROOM_BAD) && mkdir -p $(REV4_ROOM_BAD)
+	cp -r $(REV4_SRC)/rtl $(REV4_ROOM_BAD)/rtl
+	sed -i -f $(REV4_BAD_CASES)/room_bad/trs_lane.sed $(REV4_ROOM_BAD)/rtl/trs_lane.sv
+	! cmp -s $(REV4_ROOM_BAD)/rtl/trs_lane.sv $(REV4_SRC)/rtl/trs_lane.sv \
+	    || { echo "rev4_room_bad: the sed script changes nothing" ; exit 1 ; }
+	test $$(diff $(REV4_ROOM_BAD)/rtl/trs_lane.sv $(REV4_SRC)/rtl/trs_lane.sv | grep -c '^<') -eq 2 \
+	    || { echo "rev4_room_bad: the sed script must change exactly two lines" ; exit 1 ; }
+	$(call BENCH_RUN,tb_woodbridge_trs,$(REV4_ROOM_BAD),$(REV4_BENCH_FILES),$(REV4_WORKLOAD_RUN)) || true
+	if grep -q "^BENCH PASS" $(REV4_ROOM_BAD)/sim.log ; then \
+	    echo "rev4_room_bad: the workload run passed, see $(REV4_ROOM_BAD)/sim.log" ; exit 1 ; fi
+	grep -q "^BENCH FAIL" $(REV4_ROOM_BAD)/sim.log || { echo "rev4_room_bad: no verdict in $(REV4_ROOM_BAD)/sim.log" ; exit 1 ; }
+	grep -m 1 -F -f $(REV4_BAD_CASES)/room_bad/expected.txt $(REV4_ROOM_BAD)/sim.log \
+	    || { echo "rev4_room_bad: no line with the assertion in $(REV4_ROOM_BAD)/sim.log" ; exit 1 ; }
+	echo "rev4_room_bad: the room assertion fails as expected on rev4/cases/room_bad"
