@@ -147,16 +147,21 @@ a cycle. Its pipeline has four stages, and none of them stalls.
        z3 = z2 + ((K2 dz) >>> 10)
    * - S4
      - window bounds and the range of layer-3 bins, push into the doublet
-       FIFO (12 entries)
+       FIFO (14 entries, 16 at seven and eight lanes) or hand-over to the
+       next lane
 
 The lane has three 13 by 12 multipliers, for K0 in S2 and for K1 and K2 in
 S3. The arithmetic is given in section 4.1 of the
 Woodbridge-TRS interface specification. The request generator takes the doublet at
 the head of the FIFO, walks its layer-3 bins and every slot below each bin's
 count, and issues one read a cycle when granted. The matcher tests each
-returned hit against the doublet's window, whose context travels beside the
-read in a delay line, and pushes a seed tagged with its window into the seed
-FIFO (8 entries).
+returned hit against the doublet's window, whose context it reads from the
+doublet's FIFO entry as the read returns (only the entry's tag travels beside
+the read in a delay line), and pushes a seed tagged with its window into the
+seed FIFO (8 entries). The entry is freed once its last read has returned.
+The lanes form a ring: a doublet leaving S4 goes into the next lane's FIFO
+instead of its own when that lane holds fewer doublets, has room and takes
+no doublet of its own in that cycle (sections 2.4 and 5.2).
 
 1.3 Seeding data flow
 ---------------------
@@ -177,9 +182,10 @@ An event passes through the block in the following steps.
    After the last round it broadcasts an end-of-window mark. The deal runs
    on from window to window: a window's first round starts at the first lane
    that the last round of the window before left empty.
-#. Each lane tests its pairs and queues the doublets. The request generator
-   reads the layer-3 bins of each doublet through the crossbar, and the
-   matcher turns every matching hit into a seed.
+#. Each lane tests its pairs and queues the doublets, in its own FIFO or in
+   the next lane's. The request generator reads the layer-3 bins of each
+   doublet through the crossbar, and the matcher turns every matching hit
+   into a seed.
 #. The merger sends the seeds of the oldest open window from every lane in
    turn and moves on once every lane has passed that window's end-of-window
    mark. After the last window it sends the trailer and releases the half.
@@ -348,6 +354,42 @@ mark is lost, since its pipeline never stalls. It counts its FIFO entries,
 the items in S3, the items in S1 and S2 that have passed that stage's cut,
 and the two items that can still reach S1 after the decision, and stalls
 when they would fill the FIFO.
+
+Each lane also meets the next lane of the ring (lane LANES - 1 meets lane
+0) through the hand-over port below. A doublet handed over is pushed into
+the next lane's FIFO in the cycle in which it leaves S4, in place of that
+lane's own push, which is empty in that cycle by the rule. Every lane's S4
+holds the same broadcast word, so the doublet joins the next lane's FIFO
+before that lane's end-of-window mark of its window, and its seeds leave in
+their window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Signal
+     - Source
+     - Function
+   * - ``hand_valid``, ``hand_walk``, ``hand_context``
+     - lane i
+     - doublet for the FIFO of lane i + 1, with its walk and its context
+   * - ``s3_busy``
+     - lane i + 1, registered
+     - lane i + 1 pushes an item of its own in this cycle
+   * - ``lane_room``
+     - lane i + 1, registered
+     - the load of lane i + 1, counted as for its stall, left five places or
+       more in the cycle before
+   * - ``lane_level``
+     - lane i + 1, registered
+     - doublets held in the FIFO of lane i + 1
+
+A lane hands a doublet over when lane i + 1 does not push in the cycle, has
+room, and holds fewer doublets than it. Since a lane takes at most one
+doublet a cycle, its own or a handed one, and a handed one needs five
+places, the stall count above is meant to leave room for every item in
+flight. The assertion ``a_doublet_room`` checks it in every run of the
+testbench, and no proof covers it.
 
 2.5 Layer-3 reads
 -----------------
@@ -648,20 +690,28 @@ bound.
 
 A lane that cannot take another doublet stops the broadcast to every lane
 (section 2.4). The doublets of one inner hit reach its lane within a few
-cycles when they come from one track, and each holds its FIFO entry until
-its last layer-3 read is issued, about six reads later. Three measures keep
-the stall short. The FIFO holds 12 doublets. A lane counts an item in S1 or
-S2 against the room only once it has passed that stage's cut, so the
-broadcast stops only when the FIFO is full in fact. The deal runs on from
-window to window, so the extra inner hit of a window's short last round
-falls on each lane in turn and no lane takes a third more reads than the
-others.
+cycles when they come from one track, about eight in 16 cycles, and each
+holds its FIFO entry until its last layer-3 read has returned, about six
+reads later: some 48 read cycles of work in a round of 32 cycles. When the
+doublets sit on half the inner hits, the next round can deal the same lane
+another such hit. Four measures keep the stall short. The FIFO holds 14
+doublets (16 at seven and eight lanes). A lane counts an item in S1 or S2
+against the room only once it has passed that stage's cut, so the broadcast
+stops only when the FIFO is full in fact. And a doublet leaving S4 goes
+into the next lane's FIFO when that lane holds fewer doublets and has room
+(section 2.4), so the work of one inner hit spreads over the lanes that
+have room rather than filling one FIFO. The deal runs on from window to
+window, so the extra inner hit of a window's short last round falls on
+each lane in turn. The busiest-lane bound above counts each lane's reads
+before any hand-over.
 
 The table below gives the longest trailer interval of the testbench's
-workload run on the RTL at each lane count (``make rev3_lanes``). The run
-plays the reference case and the track case, whose six events have the
+workload run on the RTL at each lane count (``make rev4_lanes``). The run
+plays the reference case, the track case, whose six events have the
 reference statistics with the doublets of each inner hit taken from one
-track.
+track, and the half-track case, six such events whose doublets sit on half
+the inner hits, eight on each (test cases of the Woodbridge-TRS interface
+specification, section 4.5).
 
 .. list-table::
    :header-rows: 1
@@ -670,51 +720,59 @@ track.
      - Rounds
      - Reference case
      - Track case
+     - Half-track case
      - Requirement
      - Margin
    * - 3
      - 7,680
-     - 7,749
-     - 8,035
+     - 7,731
+     - 7,733
+     - 7,921
      - 10,400
-     - 2,365
+     - 2,479
    * - 4
      - 5,120
-     - 5,241
-     - 5,970
+     - 5,174
+     - 5,438
+     - 5,958
      - 7,800
-     - 1,830
+     - 1,842
    * - 5
      - 5,120
-     - 5,200
-     - 5,424
+     - 5,173
+     - 5,171
+     - 5,499
      - 6,240
-     - 816
+     - 741
    * - 6
      - 3,840
-     - 3,967
-     - 4,222
+     - 3,894
+     - 4,074
+     - 4,561
      - 5,200
-     - 978
+     - 639
    * - 7
      - 3,840
-     - 3,944
-     - 4,047
+     - 3,905
+     - 3,939
+     - 4,164
      - 4,457
-     - 410
+     - 293
    * - 8
      - 2,560
-     - 3,148
-     - 3,513
+     - 3,146
+     - 3,422
+     - 3,840
      - 3,900
-     - 387
+     - 60
 
-From three to seven lanes the track case takes at most 850 cycles more than
-the rounds and the reference case at most 127, since its doublets spread
-over more lanes. At eight lanes, where the layer-3 banks are busiest, they
-take 953 and 588 cycles more. With 8 entries, no cut counted early and the
-deal restarting at lane 0, revision 2 took up to 6,298 cycles on the
-reference case and 6,909 on the track case at five lanes (section 19.1).
+The half-track case sets the event time at every lane count. From three to
+seven lanes it takes at most 838 cycles more than the rounds; at eight
+lanes, where the layer-3 banks are busiest and the rounds are shortest, it
+takes 1,280 more and leaves 60 cycles, 1.5% of the requirement. The figures
+hold for the content of these cases: seven other draws of the half-track
+case took up to 5,629 cycles at five lanes and 4,933 at six (run R37), and
+an event whose doublets crowd onto fewer inner hits still can take longer.
 
 6 Clocks and modes
 ==================
@@ -763,9 +821,9 @@ sets has its own clock gate behind ``trs_clock_gate``. Every clock gate takes
 
 A lane's clock gate is open in every cycle in which the lane holds work (an
 entry in its pipeline, doublet FIFO, walker or seed FIFO, or a read in
-flight) and in every cycle in which a deal, a broadcast hit or an
-end-of-window mark reaches it, so the first entry is taken at the edge that
-ends the cycle of its arrival. A lane is idle once the merger has taken every
+flight) and in every cycle in which a deal, a broadcast hit, an
+end-of-window mark or a doublet handed over by the lane before reaches it, so
+the first entry is taken at the edge that ends the cycle of its arrival. A lane is idle once the merger has taken every
 end-of-window mark sent to it and nothing has been dealt or broadcast to it
 since the last of them arrived. Its gate is closed from the second cycle of
 idleness at the latest, so an idle lane receives no clock edge. While the seed
@@ -783,7 +841,7 @@ in its activity, section 13.3).
 =============================== ====== ============ ===================================== ================
 Bank                            Gates  Flops each   Enable                                Duty (R18)
 =============================== ====== ============ ===================================== ================
-Lane doublet entry (walk and    60     95           push to the entry, or seed reset      0.8%
+Lane doublet entry (walk and    70     95           push to the entry, or seed reset      0.8%
 context)
 Lane seed entry                 40     65           push to the entry, or seed reset      0.8%
 Layer-3 bin counts, 8 bins of   32     40           clear of the half, or a kept hit to   0.3%
@@ -792,7 +850,7 @@ Layer-3 bank write entry        32     34           push to the entry           
 Binner bank write entry         32     40           push of either hit to the entry       2.1%
 =============================== ====== ============ ===================================== ================
 
-The gate counts are those of five lanes with revision 3's 12 doublet
+The gate counts are those of five lanes with revision 4's 14 doublet
 entries a lane, and the duty is release 1.0's, with 8. The lane's entry
 gates are clocked by the lane's own gated clock, so they sit one level
 deeper than the lane gate. Like the lane gate they are open while
@@ -2249,7 +2307,7 @@ higher event rate. It has revision 2's function with six doublet lanes, the
 lane count for which the plan was first sized, and it is a full-mask block
 with its own outline, synthesized, laid out and signed off from its own
 sources. Release 1.3 stays exactly as it is. The derivative's ID register
-reads 0x5452_5361 (interface specification, section 11.4), and its sign-off
+reads 0x5452_5361 (interface specification, section 11.5), and its sign-off
 configuration is ``signoff/woodbridge_trs_six_lanes.toml``.
 
 Release 1.6 builds the derivative from revision 3's sources (section 19) by
@@ -2559,9 +2617,9 @@ that mutant was never drawn there, and release 1.3's cases are not changed.
 =============
 
 Revision 3 mends three faults that revision 2 (release 1.3) and the
-six-lane derivative of release 1.4 share, and both delivered blocks are
-built from it: the five-lane block (release 1.5) and the six-lane
-derivative (release 1.6). It is laid out anew in full, since the repairs
+six-lane derivative of release 1.4 share. Releases 1.5 (five lanes) and 1.6
+(the six-lane derivative) were built from it, and revision 4 (section 20)
+replaces it in both blocks. It is laid out anew in full, since the repairs
 add registers. Its ports, pin order, timing budgets, formats and register
 map are revision 2's, and the ID registers keep their values. Its
 sign-off configurations are ``signoff/woodbridge_trs_rev3.toml`` and
@@ -2747,3 +2805,138 @@ against the RTL ends without a verdict at revision 3, at both lane counts:
 it found no relation for 325 registers of the five-lane block within
 420 s, and with both resets named it had no answer after 1,500 s. It runs
 alone (``make rev3_equivalence``, ``make six_equivalence``) and stays open.
+
+20 Revision 4
+=============
+
+Revision 4 mends a fault of revision 3's lanes, and both delivered blocks
+are built from it: the five-lane block (release 1.7) and the six-lane
+derivative (release 1.8). It is laid out anew in both outlines. Its ports,
+pin order, timing budgets, formats and register map are revision 3's, and
+the ID registers keep their values. Its sign-off configurations are
+``signoff/woodbridge_trs_rev4.toml`` and
+``signoff/woodbridge_trs_six_lanes.toml``.
+
+20.1 Fault
+----------
+
+Events of the reference statistics whose doublets sit on half the inner
+hits, eight on each, took up to 6,746 cycles at five lanes and 5,628 at six
+on revision 3's RTL, against 6,240 and 5,200 (run R37). A lane whose FIFO
+is full stops the broadcast to every lane. The doublets of one such inner
+hit, some 48 read cycles of work, reach its lane within a round of 32
+cycles, and the next round can deal the same lane another, so its FIFO
+fills while the other lanes wait. The broadcast waited on a stall for 899
+to 1,613 cycles in each event at five lanes. Revision 3 also drew 110.92 mW
+at six lanes against the derivative's goal of 110 mW (section 19.5).
+
+20.2 Changes
+------------
+
+The changes are listed below. Sections 1.2, 2.4 and 5.2 describe the lane
+as it now stands.
+
+* A doublet leaving S4 goes into the next lane's FIFO, in a ring, when that
+  lane holds fewer doublets, has room for five more items and pushes none
+  of its own in that cycle.
+* Only the FIFO tag of a doublet travels with its layer-3 reads, and the
+  matcher reads the context from the entry as each read returns. The entry
+  is freed once its last read is back. This takes the context delay line
+  of four 78-bit stages out of every lane, whose flops were clocked in every
+  cycle of a busy lane.
+* The doublet FIFO holds 14 entries up to six lanes and 16 at seven and
+  eight, where the rounds leave less time over the reads (section 5.2).
+
+The deal, the stall count and the register channels are revision 3's.
+Trials that left the busiest lane out of a round, or dealt each round late,
+made the event longer, and depth alone did not bring six lanes within the
+bound (run R37).
+
+20.3 Sources and size
+---------------------
+
+Revision 4's sources are revision 3's patched copy with the patches of
+``rev4/`` applied on top, in ``build/rev4/src``, with the design description
+``rev4/design.json``. The six-lane derivative's patches apply on this copy.
+The RTL patch holds the changes of section 20.2. The bench patch adds the
+half-track case to the model, and the workload run plays it after the
+reference and track cases. The model writes revision 3's cases byte for
+byte.
+
+The flow's synthesis gives the counts below.
+
+================= ============ ============ ============ ============
+Block             Cells        Registers    Cells before Registers
+                                                         before
+================= ============ ============ ============ ============
+Five lanes        88,689       20,238       88,484       20,763
+Six lanes         99,457       22,700       97,719       23,330
+================= ============ ============ ============ ============
+
+A lane gains two doublet entries of 95 flops and the hand-over's input
+multiplexers, and loses the 312 flops of the context delay line.
+
+20.4 Outlines
+-------------
+
+Both blocks keep revision 3's outlines (section 19.4). The five-lane block's
+routed cells and macros fill 64.09% of its core, within the limit of 65% in
+``rev4/flow.tcl``, and the derivative's fill 61.38% of its own.
+
+20.5 Results
+------------
+
+Both blocks were signed off in run R37, with the figures below against those
+of the releases that they replace.
+
+====================================== ============ ============ ============ ============
+Figure                                 Release 1.5  Release 1.7  Release 1.6  Release 1.8
+                                       (R36)        (R37)        (R36)        (R37)
+====================================== ============ ============ ============ ============
+Lanes                                  5            5            6            6
+Reference case, longest event (cycles) 5,200        5,173        3,967        3,894
+Track case, longest event (cycles)     5,424        5,171        4,222        4,074
+Half-track case, longest event         6,746        5,499        5,628        4,561
+(cycles)
+Setup at slow, worst mode (ns)         +0.500       +0.296       +0.391       +0.135
+Hold at fast, worst mode (ns)          +0.102       +0.102       +0.102       +0.101
+Power at full occupancy (mW)           94.60        85.97        110.92       98.36
+Static drop, worst rail                0.36%        0.34%        0.39%        0.40%
+Utilization of the core                64.30%       64.09%       61.61%       61.38%
+Synthesized cells                      88,468       88,673       97,703       99,441
+====================================== ============ ============ ============ ============
+
+The half-track figures of releases 1.5 and 1.6 are those of revision 3's
+RTL in revision 4's workload run (run R37). The five-lane block draws
+8.63 mW less than release 1.5 and the derivative 12.56 mW less than
+release 1.6, which brings it within its goal of 110 mW. Setup at five lanes
+is 0.20 ns less than release 1.5's, on the path from a lane's bin register
+through the layer-3 count lookup of the crossbar to the lane's walker, and
+0.26 ns less than release 1.6's at six. Both blocks meet timing in every
+mode and corner.
+
+20.6 Verification
+-----------------
+
+The workload run on the half-track case fails on revision 3's RTL (``make
+rev4_bench_bad``, 6,746 cycles at five lanes), and the runs that revision 3
+added still fail on revision 2's. ``make rev4_lanes`` runs the workload run
+at every lane count from 3 to 8 (section 5.2). The assertion
+``a_doublet_room`` holds in every run of the testbench in the simulator at
+five and six lanes and in the workload runs at 3 to 8 lanes, and ``make
+rev4_room_bad`` shows it failing when the hand-over ignores the next lane's
+room and load. No proof covers the hand-over's room rule.
+
+The mutation check of run R37 catches 28 of 30 mutants and 18 of 20 in
+control logic at five lanes (17 of 20 at a release, where the design's own
+bench counts alone), and 28 and 18 at six (16 of 20 at a release). The
+survivors are those of section 19.6. The proofs of ``merger_trailer``,
+``bist_hold`` and ``l3_write_entry`` pass on revision 4's RTL at five and
+six lanes with their bad cases.
+
+The sign-off proves each routed netlist equal to its synthesized netlist and
+compares the synthesized netlist with the RTL by random simulation. The
+project's own proof of the five-lane routed netlist against revision 4's RTL
+ends without a verdict, as at revision 3 (section 19.6). It found no
+partner for 325 registers in a run of 11 minutes. It was not run on the
+derivative, and it stays open.

@@ -50,9 +50,93 @@ Release Commit   Run  Cells    Change
 1.6     8333941  R36  97,719   Six-lane derivative rebuilt on revision 3, in a
                                new outline of 3168.48 by 1984.50 um (ID
                                0x5452_5361)
+1.7     e1eaa8f  R37  88,689   Revision 4, with a lane's doublets handed to
+                               the next lane, laid out in full in the locked
+                               outline (ID 0x5452_5302)
+1.8     e1eaa8f  R37  99,457   Six-lane derivative rebuilt on revision 4, in
+                               release 1.6's outline (ID 0x5452_5361)
 ======= ======== ==== ======== ================================================
 
-2 Releases 1.5 and 1.6, revision 3
+2 Releases 1.7 and 1.8, revision 4
+==================================
+
+Release 1.7 is revision 4 of the five-lane block, and release 1.8 is the
+six-lane derivative rebuilt on revision 4. Both are built from commit
+e1eaa8f and were signed off in run R37. Their ID registers are those of
+releases 1.5 and 1.6, 0x5452_5302 at five lanes and 0x5452_5361 at six.
+
+Revision 4 mends a fault of releases 1.5 and 1.6. Events of the reference
+statistics whose doublets sit on half the inner hits took up to 6,746
+cycles at five lanes and 5,628 at six, against bounds of 6,240 and 5,200,
+because one lane's full doublet FIFO stopped the broadcast to every lane.
+Release 1.6 also drew 110.92 mW at full occupancy against its goal of
+110 mW.
+
+The changes of revision 4 are listed below.
+
+- A doublet leaving the lane's last stage goes into the next lane's FIFO,
+  in a ring, when that lane holds fewer doublets and has room.
+- Only the FIFO tag travels with a layer-3 read, and the read's context is
+  taken from the doublet's entry as it returns, so the context delay line
+  of every lane is gone.
+- The doublet FIFO holds 14 entries up to six lanes and 16 at seven and
+  eight.
+
+Sections 2.4, 5.2 and 20 of the Woodbridge-TRS implementation plan give the
+lane, the event time and revision 4's changes. Section 11.1 of the
+Woodbridge-TRS interface specification gives what revision 3 does
+differently, and finding RV-8 of the Woodbridge-TRS design review the fault
+with its fix and the runs that cover it.
+
+Revision 4's RTL and model changes are the patches of ``rev4/``, which make
+applies to revision 3's patched copy (``build/rev3/src``) in
+``build/rev4/src``. The patches of ``six_lanes/`` now apply on revision 4's
+copy. The testbench's workload run plays the new half-track case after the
+reference and track cases and judges every trailer interval. The shared
+flow lays revision 4 out in full in ``build/rev4``, in revision 3's
+outlines. The sign-off configurations are ``signoff/woodbridge_trs_rev4.toml``
+and ``signoff/woodbridge_trs_six_lanes.toml``, and the power of the workload
+run is measured with ``signoff/woodbridge_trs_rev4_event.toml`` and
+``signoff/woodbridge_trs_six_lanes_event.toml``.
+
+The results of run R37 are given below against those of the releases that
+the two blocks replace.
+
+=============================== ============ ============ ============ ============
+Figure                          Release 1.5  Release 1.7  Release 1.6  Release 1.8
+=============================== ============ ============ ============ ============
+Lanes, ID                       5, ..5302    5, ..5302    6, ..5361    6, ..5361
+Longest event, reference        5,200        5,173        3,967        3,894
+Longest event, track case       5,424        5,171        4,222        4,074
+Longest event, half-track case  6,746        5,499        5,628        4,561
+Power, full occupancy (mW)      94.60        85.97        110.92       98.36
+Setup, worst mode, slow (ns)    +0.500       +0.296       +0.391       +0.135
+Hold, worst mode, fast (ns)     +0.102       +0.102       +0.102       +0.101
+Die (um)                        3000.48 x    3000.48 x    3168.48 x    3168.48 x
+                                1878.66      1878.66      1984.50      1984.50
+Utilization                     64.30%       64.09%       61.61%       61.38%
+Synthesized cells               88,468       88,673       97,703       99,441
+Sign-off                        PASS (R36)   PASS         power goal   PASS
+                                                          open (R36)
+=============================== ============ ============ ============ ============
+
+The half-track figures of releases 1.5 and 1.6 are those of revision 3's
+RTL in revision 4's workload run (run R37). Both blocks sign off. Release
+1.8 draws 98.36 mW at full occupancy against its goal of 110 mW, 12.56 mW
+less than release 1.6, and its timing models now pass all 456 comparisons
+with the block.
+
+The routed layouts of release 1.7 (``make rev4_picture``) and release 1.8
+(``make six_picture``) are shown below, with cells coloured by placement
+density.
+
+.. image:: images/woodbridge_trs_rev4.png
+   :width: 640
+
+.. image:: images/woodbridge_trs_six_lanes.png
+   :width: 640
+
+3 Releases 1.5 and 1.6, revision 3
 ==================================
 
 Release 1.5 is revision 3 of the five-lane block, and release 1.6 is the
@@ -82,7 +166,7 @@ The changes of revision 3 are listed below.
   reset.
 
 Sections 5.2 and 19 of the Woodbridge-TRS implementation plan give the
-event time and revision 3's changes. Sections 7.1 and 11.1 of the
+event time and revision 3's changes. Sections 7.1 and 11.2 of the
 Woodbridge-TRS interface specification give the effect of each reset and
 what revision 2 does differently. Findings RV-1 to RV-7 of the
 Woodbridge-TRS design review give each fault with its fix and the run or
@@ -90,15 +174,14 @@ check that covers it.
 
 Revision 3's RTL, testbench and model changes are the patches of
 ``rev3/``, which make applies to revision 2's patched copy
-(``build/rev2/src``) in ``build/rev3/src``. The patches of ``six_lanes/``
-now apply on revision 3's copy, in ``build/six_lanes/src``. Revision 3 is
-not a metal change. The shared flow lays it out in full in ``build/rev3``,
-in the locked outline of 3000.48 by 1878.66 um, and the derivative in a new
-outline of 3168.48 by 1984.50 um. The sign-off configurations are
-``signoff/woodbridge_trs_rev3.toml`` and
-``signoff/woodbridge_trs_six_lanes.toml``. The power of the workload run
+(``build/rev2/src``) in ``build/rev3/src``. At release 1.6 the patches of
+``six_lanes/`` applied on revision 3's copy. Revision 3 is not a metal
+change. The shared flow lays it out in full in ``build/rev3``, in the
+locked outline of 3000.48 by 1878.66 um, and the derivative was laid out in
+a new outline of 3168.48 by 1984.50 um. The five-lane sign-off configuration
+is ``signoff/woodbridge_trs_rev3.toml``, and the power of its workload run
 is measured with ``signoff/woodbridge_trs_rev3_event.toml``, which plays
-the reference case and the six events of the new track case.
+the reference case and the six events of the track case.
 
 Both blocks run the trailer proof (``merger_trailer``, both tasks) and the
 proofs of ``bist_hold`` and ``l3_write_entry``, each with its bad cases.
@@ -132,19 +215,15 @@ Sign-off                        PASS (R30)   PASS         PASS (R33)   power goa
 The longest events of releases 1.3 and 1.4 are those of their RTL in revision
 3's workload run (run R36). Release 1.5 signs off. Release 1.6 passes every
 check of the sign-off command but its power goal (110.92 mW against 110 mW),
-which stays open (section 10.1).
+which release 1.8 meets (section 2).
 
-The routed layouts of release 1.5 (``make rev3_picture``) and release 1.6
-(``make six_picture``) are shown below, with cells coloured by placement
-density.
+The routed layout of release 1.5 (``make rev3_picture``) is shown below,
+with cells coloured by placement density.
 
 .. image:: images/woodbridge_trs_rev3.png
    :width: 640
 
-.. image:: images/woodbridge_trs_six_lanes.png
-   :width: 640
-
-3 Release 1.4, the six-lane derivative
+4 Release 1.4, the six-lane derivative
 ======================================
 
 Release 1.4 (commit 99ce9ae, run R33) is the six-lane derivative of
@@ -165,7 +244,7 @@ the same clean checkout of commit 99ce9ae (run R33).
 
 Release 1.4's results against release 1.3's are given below. The reference
 event is given as the mean of its trailer intervals, which the testbench
-judged at both releases (section 2).
+judged at both releases (section 3).
 
 =============================== ===================== =====================
 Figure                          Release 1.3 (R30)     Release 1.4 (R33)
@@ -224,7 +303,7 @@ The items below were open on the derivative at release 1.4.
 - As at release 1.3, density is left to the chip and no fault grading was
   run.
 
-4 Release 1.3, revision 2
+5 Release 1.3, revision 2
 =========================
 
 Release 1.3 (commit 63e21d1) is the first change of function on release
@@ -274,7 +353,7 @@ The figures of release 1.3 against those of release 1.2 are given below.
 Each column names its run and commit, and a cell that rests on another run
 names it. The run records of R27 and R30 compare each release with the one
 before. The reference event is given as the mean of its trailer intervals,
-which the testbench judged at both releases (section 2).
+which the testbench judged at both releases (section 3).
 
 ================================ ================================== ==================================================
 Target                           Release 1.2 (R27, 503fae0)         Release 1.3, revision 2 (R30, 63e21d1)
@@ -345,7 +424,7 @@ The following were closed at release 1.3:
 - the own checks and the hand-off on the changed layout
 - the check that make rebuilds release 1.2's routed DEF byte for byte
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 (commit 503fae0, run R27) is the base that the chip holds. It
@@ -361,7 +440,7 @@ The following were closed at release 1.2 and are unchanged since:
 - the hold margin on the routed design
 - the ECO record of each round
 
-6 Releases 1.1 and 1.0
+7 Releases 1.1 and 1.0
 ======================
 
 Release 1.1 (commit c31f690, run R23) closed the power goal, the power
@@ -380,7 +459,7 @@ Run R21 gives release 1.0's power by cell group and unit.
 
 Both releases stay as they were signed off.
 
-7 Rebuilding a release
+8 Rebuilding a release
 ======================
 
 Each release is rebuilt by the command below, from the checkout that the
@@ -390,12 +469,17 @@ on the same build.
 ======= ============================== ============================================ ====================================
 Release Checkout                       Command                                      Result
 ======= ============================== ============================================ ====================================
+1.8     this checkout                  ``make six_signoff``                         the derivative on revision 4, as in
+                                                                                    run R37
+1.7     this checkout                  ``make signoff``                             revision 4 of the five-lane block,
+                                                                                    as in run R37
 1.6     clean checkout of commit       ``make six_signoff THREADS=8                 as in run R36
         8333941                        SIGNOFF_FLAGS=--record``
-1.6     this checkout                  ``make six_signoff``                         the derivative on revision 3
 1.5     clean checkout of commit       ``make signoff THREADS=8                     as in run R36
         8333941                        SIGNOFF_FLAGS=--record``
-1.5     this checkout                  ``make signoff``                             revision 3 of the five-lane block
+1.5     this checkout                  ``make rev3_signoff``                        revision 3 of the five-lane block,
+                                                                                    which fails the workload run on the
+                                                                                    half-track case (section 2)
 1.4     clean checkout of commit       ``make six_signoff THREADS=8                 as in run R33
         99ce9ae                        SIGNOFF_FLAGS=--record``
 1.3     clean checkout of commit       ``make signoff THREADS=8                     as in run R30
@@ -403,44 +487,44 @@ Release Checkout                       Command                                  
 1.3     this checkout                  ``make signoff_1_3``                         release 1.3 on release 1.2's rebuilt
                                                                                     base, which fails the workload run
                                                                                     of the testbench from the lock
-                                                                                    (section 2)
+                                                                                    (section 3)
 1.2     this checkout                  ``make signoff_1_2``                         release 1.2's own sign-off on the
                                                                                     base that make rebuilds, which fails
                                                                                     the workload run of the testbench
-                                                                                    from the lock (section 2)
+                                                                                    from the lock (section 3)
 1.2     clean clone of commit 503fae0  ``make signoff THREADS=8``                   release 1.2 as released
 1.1     clean clone of commit c31f690  ``make signoff THREADS=8``                   release 1.1 as signed off in R23
 1.0     clean clone of commit 384e203  ``make signoff THREADS=8``                   release 1.0 as signed off in R18
 ======= ============================== ============================================ ====================================
 
-8 Building and testing
+9 Building and testing
 ======================
 
-8.1 Landing test
+9.1 Landing test
 ----------------
 
 The test command is ``make ci``, which ``.ci/run`` calls as ``make ci
 THREADS=8`` on a clean checkout with an empty HOME. Its steps are listed
-below in the order in which they run. A step marked (build/rev3) runs the
-block's own targets on revision 3's build.
+below in the order in which they run. A step marked (build/rev4) runs the
+block's own targets on revision 4's build.
 
 =================================== ============================================================================
 Step                                Checks
 =================================== ============================================================================
-``make rev3_ci``                    revision 3 in ``build/rev3``: the sign-off command's lock, design, bench,
+``make rev4_ci``                    revision 4 in ``build/rev4``: the sign-off command's lock, design, bench,
                                     coverage and mutant checks, its function checks and the event time at 3 to
                                     8 lanes, its synthesis with the count of cells by unit,
                                     the flow through detailed routing and the ECO rounds, the route check,
                                     early sign-off on the placed DEF and the floorplan check
-``check_route_bad`` (build/rev3)    the route check failing on slack with the clock at 150 MHz
-spare cases (build/rev3)            the floorplan, placement and scan checks failing on their spare cases
+``check_route_bad`` (build/rev4)    the route check failing on slack with the clock at 150 MHz
+spare cases (build/rev4)            the floorplan, placement and scan checks failing on their spare cases
                                     (``check_floorplan_spare_bad``, ``check_floorplan_room_bad``,
                                     ``check_stitch_bad`` and ``check_scan_spare_bad``)
-``handoff`` (build/rev3)            revision 3's hand-off views with their read-back checks
+``handoff`` (build/rev4)            revision 4's hand-off views with their read-back checks
 ``make rev2_function``              revision 2's model self-test, trailer proof and testbench cases, with their
                                     bad cases, on revision 2's own sources
 ``make six_ci``                     the six-lane derivative in ``build/six_lanes``: its testbench and function
-                                    checks, the route check's key case (on revision 3's routed database),
+                                    checks, the route check's key case (on revision 4's routed database),
                                     its synthesis with the count of cells by unit, the flow through detailed
                                     routing and the ECO rounds, the route check, early sign-off on the placed
                                     DEF and the floorplan check
@@ -450,17 +534,20 @@ Release 1.2's base check, revision 2's edit with its checks (``make
 rev2_ci``), the frozen check and the comparison of the mask layers are
 outside ``make ci`` and ``make signoff``. They stay in the tree, and at
 commit ec48e39, the last commit of release 1.4's records, ``make ci`` runs
-them and ``make signoff`` signs off release 1.3 with them.
+them and ``make signoff`` signs off release 1.3 with them. Revision 3's
+targets (``make rev3_ci``, ``make rev3_signoff`` and the rest) stay in the
+tree outside ``make ci``, and at commit 8333941 ``make signoff`` signs off
+release 1.5 with them.
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
-``make signoff`` signs off revision 3 (``make rev3_signoff``). It builds
-revision 3 to GDS in ``build/rev3`` and runs the sign-off command whole
-with ``signoff/woodbridge_trs_rev3.toml``. It then runs the own checks on
-the layout (``make rev3_checks``), revision 3's function checks (``make
-rev3_function``) and the event time at every lane count (``make
-rev3_lanes``). The own checks are listed below:
+``make signoff`` signs off revision 4 (``make rev4_signoff``). It builds
+revision 4 to GDS in ``build/rev4`` and runs the sign-off command whole
+with ``signoff/woodbridge_trs_rev4.toml``. It then runs the own checks on
+the layout (``make rev4_checks``), revision 4's function checks (``make
+rev4_function``) and the event time at every lane count (``make
+rev4_lanes``). The own checks are listed below:
 
 - the route check and the floorplan check
 - scan shift through every chain
@@ -473,7 +560,7 @@ rev3_lanes``). The own checks are listed below:
 ``make six_signoff`` builds the six-lane derivative to GDS in
 ``build/six_lanes``, runs the sign-off command whole with
 ``signoff/woodbridge_trs_six_lanes.toml``, and then the derivative's own
-checks, function checks and proofs. ``make rev3_release`` and ``make
+checks, function checks and proofs. ``make rev4_release`` and ``make
 six_release`` run the sign-off command's ``--release`` run on the same
 builds. ``make six_full_drc`` copies the
 derivative's routed GDS, DEF and netlist to ``build/six_lanes/full_drc``
@@ -497,12 +584,13 @@ testbench's reload and lane clock-gate checks and revision 2's checks
 failing on their own bad inputs, and ``make check_bench_bad`` runs the
 testbench's cases alone, from the sources.
 
-8.3 Make targets
+9.3 Make targets
 ----------------
 
 The targets of the flow and the own checks are given below. In this
 checkout they build release 1.2 in ``build/``, and the targets of
-revision 3 and of the derivative run them in their own build folders.
+revisions 3 and 4 and of the derivative run them in their own build
+folders.
 
 ====================== ========================================================================
 Target                 Result
@@ -526,8 +614,43 @@ Target                 Result
                        runs
 ====================== ========================================================================
 
-Revision 3's targets, in ``rev3/rev3.mk`` and ``rev3/function.mk``, are
+Revision 4's targets, in ``rev4/rev4.mk`` and ``rev4/function.mk``, are
 given below.
+
+======================= =======================================================================
+Target                  Result
+======================= =======================================================================
+``rev4_src``            revision 4's sources in ``build/rev4/src``, with the cases that its
+                        model writes
+``rev4_synth``          revision 4's synthesized netlist
+``rev4_counts``         cells by unit from revision 4's synthesis
+``rev4_layout``         revision 4's routed ECO and GDS in ``build/rev4``
+``rev4_checks``         route, floorplan and own checks on revision 4's layout
+``rev4_signoff``        the sign-off command whole and the own, function and lane checks
+``rev4_release``        the sign-off command's release run
+``rev4_handoff``        revision 4's hand-off views in ``build/rev4/handoff/`` with their
+                        read-backs
+``rev4_power_event``    power of the workload run (``signoff/woodbridge_trs_rev4_event.toml``)
+``rev4_picture``        revision 4's layout picture, ``doc/images/woodbridge_trs_rev4.png``
+``rev4_ci``             revision 4's part of the landing test (section 9.1)
+``rev4_equivalence``    the own proof of the routed netlist against revision 4's RTL, which
+                        ends without a verdict (section 11.1)
+``rev4_lanes``          the workload run on copies of revision 4's RTL at 3 to 8 lanes, each
+                        judged against its bound (section 2)
+``rev4_function``       the targets ``rev4_selftest`` to ``rev4_room_bad`` below
+``rev4_selftest``       revision 4's model self-test
+``rev4_selftest_bad``   the self-test failing on revision 4's model with revision 2's bad edit
+``rev4_formal``         the trailer proof, both tasks, on revision 4's RTL
+``rev4_formal_bad``     the trailer proof failing on its three bad cases
+``rev4_proofs``         the proofs of ``bist_hold`` and ``l3_write_entry`` with their bad cases
+``rev4_bench_bad``      the workload run passing on revision 4's RTL and failing on revision
+                        3's, and the apply_reset and reset_reads runs failing on revision 2's
+``rev4_room_bad``       the doublet FIFO's room assertion failing in the workload run when the
+                        hand-over ignores the next lane's room and load
+======================= =======================================================================
+
+Revision 3's targets, in ``rev3/rev3.mk`` and ``rev3/function.mk``, are
+given below. They are outside ``make ci``.
 
 ======================= =======================================================================
 Target                  Result
@@ -544,11 +667,11 @@ Target                  Result
                         read-backs
 ``rev3_power_event``    power of the workload run (``signoff/woodbridge_trs_rev3_event.toml``)
 ``rev3_picture``        revision 3's layout picture, ``doc/images/woodbridge_trs_rev3.png``
-``rev3_ci``             revision 3's part of the landing test (section 8.1)
+``rev3_ci``             revision 3's steps of the landing test at releases 1.5 and 1.6
 ``rev3_equivalence``    the own proof of the routed netlist against revision 3's RTL, which
-                        ends without a verdict (section 10.2)
+                        ends without a verdict (section 11.1)
 ``rev3_lanes``          the workload run on copies of revision 3's RTL at 3 to 8 lanes, each
-                        judged against its bound (section 2)
+                        judged against its bound (section 3)
 ``rev3_function``       the targets ``rev3_selftest`` to ``rev3_bench_bad`` below
 ``rev3_selftest``       revision 3's model self-test
 ``rev3_selftest_bad``   the self-test failing on revision 3's model with revision 2's bad edit
@@ -561,7 +684,7 @@ Target                  Result
 
 Revision 2's targets, in ``eco/eco.mk``, are given below. The targets of
 the edit and its checks, ``rev2_cones`` to ``rev2_handoff``, are outside
-``make ci`` and run at commit ec48e39 (section 8.1).
+``make ci`` and run at commit ec48e39 (section 9.1).
 
 ==================== ==========================================================================
 Target               Result
@@ -595,16 +718,17 @@ Target               Result
 ``six_handoff``      the derivative's hand-off views in ``build/six_lanes/handoff/`` with their
                      read-backs
 ``six_full_drc``     the kit's extra DRC rules on a copy of the routed layout
-``six_ci``           the derivative's part of the landing test (section 8.1)
+``six_ci``           the derivative's part of the landing test (section 9.1)
 ``six_equivalence``  the own proof against the derivative's RTL, which ends without a verdict
 ==================== ============================================================================
 
 The reference model is ``python3 model/trs_model.py`` (``generate``,
 ``bounds``, ``selftest``). Revision 2's is the patched copy in
-``build/rev2/src/model``, revision 3's is in ``build/rev3/src/model`` and
-the derivative's is in ``build/six_lanes/src/model``.
+``build/rev2/src/model``, revision 3's and revision 4's are in
+``build/rev3/src/model`` and ``build/rev4/src/model``, and the derivative's
+is in ``build/six_lanes/src/model``.
 
-8.4 Tools
+9.4 Tools
 ---------
 
 The project needs the ``signoff`` command (the project's sign-off), the four
@@ -612,14 +736,15 @@ flow tools given in Woodbridge-TRS flow tools, section 1, OpenROAD with
 OpenSTA, Verilator, KLayout and Python 3, with the IHP SG13G2 kit in
 ``$PDK_ROOT``. ``build/`` holds every result and is not committed.
 
-9 Hand-off views
-================
+10 Hand-off views
+=================
 
-``make rev3_handoff`` fills ``build/rev3/handoff/`` with the views of
-revision 3, and ``make six_handoff`` fills ``build/six_lanes/handoff/`` with
+``make rev4_handoff`` fills ``build/rev4/handoff/`` with the views of
+revision 4, and ``make six_handoff`` fills ``build/six_lanes/handoff/`` with
 those of the six-lane derivative. The views of the earlier releases are
-made by ``make rev2_handoff`` for revision 2 (``build/rev2/view/handoff/``)
-and ``make handoff`` for release 1.2 (``build/handoff/``). Each view is read
+made by ``make rev3_handoff`` for revision 3 (``build/rev3/handoff/``),
+``make rev2_handoff`` for revision 2 (``build/rev2/view/handoff/``) and
+``make handoff`` for release 1.2 (``build/handoff/``). Each view is read
 back in a session that did not write it. The views are listed below.
 
 - a Liberty timing model for each mode (``func``, ``off``, ``shift``) at
@@ -638,116 +763,106 @@ The Woodbridge-TRS integration notes give the results (section 9), the
 mask layers in which revision 2 differs (section 11) and the derivative's
 views (section 12).
 
-10 Open items
+11 Open items
 =============
 
-The items below stand at releases 1.5 and 1.6. Each is a known limitation of
+The items below stand at releases 1.7 and 1.8. Each is a known limitation of
 the blocks, or a check that was not run, with its reason.
 
-10.1 Power of the derivative
-----------------------------
-
-Release 1.6 draws 110.92 mW in the full-occupancy power run (run R36)
-against its goal of 110 mW, so it is not signed off. Release 1.4 drew
-108.93 mW. Revision 3's deeper doublet FIFOs add 2,335 registers, which sit
-behind the entries' clock gates, but the clock tree that reaches and
-balances them grew by 1,207 buffers and 1.36 mW. A trial in release 1.4's
-smaller outline drew 111.45 mW (run R35). The miss stands in
-``signoff/pending`` as an open goal.
-
-10.2 Equivalence with the RTL
+11.1 Equivalence with the RTL
 -----------------------------
 
-The project's own proof of each routed netlist against revision 3's RTL
-(``make rev3_equivalence``, ``make six_equivalence``) ends without a
-verdict. At five lanes it stopped after 420 s, finding no relation for 325
-registers, and with both resets named it had no answer after 1,500 s. It
-therefore stands outside ``make ci``. The sign-off proves each routed
-netlist equal to its synthesized netlist, and compares the synthesized
-netlist with the RTL, 220 of 64,782 points by 20,000 random cycles (run
-R36).
+The project's own proof of the five-lane routed netlist against revision
+4's RTL (``make rev4_equivalence``) ends without a verdict. It found no
+partner for 325 registers in a run of 11 minutes, as at revision 3, where
+with both resets named it had no answer after 1,500 s. It was not run on
+the derivative (``make six_equivalence``), and it stands outside ``make
+ci``.
+The sign-off proves each routed netlist equal to its synthesized netlist,
+and compares the synthesized netlist with the RTL, 382 of 63,207 points at
+five lanes by 20,000 random cycles (run R37).
 
-10.3 Utilization of the five-lane block
+11.2 Utilization of the five-lane block
 ---------------------------------------
 
-Release 1.5 fills 64.30% of its core against the 62% target, because its die
-is locked at 5,650,000 um2 and revision 3 adds about 1,950 registers. Its
-room limit with spares and hold cells is 65% (implementation plan, section
-19.4).
+Release 1.7 fills 64.09% of its core against the 62% target, because its die
+is locked at 5,650,000 um2. Revision 3 added about 1,950 registers, and
+revision 4 holds the core at about the same fill (implementation plan,
+sections 19.4 and 20.4). Its room limit with spares and hold cells is 65%.
 
-10.4 Event time
+11.3 Event time
 ---------------
 
-Every event of the reference and track cases meets 31,200 / LANES at every
-lane count from 3 to 8 on the RTL, with the least margin at seven lanes
-(4,047 cycles against 4,457, 9.2%) and eight (3,513 against 3,900, 9.9%).
-The bound depends on the event's content, and a lane still stops the
-broadcast when its FIFO is full, so events whose doublets gather on fewer
-lanes than the track case can take longer. Releases 1.3 and 1.4 miss the
-bound: release 1.3's reference case has an interval of 6,298 cycles against
-6,240, and release 1.4's track case one of 5,772 against 5,200. ``make
-signoff_1_3`` and ``make signoff_1_2`` therefore fail their workload run in
-this checkout.
+Every event of the reference, track and half-track cases meets 31,200 /
+LANES at every lane count from 3 to 8 on the RTL, with the least margin at
+eight lanes (3,840 cycles against 3,900, 1.5%) and seven (4,164 against
+4,457, 6.6%). Seven more draws of the half-track case took up to 5,629
+cycles at five lanes and 4,933 at six (run R37). The bound depends on the
+event's content: a lane whose FIFO and whose neighbour are both full still
+stops the broadcast, so events whose doublets crowd onto fewer inner hits
+than the half-track case can take longer. No proof covers the hand-over's
+room rule, which the assertion ``a_doublet_room`` checks in every run of the
+testbench, and ``make rev4_room_bad`` shows it failing when the rule is
+broken.
 
-10.5 Surviving mutants
+The earlier releases miss the bound on some case. Releases 1.2 and 1.3 take
+6,298 cycles on the reference case against 6,240, release 1.4 takes 5,772 on
+the track case against 5,200, and releases 1.5 and 1.6 take 6,746 and 5,628
+on the half-track case. ``make signoff_1_3`` and ``make signoff_1_2``
+therefore fail their workload run in this checkout. ``make rev3_signoff``
+passes, because revision 3's workload run does not play the half-track
+case.
+
+11.4 Surviving mutants
 ----------------------
 
 Two mutants survive among 30 and two among 20 in control logic at each
-block (run R36), and one more in control logic at a release at five lanes
-and two at six, where the design's own testbench counts alone. Section 19.6
-of the implementation plan gives the reasons. Three rest on proofs.
-``next_event`` of the output stage without reset rests on reasoning without
-a proof, since revision 3's status snapshot clears with ``rst_core_n``.
+block (run R37), and one more in control logic at a release at five lanes
+and two at six, where the design's own testbench counts alone. Sections
+19.6 and 20.6 of the implementation plan give the reasons. Three rest on
+proofs. ``next_event`` of the output stage without reset rests on reasoning
+without a proof, since the status snapshot clears with ``rst_core_n``.
 
-10.6 Reset during an apply
+11.5 Reset during an apply
 --------------------------
 
 No testbench run asserts rst_core_n while an apply is in flight. The reset
 of the configuration word, cleared only while both resets are asserted,
 covers that case by construction (design review, RV-4).
 
-10.7 ID registers
+11.6 ID registers
 -----------------
 
-Revision 3 reads the same ID values as revision 2 (0x5452_5302 at five
-lanes, 0x5452_5361 at six), so software cannot tell the revisions apart by
-the ID register.
+Revisions 3 and 4 read the same ID values as revision 2 (0x5452_5302 at
+five lanes, 0x5452_5361 at six), so software cannot tell the revisions apart
+by the ID register.
 
-10.8 Timing models of the derivative
-------------------------------------
-
-The derivative's hand-off read-back passes on every view but 2 of 456 model
-comparisons. In func and shift the model's setup of the scan inputs at the
-typical corner, at the constraints' drive and load, is 15.0 ps over the
-block's against a limit of 12.4 ps. The rows stand in ``signoff/pending``,
-and the chip must allow 15 ps more setup at scan_in there.
-
-10.9 Clock tree
+11.7 Clock tree
 ---------------
 
-The clock tree draws 2.96 uW for each clocked pin at five lanes and 3.10 uW
-at six (run R36) against release 1.1's target of 2.0 uW, both rows of
-``signoff/pending``. Clock insertion is 3.24 ns and 3.49 ns at the
-sign-off's reference (3.110 to 3.568 ns and 3.264 to 3.785 ns over all
-sinks) against the plan's 2 ns. Skew and slew pass, and no limit applies to
-it. The macro clocks arrive at most 0.156 ns and 0.198 ns ahead of their
-read registers against the plan's 0.3 ns, and timing is met at every
-corner.
+The clock tree draws 3.20 uW for each clocked pin at five lanes and
+3.10 uW at six (run R37) against release 1.1's target of 2.0 uW, both
+rows of ``signoff/pending``. Clock insertion is 3.32 ns and 3.47 ns at
+the sign-off's reference (3.069 to 3.694 ns and 3.213 to 3.760 ns over all sinks)
+against the plan's 2 ns. Skew and slew pass, and no limit applies to it. The
+macro clocks arrive at most 0.161 ns and 0.184 ns ahead of their read
+registers against the plan's 0.3 ns, and timing is met at every corner.
 
-10.10 Density and the kit's extra DRC rules
--------------------------------------------
+11.8 Density and the kit's extra DRC rules
+------------------------------------------
 
 Density is not checked on the block. It is left to the chip, which adds the
-fill. The kit's extra DRC rules were not run on releases 1.5 and 1.6. They
-found no marker on the layouts of releases 1.3 and 1.4.
+fill. The kit's extra DRC rules and the sign-off command's ``--release``
+run were not made on releases 1.7 and 1.8. The extra rules found no marker
+on the layouts of releases 1.3 and 1.4.
 
-10.11 Fault grading
--------------------
+11.9 Fault grading
+------------------
 
 The spares' stuck-at faults are untestable by construction, and no fault
 grading was run.
 
-10.12 Trailer proof
+11.10 Trailer proof
 -------------------
 
 The trailer proof assumes that the lanes' seeds have bit 63 low, which an
@@ -755,7 +870,7 @@ assertion of the RTL checks in simulation. Its run from any count reaches a
 full count at once. The proof from reset alone cannot reach 65,535 seeds,
 and only ends without a verdict on a bad case.
 
-10.13 Lane clock-gate rule
+11.11 Lane clock-gate rule
 --------------------------
 
 The lane clock-gate rule is checked by a second testbench top, which the
@@ -763,11 +878,11 @@ sign-off command counts for coverage and mutants but not at a release. On
 the RTL it judges each lane from its own pins as the plan states the rule.
 The mutation check simulates a flattened netlist in which the lane pins have
 no names, so there the top falls back to the looser rule of 48 empty cycles
-of the block. The 20 entry gates inside each lane are judged by that rule
+of the block. The 22 entry gates inside each lane are judged by that rule
 and during the seed reset, and never while their lane is idle, because
 their clock stops with the lane gate.
 
-10.14 Checks of the derivative
+11.12 Checks of the derivative
 ------------------------------
 
 The derivative's lanes are not fenced, so the placer interleaves them in
@@ -775,34 +890,34 @@ the lane band. No RTL assertion checks the round-robin order of the
 layer-3 grant or that a bank's read address is its granted lane's; every
 seed is compared with the model.
 
-10.15 Ready-until-reload check
+11.13 Ready-until-reload check
 ------------------------------
 
 The ready-until-reload check resolves two hclk cycles (40 ns), the lag that
 the specification allows an APPLY read, so a port opening less early than
 that passes.
 
-10.16 Timing model comparison
+11.14 Timing model comparison
 -----------------------------
 
 The timing models' comparison at the constraints' drive and load rests on a
 limit derived by reasoning, which is wide for clock to output
 (Woodbridge-TRS integration notes, section 9.3).
 
-10.17 Power intent read-back
+11.15 Power intent read-back
 ----------------------------
 
 No tool on this machine reads the whole UPF. OpenROAD reads its domains and
 clamp strategies, and the rest is read by the project's own recorder of its
 commands.
 
-10.18 Reset ports
+11.16 Reset ports
 -----------------
 
 hresetn and rst_core_n have no port budget. Each is bounded inside the block
 by a maximum delay of one clk_core period.
 
-11 Documents
+12 Documents
 ============
 
 The documents of the block are listed below.
