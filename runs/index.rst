@@ -50,6 +50,7 @@ R33  99ce9ae    sign-off  +0.110    0.00      +0.100 n/a       0     92,529     
 R34  99ce9ae    DRC       n/a       n/a       n/a    n/a       0     92,529      extra DRC rules, six lanes     
 R35  8333941    eco       +0.489    n/a       +0.084 n/a       0     88,484      revision 3 trials and outlines 
 R36  8333941    sign-off  +0.500    0.00      +0.102 n/a       0     88,468      releases 1.5 and 1.6 sign-off  
+R37  e1eaa8f    sign-off  +0.296    0.00      +0.102 n/a       0     88,673      revision 4, releases 1.7, 1.8  
 ==== ========== ========= ========= ========= ====== ========= ===== =========== ================================
 
 R1 is at six lanes, on the working copy before commit 5534d65 with LANES = 6,
@@ -119,4 +120,11 @@ fresh clone of commit 8333941, and the own and function checks and the
 hand-off on the same builds at commit 2746406, and ``.ci/run`` on a fresh
 clone of commit 99728f1, which passed in 3,689 s. Its row gives the five-lane
 block; the six-lane derivative's setup is +0.391 ns, hold +0.102 ns, and
-synthesis 97,703 cells.
+synthesis 97,703 cells. R37 holds the event-time trials of revision 3's RTL and of
+the lane changes in the simulator, a first layout of revision 4 with 16
+doublet entries, and releases 1.7 and 1.8: ``make signoff`` and ``make
+six_signoff`` in the working checkout at commit e1eaa8f, with the hand-off,
+the workload runs' power and the pictures on the same builds, and
+``.ci/run`` on a fresh clone of commit 98f3957, which passed in 4,153 s. Its row gives the five-lane block; the six-lane derivative's
+setup is +0.135 ns, hold +0.101 ns, and synthesis
+99,441 cells.
