@@ -150,6 +150,23 @@ alike (18 chains of up to 1,368 flops, 2,107 shift cycles; own clock check
 inverters), and so did its function checks and proofs with their bad
 cases.
 
+Lines of the five-lane run's report, with the derivative's differing
+notes after them:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 2556 s
+   PASS  ir           3 of 3 items passed, 3244 s
+   PASS  mutants      2 of 2 items passed, 3608 s
+         note: all: 93.3% by the design's own bench alone, which is what binds at a release
+         note: control: 85.0% by the design's own bench alone, which is what binds at a release
+         note: not a full proof: 382 of 63207 compare points rest on 20000 random cycles
+   PASS  goals        4 of 4 items passed, 0 s
+   (six lanes) note: control: 80.0% by the design's own bench alone
+   (six lanes) note: not a full proof: 450 of 70572 compare points rest on 20000 random cycles
+   (six lanes, first run) FAIL  goals  4 of 5 items passed
+         fail pending/power_mw: nothing fails under the pending row woodbridge_trs_six_lanes:goals:power_mw: remove the row
+
 5 Power
 =======
 
