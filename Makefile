@@ -496,6 +496,7 @@ include checks/checks.mk
 include eco/eco.mk
 include rev3/rev3.mk
 include rev4/rev4.mk
+include rev5/rev5.mk
 include six_lanes/six_lanes.mk
 
 # ------------------------------------------------------------------ formal proofs
@@ -602,18 +603,19 @@ bad_cases: check_bench_bad
 
 # ------------------------------------------------------------------ sign-off of the routed design
 
-# make signoff builds revision 4 of the five-lane block to GDS, runs the
+# make signoff builds revision 5 of the five-lane block to GDS, runs the
 # sign-off command whole on it and then the project's own checks on the
-# same layout (rev4/rev4.mk); make six_signoff does the same for the
-# six-lane derivative. rev3_signoff, signoff_1_3 and signoff_1_2 sign off
-# the earlier releases: revision 3 (release 1.5), revision 2 on release
-# 1.2's routed database, and release 1.2 itself. SIGNOFF_FLAGS=--record
+# same layout (rev5/rev5.mk); make six_signoff does the same for the
+# six-lane derivative. rev4_signoff, rev3_signoff, signoff_1_3 and
+# signoff_1_2 sign off the earlier five-lane releases: revision 4 (release
+# 1.7), revision 3 (release 1.5), revision 2 on release 1.2's routed
+# database, and release 1.2 itself. SIGNOFF_FLAGS=--record
 # writes runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff_1_3 signoff_1_2
 signoff:
-	$(MAKE) rev4_signoff
+	$(MAKE) rev5_signoff
 
 signoff_1_3:
 	$(MAKE) eco LAST_STAGE=eco
@@ -630,18 +632,18 @@ signoff_1_2:
 
 # ------------------------------------------------------------------ continuous integration
 
-# The landing test, for both delivered blocks: revision 4's bench with
+# The landing test, for both delivered blocks: revision 5's bench with
 # coverage and mutants, its function checks and the event time at every
 # lane count, synthesis, the flow at full size through detailed routing and
 # the ECO rounds, the route check, early sign-off on the placed DEF, the
 # floorplan targets and the hand-off views with their read-backs, with the
 # own checks' bad cases; then the six-lane derivative in its own build
-# folder. The own equivalence with the RTL runs alone (rev4/rev4.mk).
+# folder. The own equivalence with the RTL runs alone (rev5/rev5.mk).
 ci:
-	$(MAKE) rev4_ci
-	$(REV4_MAKE) check_route_bad
-	$(REV4_MAKE) check_floorplan_spare_bad check_floorplan_room_bad check_stitch_bad check_scan_spare_bad
-	$(REV4_MAKE) handoff
+	$(MAKE) rev5_ci
+	$(REV5_MAKE) check_route_bad
+	$(REV5_MAKE) check_floorplan_spare_bad check_floorplan_room_bad check_stitch_bad check_scan_spare_bad
+	$(REV5_MAKE) handoff
 	$(MAKE) rev2_function
 	$(MAKE) six_ci
 

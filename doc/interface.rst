@@ -23,13 +23,13 @@ event order and in window order. This document gives everything that is seen
 at the ports and registers. The unit structure, floorplan and budgets are in
 the Woodbridge-TRS implementation plan.
 
-This document describes revision 4 of the block (release 1.7), whose ID
-register reads 0x5452_5302 as revisions 2 and 3 do. Revisions 1 to 3
-(releases 1.0 to 1.5) have the same ports, timing and formats but for the
-points listed in section 11. The six-lane derivative (release 1.8) has
-revision 4's function with six lanes in place of five, and its ID register
+This document describes revision 5 of the block (release 1.9), whose ID
+register reads 0x5452_5302 as revisions 2 to 4 do. Revisions 1 to 4
+(releases 1.0 to 1.8) have the same ports, timing and formats but for the
+points listed in section 11. The six-lane derivative (release 1.10) has
+revision 5's function with six lanes in place of five, and its ID register
 reads 0x5452_5361. Everything in this document applies to both, but for the
-points listed in section 11.5.
+points listed in section 11.6.
 
 2 Ports
 =======
@@ -322,9 +322,10 @@ every event must take at most 31,200 / LANES cycles: 6,240 at five lanes and
 pass the doublet cuts one in eight, each predicted window holds about one
 layer-3 hit, and the layer-3 bins that a predicted window overlaps hold about
 six hits, so that a window gives about 64 seeds and 380 layer-3 reads. The
-test cases ``tracks`` and ``half_tracks`` hold events of the same statistics
-whose doublets come from tracks: four on every inner hit in ``tracks``, and
-eight on half the inner hits in ``half_tracks``. They are held to the same
+test cases ``tracks``, ``half_tracks`` and ``quarter_tracks`` hold events of
+the same statistics whose doublets come from tracks: four on every inner hit
+in ``tracks``, eight on half the inner hits in ``half_tracks``, and sixteen
+on a quarter of them in ``quarter_tracks``. They are held to the same
 bound. The hit port takes one beat a cycle while the block has room, the window port one word a
 cycle while fewer than four words wait for the sequencer, and the seed port
 delivers one word a cycle while seed_ready is high.
@@ -575,7 +576,29 @@ or clamp a chain. scan_out is low while scan_mode is low.
 11 Revisions
 ============
 
-11.1 Revision 4
+11.1 Revision 5
+---------------
+
+Revision 5 (release 1.9) mends a fault of revision 4 and is laid out anew.
+Its ports, pin order, timing budgets, formats and register map are those of
+revision 4, and its ID register reads the same value. The table below lists
+what revision 4 does differently, as the longest trailer intervals of the
+testbench's workload run at five lanes.
+
+=================================== =================================== ===============================
+Item                                Revision 4                          Revision 5
+=================================== =================================== ===============================
+Event time of the quarter-track     up to 6,736 cycles, above the       5,422 cycles at most
+case (section 4.5)                  bound of 6,240
+Event time of the half-track case   5,499 cycles at most                5,233 cycles at most
+Event time of the reference case    5,173 cycles at most                5,174 cycles at most
+Event time of the track case        5,171 cycles at most                5,164 cycles at most
+=================================== =================================== ===============================
+
+Revision 5 meets the bound of section 4.5 on all four cases at every lane
+count from 3 to 8.
+
+11.2 Revision 4
 ---------------
 
 Revision 4 (release 1.7) mends a fault of revision 3 and is laid out anew.
@@ -596,7 +619,7 @@ Event time of the track case        5,424 cycles at most                5,171 cy
 Revision 4 meets the bound of section 4.5 on all three cases at every lane
 count from 3 to 8.
 
-11.2 Revision 3
+11.3 Revision 3
 ---------------
 
 Revision 3 (release 1.5) mends three faults of revision 2 and is laid out
@@ -621,7 +644,7 @@ come from tracks, so that the doublets of one inner hit reach its lane
 together. The figures are the longest trailer intervals of the testbench's
 workload run at five lanes.
 
-11.3 Revision 2
+11.4 Revision 2
 ---------------
 
 Revision 2 (release 1.3) is a change of function in the metal layers of
@@ -630,7 +653,7 @@ reads 0x5452_5302 in the ID register. Nothing else changes at the ports or
 registers: the pins and their timing budgets, the seeds, the trailer's other
 fields and every other register are those of revision 1.
 
-11.4 What reads differently in revision 1
+11.5 What reads differently in revision 1
 -----------------------------------------
 
 Revision 1 comprises releases 1.0, 1.1 and 1.2.
@@ -651,24 +674,25 @@ revisions reads the ID register to know whether bit 61 carries the truncated
 bit, or takes a trailer with bit 61 set as truncated, since revision 1 never
 sets it.
 
-11.5 Six-lane derivative
+11.6 Six-lane derivative
 ------------------------
 
-The six-lane derivative (release 1.8) is a block of its own for a chip that
-runs at a higher event rate. It has revision 4's function and six doublet
+The six-lane derivative (release 1.10) is a block of its own for a chip that
+runs at a higher event rate. It has revision 5's function and six doublet
 lanes, and it is laid out in its own outline. Its pins, their order on the
 south edge and their timing budgets, the clocks, modes, formats and
-registers are those of revision 4, and the items below read differently.
+registers are those of revision 5, and the items below read differently.
 
 =============================== ========================== ==========================
-Item                            Revision 4                 Six-lane derivative
+Item                            Revision 5                 Six-lane derivative
 =============================== ========================== ==========================
 ID register [31:0]              0x5452_5302                0x5452_5361
 Doublet lanes                   5                          6
 Reference event, bound          6,240 cycles               5,200 cycles
-Reference case, longest event   5,173 cycles               3,894 cycles
-Track case, longest event       5,171 cycles               4,074 cycles
-Half-track case, longest event  5,499 cycles               4,561 cycles
+Reference case, longest event   5,174 cycles               3,901 cycles
+Track case, longest event       5,164 cycles               3,958 cycles
+Half-track case, longest event  5,233 cycles               4,090 cycles
+Quarter-track, longest event    5,422 cycles               4,402 cycles
 =============================== ========================== ==========================
 
 The bound is 31,200 / LANES cycles (section 4.5), and each measured figure

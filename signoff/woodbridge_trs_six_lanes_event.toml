@@ -4,8 +4,8 @@
 
 # Run with --only power on a routed build. The bench's workload run prints
 # no time window, so the activity covers the whole run: reset, configuration,
-# the four reference events and the six events of each of the track and
-# half-track cases.
+# the four reference events and the six events of each of the track,
+# half-track and quarter-track cases.
 include = "signoff/woodbridge_trs_six_lanes.limits.toml"
 name    = "woodbridge_trs_six_lanes_event"
 design  = "six_lanes/design.json"
@@ -36,4 +36,4 @@ stage  = "layout"
 reason = "scan flops and chains are stitched after the floorplan; scan_mode stays in the RTL"
 
 [power]
-workload = "test=workload,case=reference,tracks,half_tracks,case_root=cases"
+workload = "test=workload,case=reference,tracks,half_tracks,quarter_tracks,case_root=cases"

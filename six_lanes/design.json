@@ -60,7 +60,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=reference,tracks,half_tracks +case_root=build/six_lanes/src/tests/cases",
+      "+test=workload +case=reference,tracks,half_tracks,quarter_tracks +case_root=build/six_lanes/src/tests/cases",
       "+test=power +case=full_occupancy +case_root=build/six_lanes/src/tests/cases",
       "+test=random +case=random_1,random_2,random_3,random_4,no_region +case_root=build/six_lanes/src/tests/cases",
       "+test=backpressure +case=reference,dense_window,random_3,dense_lanes,dense_lanes_six +case_root=build/six_lanes/src/tests/cases",

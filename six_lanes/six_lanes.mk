@@ -71,8 +71,8 @@ six_full_drc: six_layout
 # the ECO rounds, the route check, early sign-off on the placed DEF and the
 # floorplan check. The own equivalence with the derivative's RTL ends
 # without a verdict within its budget at revision 3, and was not tried at
-# revision 4, so it runs alone (make
-# six_equivalence) and stays open.
+# revisions 4 and 5, so it runs alone (make six_equivalence) and stays
+# open.
 six_ci:
 	$(MAKE) six_src
 	signoff run $(SIX_CONFIG) -j $(THREADS) --only design,bench,coverage,mutants --out $(BUILD)/signoff/six_bench
@@ -100,12 +100,12 @@ six_xbar_paths: six_layout
 	    || { tail -5 $(SIX)/eco/xbar_paths.log ; exit 1 ; }
 	cat $(SIX)/eco/xbar_paths.txt
 
-# Revision 4's route check at 150 MHz, with the derivative's slack row as
+# Revision 5's route check at 150 MHz, with the derivative's slack row as
 # the only pending row, must fail: a row keyed by another configuration's
 # name excuses nothing.
-six_route_key_bad: rev4_layout
+six_route_key_bad: rev5_layout
 	mkdir -p $(BUILD)/checks/route_key_bad && rm -f $(BUILD)/checks/route_key_bad/check_route.rpt
-	! IN_DB=$(REV4)/eco/$(DESIGN).odb OUT_DIR=$(BUILD)/checks/route_key_bad CHECK_NAME=woodbridge_trs \
+	! IN_DB=$(REV5)/eco/$(DESIGN).odb OUT_DIR=$(BUILD)/checks/route_key_bad CHECK_NAME=woodbridge_trs \
 	    PENDING_FILE=six_lanes/cases/route_key_bad/pending CHECK_EDIT=tests/cases/route_bad/fast_clock.tcl \
 	    $(PNR_RUN) -log $(BUILD)/checks/route_key_bad/route.log $(FLOW_DIR)/check_route.tcl > /dev/null
 	grep "woodbridge_trs.slack *FAIL" $(BUILD)/checks/route_key_bad/check_route.rpt
