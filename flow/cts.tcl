@@ -76,7 +76,8 @@ proc clock_input {inst} {
 # chains are taken out before the tree, and repair buffers their nets
 # again afterwards.
 proc is_data_buffer {inst} {
-  return [expr {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![string match clk_* [$inst getName]]}]
+  return [expr {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![string match clk_* [$inst getName]] &&
+                ![$inst isDoNotTouch]}]
 }
 
 proc buffer_chains {limit} {

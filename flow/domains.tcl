@@ -49,11 +49,16 @@ proc connect_supplies {} {
   }
   global_connect -force
 
+  # A cell kept from repair takes no new connection, so its mark is lifted
+  # while its power pin moves.
   foreach inst [[strip_group] getInsts] {
     set iterm [$inst findITerm $cell_power_pin]
     if {$iterm ne "NULL"} {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm connect $aon
       $iterm setSpecial
+      $inst setDoNotTouch $kept
     }
   }
 }

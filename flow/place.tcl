@@ -345,7 +345,30 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- port buffers
 # Every switching port gets its own buffer at the pin, so that the outside
 # driver and load see one cell and the inside wires are repaired alone.
+# The buffers and the pins' own nets are kept from repair, which can
+# otherwise rebuffer a pin's net without its buffer and leave logic on the
+# pin (rst_core_n in revision 5's first layout).
 buffer_ports -inputs -outputs
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      set buffered 1
+      incr port_buffers
+    }
+  }
+  if {$buffered} {
+    $net setDoNotTouch 1
+  }
+}
+puts "place: $port_buffers port buffers kept from repair"
 
 # ---------------------------------------------------------------- repair
 # Buffers that placement added on nets between the strip and the seeder
