@@ -79,6 +79,12 @@ extract
 report_slack "routed"
 report_hold round_0
 
+# Setup is repaired toward 0.1 ns and taken from 0.05 ns, since the
+# sign-off's extraction and timer can read less than the flow's (0.022 ns
+# less on a layout of run R38). Repair aimed at 0.05 ns gained less.
+set eco_setup_aim    0.1
+set eco_setup_margin 0.05
+
 set record [open $::env(OUT_DIR)/eco_rounds.tsv w]
 puts $record [join {round setup_slow hold_fast cells_added nets_destroyed router_violations} "\t"]
 set rounds_run 0
@@ -86,9 +92,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_slack [worst_slack -max]
   set hold_slack  [worst_slack -min -scene fast]
   set electrical  [electrical_violations]
-  if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $electrical == 0} {
-    puts [expr {$round == 1 ? "eco: setup met and hold within its margin, the routed design is kept as it is" \
-                            : "eco: setup met and hold within its margin after round [expr {$round - 1}]"}]
+  if {$setup_slack >= $eco_setup_margin && $hold_slack >= $hold_margin && $electrical == 0} {
+    puts [expr {$round == 1 ? "eco: setup and hold within their margins, the routed design is kept as it is" \
+                            : "eco: setup and hold within their margins after round [expr {$round - 1}]"}]
     break
   }
   if {$electrical > 0} {
@@ -113,8 +119,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$electrical > 0} {
     repair_design
   }
-  if {$setup_slack < 0} {
-    repair_timing -setup -setup_margin 0
+  if {$setup_slack < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_aim
   }
   repair_timing -hold -hold_margin $hold_margin
 
