@@ -25,8 +25,9 @@ release 1.2) before its edit was made. DV-1 to DV-6 came from a reading of
 the job of the six-lane derivative (release 1.4) before its sources and
 layout were made. RV-1 to RV-7 came from faults shown on the RTL of
 releases 1.3 and 1.4 and from a reading of revision 3's changes before its
-layout was made. RV-8 came from a fault shown on revision 3's RTL, and RV-9
-from revision 4's first layout. Every fix stands in the
+layout was made. RV-8 came from a fault shown on revision 3's RTL, RV-9
+from revision 4's first layout, and RV-10 from a fault shown on revision 4's
+RTL. Every fix stands in the
 Woodbridge-TRS implementation plan or the Woodbridge-TRS interface
 specification, and the last column names the testbench run or the check that
 covers it.
@@ -781,3 +782,18 @@ The findings are listed below.
      - The ECO joins the supplies before its detailed route as well as after
        it (``flow/eco.tcl``).
      - route check of run R37
+   * - RV-10
+     - Events of the reference statistics whose doublets sit on a quarter of
+       the inner hits, sixteen on each, take up to 6,736 cycles at five
+       lanes and 5,997 at six on revision 4's RTL. A doublet moves to the
+       next lane only as it leaves S4, and never once it is in a FIFO, so
+       while a full FIFO stops the broadcast nothing is handed on, even
+       where other lanes are empty.
+     - high
+     - Revision 5: a lane that holds two doublets more than the next passes
+       it the doublet at its FIFO's tail, under the same room rule, and can
+       take one from the lane before in the same cycle, so doublets move on
+       round the ring while the broadcast runs or stands (plan, sections
+       2.4, 5.2 and 21). The quarter-track case joins the workload run.
+     - workload run of run R38, ``make rev5_lanes``, ``make rev5_bench_bad``,
+       ``make rev5_room_bad``

@@ -161,7 +161,9 @@ the read in a delay line), and pushes a seed tagged with its window into the
 seed FIFO (8 entries). The entry is freed once its last read has returned.
 The lanes form a ring: a doublet leaving S4 goes into the next lane's FIFO
 instead of its own when that lane holds fewer doublets, has room and takes
-no doublet of its own in that cycle (sections 2.4 and 5.2).
+no doublet of its own in that cycle, and a lane that holds two doublets more
+than the next passes it, under the same rule, the newest doublet of its FIFO
+whose walk has not begun (sections 2.4 and 5.2).
 
 1.3 Seeding data flow
 ---------------------
@@ -363,6 +365,17 @@ holds the same broadcast word, so the doublet joins the next lane's FIFO
 before that lane's end-of-window mark of its window, and its seeds leave in
 their window.
 
+A lane that does not hand over a doublet from S4 in a cycle, and holds at
+least two doublets more than lane i + 1, passes lane i + 1 under the same
+rule the doublet at the tail of its FIFO, the newest whose walk has not
+begun, unless that entry is an end-of-window mark. It reads the entry
+through a second read port, and an item that it takes in the same cycle
+goes into the entry so freed. Every lane pushes each end-of-window mark in
+the same cycle, so a doublet at the tail of a FIFO belongs to the window
+that every lane is still taking, and it too joins the FIFO of lane i + 1
+before that lane's mark of its window. Doublets so move on round the ring,
+one a lane a cycle, while the broadcast runs and while it stands.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 14 52
@@ -372,7 +385,8 @@ their window.
      - Function
    * - ``hand_valid``, ``hand_walk``, ``hand_context``
      - lane i
-     - doublet for the FIFO of lane i + 1, with its walk and its context
+     - doublet for the FIFO of lane i + 1, from S4 or from the tail of the
+       FIFO of lane i, with its walk and its context
    * - ``s3_busy``
      - lane i + 1, registered
      - lane i + 1 pushes an item of its own in this cycle
@@ -384,8 +398,9 @@ their window.
      - lane i + 1, registered
      - doublets held in the FIFO of lane i + 1
 
-A lane hands a doublet over when lane i + 1 does not push in the cycle, has
-room, and holds fewer doublets than it. Since a lane takes at most one
+A lane hands a doublet from S4 over when lane i + 1 does not push in the
+cycle, has room, and holds fewer doublets than it, and the tail of its FIFO
+when lane i + 1 holds at least two fewer. Since a lane takes at most one
 doublet a cycle, its own or a handed one, and a handed one needs five
 places, the stall count above is meant to leave room for every item in
 flight. The assertion ``a_doublet_room`` checks it in every run of the
@@ -690,28 +705,31 @@ bound.
 
 A lane that cannot take another doublet stops the broadcast to every lane
 (section 2.4). The doublets of one inner hit reach its lane within a few
-cycles when they come from one track, about eight in 16 cycles, and each
-holds its FIFO entry until its last layer-3 read has returned, about six
-reads later: some 48 read cycles of work in a round of 32 cycles. When the
-doublets sit on half the inner hits, the next round can deal the same lane
-another such hit. Four measures keep the stall short. The FIFO holds 14
-doublets (16 at seven and eight lanes). A lane counts an item in S1 or S2
-against the room only once it has passed that stage's cut, so the broadcast
-stops only when the FIFO is full in fact. And a doublet leaving S4 goes
-into the next lane's FIFO when that lane holds fewer doublets and has room
-(section 2.4), so the work of one inner hit spreads over the lanes that
-have room rather than filling one FIFO. The deal runs on from window to
-window, so the extra inner hit of a window's short last round falls on
-each lane in turn. The busiest-lane bound above counts each lane's reads
-before any hand-over.
+cycles when they come from one track, and each holds its FIFO entry until
+its last layer-3 read has returned, about six reads later: eight doublets
+are some 48 read cycles of work in a round of 32 cycles, and sixteen some
+96. The next round can deal the same lane another such hit. Four measures
+keep the stall short. The FIFO holds 14 doublets (16 at seven and eight
+lanes). A lane counts an item in S1 or S2 against the room only once it has
+passed that stage's cut, so the broadcast stops only when the FIFO is full
+in fact. The lanes pass doublets on round the ring (section 2.4): a doublet
+leaving S4 goes into the next lane's FIFO when that lane holds fewer
+doublets and has room, and a lane that holds two more than the next passes
+it the tail of its FIFO, one doublet a cycle, also while the broadcast
+stands. The work of one inner hit so spreads over every lane that has room
+rather than filling one FIFO. The deal runs on from window to window, so
+the extra inner hit of a window's short last round falls on each lane in
+turn. The busiest-lane bound above counts each lane's reads before any
+hand-over.
 
 The table below gives the longest trailer interval of the testbench's
-workload run on the RTL at each lane count (``make rev4_lanes``). The run
-plays the reference case, the track case, whose six events have the
+workload run on the RTL at each lane count (``make rev5_lanes``, run R38).
+The run plays the reference case; the track case, whose six events have the
 reference statistics with the doublets of each inner hit taken from one
-track, and the half-track case, six such events whose doublets sit on half
-the inner hits, eight on each (test cases of the Woodbridge-TRS interface
-specification, section 4.5).
+track; the half-track case, six such events whose doublets sit on half the
+inner hits, eight on each; and the quarter-track case, six such events
+whose doublets sit on a quarter of the inner hits, sixteen on each (test
+cases of the Woodbridge-TRS interface specification, section 4.5).
 
 .. list-table::
    :header-rows: 1
@@ -721,58 +739,71 @@ specification, section 4.5).
      - Reference case
      - Track case
      - Half-track case
+     - Quarter-track case
      - Requirement
      - Margin
    * - 3
      - 7,680
      - 7,731
-     - 7,733
-     - 7,921
+     - 7,730
+     - 7,791
+     - 8,268
      - 10,400
-     - 2,479
+     - 2,132
    * - 4
      - 5,120
-     - 5,174
-     - 5,438
-     - 5,958
+     - 5,173
+     - 5,240
+     - 5,378
+     - 5,877
      - 7,800
-     - 1,842
+     - 1,923
    * - 5
      - 5,120
-     - 5,173
-     - 5,171
-     - 5,499
+     - 5,174
+     - 5,164
+     - 5,233
+     - 5,422
      - 6,240
-     - 741
+     - 818
    * - 6
      - 3,840
-     - 3,894
-     - 4,074
-     - 4,561
+     - 3,901
+     - 3,958
+     - 4,090
+     - 4,402
      - 5,200
-     - 639
+     - 798
    * - 7
      - 3,840
-     - 3,905
-     - 3,939
-     - 4,164
+     - 3,906
+     - 3,902
+     - 3,920
+     - 4,125
      - 4,457
-     - 293
+     - 332
    * - 8
      - 2,560
-     - 3,146
-     - 3,422
-     - 3,840
+     - 3,105
+     - 3,300
+     - 3,611
+     - 3,821
      - 3,900
-     - 60
+     - 79
 
-The half-track case sets the event time at every lane count. From three to
-seven lanes it takes at most 838 cycles more than the rounds; at eight
+The quarter-track case sets the event time at every lane count. From three
+to seven lanes it takes at most 757 cycles more than the rounds; at eight
 lanes, where the layer-3 banks are busiest and the rounds are shortest, it
-takes 1,280 more and leaves 60 cycles, 1.5% of the requirement. The figures
-hold for the content of these cases: seven other draws of the half-track
-case took up to 5,629 cycles at five lanes and 4,933 at six (run R37), and
-an event whose doublets crowd onto fewer inner hits still can take longer.
+takes 1,261 more and leaves 79 cycles, 2.0% of the requirement. The figures
+hold for the content of these cases. In run R38, eight other draws of the
+quarter-track case took up to 5,590 cycles at five lanes, 4,444 at six,
+4,254 at seven and 3,814 at eight, and seven other draws of the half-track
+case up to 5,250, 4,325, 4,056 and 3,709. Four draws of six events whose
+doublets sit on two inner hits a window, 32 on each, with 360 to 400
+layer-3 reads a window, took up to 5,821, 4,791, 4,386 and 3,733 cycles.
+Event time still depends on content: a lane whose S4 gives a doublet in
+most cycles while the next lane is as full can still fill its FIFO and stop
+the broadcast.
 
 6 Clocks and modes
 ==================
@@ -850,8 +881,8 @@ Layer-3 bank write entry        32     34           push to the entry           
 Binner bank write entry         32     40           push of either hit to the entry       2.1%
 =============================== ====== ============ ===================================== ================
 
-The gate counts are those of five lanes with revision 4's 14 doublet
-entries a lane, and the duty is release 1.0's, with 8. The lane's entry
+The gate counts are those of five lanes with the 14 doublet entries a
+lane of revisions 4 and 5, and the duty is release 1.0's, with 8. The lane's entry
 gates are clocked by the lane's own gated clock, so they sit one level
 deeper than the lane gate. Like the lane gate they are open while
 the seed reset is asserted, and they are closed whenever the lane is empty,
@@ -2618,8 +2649,8 @@ that mutant was never drawn there, and release 1.3's cases are not changed.
 
 Revision 3 mends three faults that revision 2 (release 1.3) and the
 six-lane derivative of release 1.4 share. Releases 1.5 (five lanes) and 1.6
-(the six-lane derivative) were built from it, and revision 4 (section 20)
-replaces it in both blocks. It is laid out anew in full, since the repairs
+(the six-lane derivative) were built from it, and revisions 4 and 5
+(sections 20 and 21) replace it in both blocks. It is laid out anew in full, since the repairs
 add registers. Its ports, pin order, timing budgets, formats and register
 map are revision 2's, and the ID registers keep their values. Its
 sign-off configurations are ``signoff/woodbridge_trs_rev3.toml`` and
@@ -2809,9 +2840,10 @@ alone (``make rev3_equivalence``, ``make six_equivalence``) and stays open.
 20 Revision 4
 =============
 
-Revision 4 mends a fault of revision 3's lanes, and both delivered blocks
-are built from it: the five-lane block (release 1.7) and the six-lane
-derivative (release 1.8). It is laid out anew in both outlines. Its ports,
+Revision 4 mends a fault of revision 3's lanes. Releases 1.7 (five lanes)
+and 1.8 (the six-lane derivative) were built from it, and revision 5
+(section 21) replaces it in both blocks. It was laid out anew in both
+outlines. Its ports,
 pin order, timing budgets, formats and register map are revision 3's, and
 the ID registers keep their values. Its sign-off configurations are
 ``signoff/woodbridge_trs_rev4.toml`` and
@@ -2833,8 +2865,8 @@ at six lanes against the derivative's goal of 110 mW (section 19.5).
 20.2 Changes
 ------------
 
-The changes are listed below. Sections 1.2, 2.4 and 5.2 describe the lane
-as it now stands.
+The changes are listed below, and revision 5 keeps them. Sections 1.2,
+2.4 and 5.2 describe the lane as revision 5 has it.
 
 * A doublet leaving S4 goes into the next lane's FIFO, in a ring, when that
   lane holds fewer doublets, has room for five more items and pushes none
@@ -2940,3 +2972,137 @@ project's own proof of the five-lane routed netlist against revision 4's RTL
 ends without a verdict, as at revision 3 (section 19.6). It found no
 partner for 325 registers in a run of 11 minutes. It was not run on the
 derivative, and it stays open.
+
+21 Revision 5
+=============
+
+Revision 5 mends a fault of revision 4's lanes, and both delivered blocks
+are built from it: the five-lane block (release 1.9) and the six-lane
+derivative (release 1.10). It is laid out anew in both outlines. Its ports,
+pin order, timing budgets, formats and register map are revision 4's, and
+the ID registers keep their values. Its sign-off configurations are
+``signoff/woodbridge_trs_rev5.toml`` and
+``signoff/woodbridge_trs_six_lanes.toml``.
+
+21.1 Fault
+----------
+
+Events of the reference statistics whose doublets sit on a quarter of the
+inner hits, sixteen on each, took up to 6,736 cycles at five lanes and
+5,997 at six on revision 4's RTL, against 6,240 and 5,200 (run R38). In
+revision 4 a doublet moves to the next lane only as it leaves S4, and only
+one lane on. Once in a FIFO it stays there, and while a full FIFO stops the
+broadcast no doublet leaves S4, so nothing is handed on even where other
+lanes are empty. The doublets of one such inner hit are some 96 read
+cycles of work, and they reach one lane within a round of 32 cycles.
+
+21.2 Changes
+------------
+
+A lane that does not hand over a doublet from S4 in a cycle, and holds at
+least two doublets more than the next lane, passes it the doublet at the
+tail of its FIFO under the same room rule (section 2.4). The tail is the
+newest entry whose walk has not begun, and an end-of-window mark is never
+passed. It is read through a second read port of the FIFO, 95 bits wide,
+and an item that the lane takes from the lane before in the same cycle goes
+into the entry so freed. A doublet can so move on round the ring one lane a
+cycle, whether the broadcast runs or stands. The FIFO depths, the deal, the
+stall count and the register channels are revision 4's. In trials on the
+RTL (run R38) a lane that passed on only while it took nothing missed the
+bound at eight lanes, and 12 or 10 entries up to six lanes, or 14 or 12 at
+seven and eight, missed it on other draws of the half-track and
+quarter-track cases.
+
+21.3 Sources and size
+---------------------
+
+Revision 5's sources are revision 4's patched copy with the patches of
+``rev5/`` applied on top, in ``build/rev5/src``, with the design description
+``rev5/design.json``. The six-lane derivative's patches apply on this copy.
+The RTL patch holds the change of section 21.2. The bench patch adds the
+quarter-track case to the model, and the workload run plays it after the
+reference, track and half-track cases. The model writes revision 4's cases
+byte for byte.
+
+The flow's synthesis gives the counts below.
+
+================= ============ ============ ============ ============
+Block             Cells        Registers    Cells before Registers
+                                                         before
+================= ============ ============ ============ ============
+Five lanes        95,558       20,238       88,689       20,238
+Six lanes         108,114      22,700       99,457       22,700
+================= ============ ============ ============ ============
+
+Each lane gains the tail read port and its pointer, about 1,380 cells, and
+no register.
+
+21.4 Outlines
+-------------
+
+Both blocks keep revision 4's outlines (section 20.4). The five-lane block's
+routed cells and macros fill 65.00% of its core, against 64.09% at
+revision 4, so its room limit in ``rev5/flow.tcl`` is the utilization limit
+of 66%. The derivative's fill 63.14% of its own core, within its room limit
+of 64% in ``six_lanes/flow.tcl``.
+
+21.5 Results
+------------
+
+Both blocks were signed off in run R38, with the figures below against those
+of the releases that they replace.
+
+====================================== ============ ============ ============ ============
+Figure                                 Release 1.7  Release 1.9  Release 1.8  Release 1.10
+                                       (R37)        (R38)        (R37)        (R38)
+====================================== ============ ============ ============ ============
+Lanes                                  5            5            6            6
+Reference case, longest event (cycles) 5,173        5,174        3,894        3,901
+Track case, longest event (cycles)     5,171        5,164        4,074        3,958
+Half-track case, longest event         5,499        5,233        4,561        4,090
+(cycles)
+Quarter-track case, longest event      6,736        5,422        5,997        4,402
+(cycles)
+Setup at slow, worst mode (ns)         +0.296       +0.110       +0.135       +0.161
+Hold at fast, worst mode (ns)          +0.102       +0.103       +0.101       +0.097
+Power at full occupancy (mW)           85.97        85.51        98.36        100.77
+Static drop, worst rail                0.34%        0.33%        0.40%        0.38%
+Utilization of the core                64.09%       65.00%       61.38%       63.14%
+Synthesized cells                      88,673       95,542       99,441       108,098
+====================================== ============ ============ ============ ============
+
+The quarter-track figures of releases 1.7 and 1.8 are those of revision 4's
+RTL in revision 5's workload run (run R38). The five-lane block draws
+0.46 mW less than release 1.7 at full occupancy, and the derivative 2.41 mW
+more than release 1.8, within its goal of 110 mW. Setup at five
+lanes is 0.19 ns less than release 1.7's, and both blocks meet timing in
+every mode and corner with hold of at least 0.097 ns.
+
+21.6 Verification
+-----------------
+
+The workload run on the quarter-track case fails on revision 4's RTL
+(``make rev5_bench_bad``, 6,736 cycles at five lanes), and the runs that
+revision 3 added still fail on revision 2's. ``make rev5_lanes`` runs the
+workload run at every lane count from 3 to 8 (section 5.2). The assertion
+``a_doublet_room`` holds in every run of the testbench in the simulator at
+five and six lanes and in the workload runs at 3 to 8 lanes, and ``make
+rev5_room_bad`` shows it failing when both hand-overs ignore the next
+lane's room and load. No proof covers the room rule.
+
+The mutation check of run R38 catches 28 of 30 mutants and 18 of 20 in
+control logic at five lanes (17 of 20 at a release, where the design's own
+bench counts alone), and 28 and 18 at six (16 of 20 at a release). The
+survivors are those of section 19.6. The proofs of ``merger_trailer``, ``bist_hold`` and
+``l3_write_entry`` pass on revision 5's RTL at five and six lanes with their
+bad cases.
+
+The sign-off proves each routed netlist equal to its synthesized netlist and
+compares the synthesized netlist with the RTL, by proof and by random
+simulation where the proof is incomplete. A first layout failed that
+comparison because the doublet FIFO's 14 entries sit behind 4-bit pointers,
+and the RTL and the netlist took different values for a read past the last
+entry, at pointer values that the FIFO never takes. Every read of the
+entries now goes through an index held within them (run R38). The
+project's own proof of the routed netlists against revision 5's RTL was not
+run, and it stays open, as at revisions 3 and 4 (sections 19.6 and 20.6).

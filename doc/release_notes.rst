@@ -15,8 +15,8 @@ macros. Its seeding core is on the switched rail VDD_SEED, and the ports,
 registers and clamps sit in an always-on strip along the south edge. The
 six-lane derivative is a block of its own with six doublet lanes for a chip
 that runs at a higher event rate. Each release was signed off by ``make
-signoff`` or ``make six_signoff`` on a fresh clone of its commit, and the
-table of Woodbridge-TRS runs records every run.
+signoff`` or ``make six_signoff`` on its commit, and the table of
+Woodbridge-TRS runs records every run.
 
 The releases are listed below. The cells are those of each release's
 synthesis.
@@ -55,9 +55,100 @@ Release Commit   Run  Cells    Change
                                outline (ID 0x5452_5302)
 1.8     e1eaa8f  R37  99,457   Six-lane derivative rebuilt on revision 4, in
                                release 1.6's outline (ID 0x5452_5361)
+1.9     453805c  R38  95,558   Revision 5, with a lane's doublets passed on
+                               round the ring from the tail of its FIFO, laid
+                               out in full in the locked outline (ID
+                               0x5452_5302)
+1.10    453805c  R38  108,114  Six-lane derivative rebuilt on revision 5, in
+                               release 1.6's outline (ID 0x5452_5361)
 ======= ======== ==== ======== ================================================
 
-2 Releases 1.7 and 1.8, revision 4
+2 Releases 1.9 and 1.10, revision 5
+===================================
+
+Release 1.9 is revision 5 of the five-lane block, and release 1.10 is the
+six-lane derivative rebuilt on revision 5. Both are built from commit
+453805c and were signed off in run R38. Their ID registers are those of
+releases 1.7 and 1.8, 0x5452_5302 at five lanes and 0x5452_5361 at six.
+
+Revision 5 mends a fault of releases 1.7 and 1.8. Events of the reference
+statistics whose doublets sit on a quarter of the inner hits took up to
+6,736 cycles at five lanes and 5,997 at six, against bounds of 6,240 and
+5,200. A doublet moved to the next lane only as it left the lane's last
+stage, so one lane's full doublet FIFO still stopped the broadcast to every
+lane while other lanes stood empty.
+
+The changes of revision 5 are listed below.
+
+- A lane that holds two doublets more than the next lane passes it the
+  doublet at the tail of its FIFO, under the room rule of revision 4, also
+  while the broadcast stands.
+- A lane can take a doublet from the lane before and pass one on in the
+  same cycle, so doublets move on round the ring one lane a cycle.
+- Every read of the doublet FIFO goes through an index held within its 14
+  entries, so that the RTL and the netlist agree at pointer values that the
+  FIFO never takes.
+- The layout flow keeps the pins' buffers and nets from repair, which had
+  taken out the buffer of rst_core_n in the first layout, and the ECO
+  repairs setup to a margin of 0.05 ns.
+
+Sections 2.4, 5.2 and 21 of the Woodbridge-TRS implementation plan give the
+lane, the event time and revision 5's changes. Section 11.1 of the
+Woodbridge-TRS interface specification gives what revision 4 does
+differently, and finding RV-10 of the Woodbridge-TRS design review the
+fault with its fix and the runs that cover it.
+
+Revision 5's RTL and model changes are the patches of ``rev5/``, which make
+applies to revision 4's patched copy (``build/rev4/src``) in
+``build/rev5/src``. The patches of ``six_lanes/`` now apply on revision 5's
+copy. The testbench's workload run plays the new quarter-track case after
+the reference, track and half-track cases and judges every trailer
+interval. The shared flow lays revision 5 out in full in ``build/rev5``, in
+the outlines of revision 4. The sign-off configurations are
+``signoff/woodbridge_trs_rev5.toml`` and
+``signoff/woodbridge_trs_six_lanes.toml``, and the power of the workload
+run is measured with ``signoff/woodbridge_trs_rev5_event.toml`` and
+``signoff/woodbridge_trs_six_lanes_event.toml``.
+
+The results of run R38 are given below against those of the releases that
+the two blocks replace.
+
+=============================== ============ ============ ============ ============
+Figure                          Release 1.7  Release 1.9  Release 1.8  Release 1.10
+=============================== ============ ============ ============ ============
+Lanes, ID                       5, ..5302    5, ..5302    6, ..5361    6, ..5361
+Longest event, reference        5,173        5,174        3,894        3,901
+Longest event, track case       5,171        5,164        4,074        3,958
+Longest event, half-track case  5,499        5,233        4,561        4,090
+Longest event, quarter-track    6,736        5,422        5,997        4,402
+Power, full occupancy (mW)      85.97        85.51        98.36        100.77
+Setup, worst mode, slow (ns)    +0.296       +0.110       +0.135       +0.161
+Hold, worst mode, fast (ns)     +0.102       +0.103       +0.101       +0.097
+Die (um)                        3000.48 x    3000.48 x    3168.48 x    3168.48 x
+                                1878.66      1878.66      1984.50      1984.50
+Utilization                     64.09%       65.00%       61.38%       63.14%
+Synthesized cells               88,673       95,542       99,441       108,098
+Sign-off                        PASS (R37)   PASS         PASS (R37)   PASS
+=============================== ============ ============ ============ ============
+
+The quarter-track figures of releases 1.7 and 1.8 are those of revision 4's
+RTL in revision 5's workload run (run R38). Both blocks sign off. Release
+1.9 draws 85.51 mW at full occupancy, 0.46 mW less than release 1.7, and
+release 1.10 draws 100.77 mW, 2.41 mW more than release 1.8 and within its
+goal of 110 mW. Setup is met in every mode and corner, with less margin at
+five lanes than release 1.7 had.
+
+The routed layouts of release 1.9 (``make rev5_picture``) and release 1.10
+(``make six_picture``) are shown below, with cells coloured by placement
+density.
+
+.. image:: images/woodbridge_trs_rev5.png
+   :width: 640
+
+.. image:: images/woodbridge_trs_six_lanes.png
+   :width: 640
+
+3 Releases 1.7 and 1.8, revision 4
 ==================================
 
 Release 1.7 is revision 4 of the five-lane block, and release 1.8 is the
@@ -83,15 +174,15 @@ The changes of revision 4 are listed below.
   eight.
 
 Sections 2.4, 5.2 and 20 of the Woodbridge-TRS implementation plan give the
-lane, the event time and revision 4's changes. Section 11.1 of the
-Woodbridge-TRS interface specification gives what revision 3 does
-differently, and finding RV-8 of the Woodbridge-TRS design review the fault
+lane as revision 5 keeps it, the event time and revision 4's changes.
+Section 11.2 of the Woodbridge-TRS interface specification gives what
+revision 3 does differently, and finding RV-8 of the Woodbridge-TRS design review the fault
 with its fix and the runs that cover it.
 
 Revision 4's RTL and model changes are the patches of ``rev4/``, which make
 applies to revision 3's patched copy (``build/rev3/src``) in
-``build/rev4/src``. The patches of ``six_lanes/`` now apply on revision 4's
-copy. The testbench's workload run plays the new half-track case after the
+``build/rev4/src``. At release 1.8 the patches of ``six_lanes/`` applied
+on revision 4's copy. The testbench's workload run plays the new half-track case after the
 reference and track cases and judges every trailer interval. The shared
 flow lays revision 4 out in full in ``build/rev4``, in revision 3's
 outlines. The sign-off configurations are ``signoff/woodbridge_trs_rev4.toml``
@@ -126,17 +217,13 @@ RTL in revision 4's workload run (run R37). Both blocks sign off. Release
 less than release 1.6, and its timing models now pass all 456 comparisons
 with the block.
 
-The routed layouts of release 1.7 (``make rev4_picture``) and release 1.8
-(``make six_picture``) are shown below, with cells coloured by placement
-density.
+The routed layout of release 1.7 (``make rev4_picture``) is shown below,
+with cells coloured by placement density.
 
 .. image:: images/woodbridge_trs_rev4.png
    :width: 640
 
-.. image:: images/woodbridge_trs_six_lanes.png
-   :width: 640
-
-3 Releases 1.5 and 1.6, revision 3
+4 Releases 1.5 and 1.6, revision 3
 ==================================
 
 Release 1.5 is revision 3 of the five-lane block, and release 1.6 is the
@@ -166,7 +253,7 @@ The changes of revision 3 are listed below.
   reset.
 
 Sections 5.2 and 19 of the Woodbridge-TRS implementation plan give the
-event time and revision 3's changes. Sections 7.1 and 11.2 of the
+event time and revision 3's changes. Sections 7.1 and 11.3 of the
 Woodbridge-TRS interface specification give the effect of each reset and
 what revision 2 does differently. Findings RV-1 to RV-7 of the
 Woodbridge-TRS design review give each fault with its fix and the run or
@@ -215,7 +302,7 @@ Sign-off                        PASS (R30)   PASS         PASS (R33)   power goa
 The longest events of releases 1.3 and 1.4 are those of their RTL in revision
 3's workload run (run R36). Release 1.5 signs off. Release 1.6 passes every
 check of the sign-off command but its power goal (110.92 mW against 110 mW),
-which release 1.8 meets (section 2).
+which release 1.8 meets (section 3).
 
 The routed layout of release 1.5 (``make rev3_picture``) is shown below,
 with cells coloured by placement density.
@@ -223,7 +310,7 @@ with cells coloured by placement density.
 .. image:: images/woodbridge_trs_rev3.png
    :width: 640
 
-4 Release 1.4, the six-lane derivative
+5 Release 1.4, the six-lane derivative
 ======================================
 
 Release 1.4 (commit 99ce9ae, run R33) is the six-lane derivative of
@@ -244,7 +331,7 @@ the same clean checkout of commit 99ce9ae (run R33).
 
 Release 1.4's results against release 1.3's are given below. The reference
 event is given as the mean of its trailer intervals, which the testbench
-judged at both releases (section 3).
+judged at both releases (section 4).
 
 =============================== ===================== =====================
 Figure                          Release 1.3 (R30)     Release 1.4 (R33)
@@ -303,7 +390,7 @@ The items below were open on the derivative at release 1.4.
 - As at release 1.3, density is left to the chip and no fault grading was
   run.
 
-5 Release 1.3, revision 2
+6 Release 1.3, revision 2
 =========================
 
 Release 1.3 (commit 63e21d1) is the first change of function on release
@@ -353,7 +440,7 @@ The figures of release 1.3 against those of release 1.2 are given below.
 Each column names its run and commit, and a cell that rests on another run
 names it. The run records of R27 and R30 compare each release with the one
 before. The reference event is given as the mean of its trailer intervals,
-which the testbench judged at both releases (section 3).
+which the testbench judged at both releases (section 4).
 
 ================================ ================================== ==================================================
 Target                           Release 1.2 (R27, 503fae0)         Release 1.3, revision 2 (R30, 63e21d1)
@@ -424,7 +511,7 @@ The following were closed at release 1.3:
 - the own checks and the hand-off on the changed layout
 - the check that make rebuilds release 1.2's routed DEF byte for byte
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 (commit 503fae0, run R27) is the base that the chip holds. It
@@ -440,7 +527,7 @@ The following were closed at release 1.2 and are unchanged since:
 - the hold margin on the routed design
 - the ECO record of each round
 
-7 Releases 1.1 and 1.0
+8 Releases 1.1 and 1.0
 ======================
 
 Release 1.1 (commit c31f690, run R23) closed the power goal, the power
@@ -459,7 +546,7 @@ Run R21 gives release 1.0's power by cell group and unit.
 
 Both releases stay as they were signed off.
 
-8 Rebuilding a release
+9 Rebuilding a release
 ======================
 
 Each release is rebuilt by the command below, from the checkout that the
@@ -469,17 +556,24 @@ on the same build.
 ======= ============================== ============================================ ====================================
 Release Checkout                       Command                                      Result
 ======= ============================== ============================================ ====================================
-1.8     this checkout                  ``make six_signoff``                         the derivative on revision 4, as in
-                                                                                    run R37
-1.7     this checkout                  ``make signoff``                             revision 4 of the five-lane block,
-                                                                                    as in run R37
+1.10    this checkout                  ``make six_signoff``                         the derivative on revision 5, as in
+                                                                                    run R38
+1.9     this checkout                  ``make signoff``                             revision 5 of the five-lane block,
+                                                                                    as in run R38
+1.8     clean checkout of commit       ``make six_signoff THREADS=8                 as in run R37
+        13dcc56                        SIGNOFF_FLAGS=--record``
+1.7     clean checkout of commit       ``make signoff THREADS=8                     as in run R37
+        13dcc56                        SIGNOFF_FLAGS=--record``
+1.7     this checkout                  ``make rev4_signoff``                        revision 4 of the five-lane block,
+                                                                                    which fails the workload run on the
+                                                                                    quarter-track case (section 2)
 1.6     clean checkout of commit       ``make six_signoff THREADS=8                 as in run R36
         8333941                        SIGNOFF_FLAGS=--record``
 1.5     clean checkout of commit       ``make signoff THREADS=8                     as in run R36
         8333941                        SIGNOFF_FLAGS=--record``
 1.5     this checkout                  ``make rev3_signoff``                        revision 3 of the five-lane block,
                                                                                     which fails the workload run on the
-                                                                                    half-track case (section 2)
+                                                                                    half-track case (section 3)
 1.4     clean checkout of commit       ``make six_signoff THREADS=8                 as in run R33
         99ce9ae                        SIGNOFF_FLAGS=--record``
 1.3     clean checkout of commit       ``make signoff THREADS=8                     as in run R30
@@ -487,44 +581,44 @@ Release Checkout                       Command                                  
 1.3     this checkout                  ``make signoff_1_3``                         release 1.3 on release 1.2's rebuilt
                                                                                     base, which fails the workload run
                                                                                     of the testbench from the lock
-                                                                                    (section 3)
+                                                                                    (section 4)
 1.2     this checkout                  ``make signoff_1_2``                         release 1.2's own sign-off on the
                                                                                     base that make rebuilds, which fails
                                                                                     the workload run of the testbench
-                                                                                    from the lock (section 3)
+                                                                                    from the lock (section 4)
 1.2     clean clone of commit 503fae0  ``make signoff THREADS=8``                   release 1.2 as released
 1.1     clean clone of commit c31f690  ``make signoff THREADS=8``                   release 1.1 as signed off in R23
 1.0     clean clone of commit 384e203  ``make signoff THREADS=8``                   release 1.0 as signed off in R18
 ======= ============================== ============================================ ====================================
 
-9 Building and testing
-======================
+10 Building and testing
+=======================
 
-9.1 Landing test
-----------------
+10.1 Landing test
+-----------------
 
 The test command is ``make ci``, which ``.ci/run`` calls as ``make ci
 THREADS=8`` on a clean checkout with an empty HOME. Its steps are listed
-below in the order in which they run. A step marked (build/rev4) runs the
-block's own targets on revision 4's build.
+below in the order in which they run. A step marked (build/rev5) runs the
+block's own targets on revision 5's build.
 
 =================================== ============================================================================
 Step                                Checks
 =================================== ============================================================================
-``make rev4_ci``                    revision 4 in ``build/rev4``: the sign-off command's lock, design, bench,
+``make rev5_ci``                    revision 5 in ``build/rev5``: the sign-off command's lock, design, bench,
                                     coverage and mutant checks, its function checks and the event time at 3 to
                                     8 lanes, its synthesis with the count of cells by unit,
                                     the flow through detailed routing and the ECO rounds, the route check,
                                     early sign-off on the placed DEF and the floorplan check
-``check_route_bad`` (build/rev4)    the route check failing on slack with the clock at 150 MHz
-spare cases (build/rev4)            the floorplan, placement and scan checks failing on their spare cases
+``check_route_bad`` (build/rev5)    the route check failing on slack with the clock at 150 MHz
+spare cases (build/rev5)            the floorplan, placement and scan checks failing on their spare cases
                                     (``check_floorplan_spare_bad``, ``check_floorplan_room_bad``,
                                     ``check_stitch_bad`` and ``check_scan_spare_bad``)
-``handoff`` (build/rev4)            revision 4's hand-off views with their read-back checks
+``handoff`` (build/rev5)            revision 5's hand-off views with their read-back checks
 ``make rev2_function``              revision 2's model self-test, trailer proof and testbench cases, with their
                                     bad cases, on revision 2's own sources
 ``make six_ci``                     the six-lane derivative in ``build/six_lanes``: its testbench and function
-                                    checks, the route check's key case (on revision 4's routed database),
+                                    checks, the route check's key case (on revision 5's routed database),
                                     its synthesis with the count of cells by unit, the flow through detailed
                                     routing and the ECO rounds, the route check, early sign-off on the placed
                                     DEF and the floorplan check
@@ -537,17 +631,20 @@ commit ec48e39, the last commit of release 1.4's records, ``make ci`` runs
 them and ``make signoff`` signs off release 1.3 with them. Revision 3's
 targets (``make rev3_ci``, ``make rev3_signoff`` and the rest) stay in the
 tree outside ``make ci``, and at commit 8333941 ``make signoff`` signs off
-release 1.5 with them.
+release 1.5 with them. Revision 4's targets (``make rev4_ci``, ``make
+rev4_signoff`` and the rest) stay in the tree outside ``make ci`` as well,
+and at commit 13dcc56 ``make ci`` runs them and ``make signoff`` and
+``make six_signoff`` sign off releases 1.7 and 1.8.
 
-9.2 Sign-off
-------------
+10.2 Sign-off
+-------------
 
-``make signoff`` signs off revision 4 (``make rev4_signoff``). It builds
-revision 4 to GDS in ``build/rev4`` and runs the sign-off command whole
-with ``signoff/woodbridge_trs_rev4.toml``. It then runs the own checks on
-the layout (``make rev4_checks``), revision 4's function checks (``make
-rev4_function``) and the event time at every lane count (``make
-rev4_lanes``). The own checks are listed below:
+``make signoff`` signs off revision 5 (``make rev5_signoff``). It builds
+revision 5 to GDS in ``build/rev5`` and runs the sign-off command whole
+with ``signoff/woodbridge_trs_rev5.toml``. It then runs the own checks on
+the layout (``make rev5_checks``), revision 5's function checks (``make
+rev5_function``) and the event time at every lane count (``make
+rev5_lanes``). The own checks are listed below:
 
 - the route check and the floorplan check
 - scan shift through every chain
@@ -560,7 +657,7 @@ rev4_lanes``). The own checks are listed below:
 ``make six_signoff`` builds the six-lane derivative to GDS in
 ``build/six_lanes``, runs the sign-off command whole with
 ``signoff/woodbridge_trs_six_lanes.toml``, and then the derivative's own
-checks, function checks and proofs. ``make rev4_release`` and ``make
+checks, function checks and proofs. ``make rev5_release`` and ``make
 six_release`` run the sign-off command's ``--release`` run on the same
 builds. ``make six_full_drc`` copies the
 derivative's routed GDS, DEF and netlist to ``build/six_lanes/full_drc``
@@ -584,12 +681,12 @@ testbench's reload and lane clock-gate checks and revision 2's checks
 failing on their own bad inputs, and ``make check_bench_bad`` runs the
 testbench's cases alone, from the sources.
 
-9.3 Make targets
-----------------
+10.3 Make targets
+-----------------
 
 The targets of the flow and the own checks are given below. In this
 checkout they build release 1.2 in ``build/``, and the targets of
-revisions 3 and 4 and of the derivative run them in their own build
+revisions 3 to 5 and of the derivative run them in their own build
 folders.
 
 ====================== ========================================================================
@@ -614,8 +711,43 @@ Target                 Result
                        runs
 ====================== ========================================================================
 
-Revision 4's targets, in ``rev4/rev4.mk`` and ``rev4/function.mk``, are
+Revision 5's targets, in ``rev5/rev5.mk`` and ``rev5/function.mk``, are
 given below.
+
+======================= =======================================================================
+Target                  Result
+======================= =======================================================================
+``rev5_src``            revision 5's sources in ``build/rev5/src``, with the cases that its
+                        model writes
+``rev5_synth``          revision 5's synthesized netlist
+``rev5_counts``         cells by unit from revision 5's synthesis
+``rev5_layout``         revision 5's routed ECO and GDS in ``build/rev5``
+``rev5_checks``         route, floorplan and own checks on revision 5's layout
+``rev5_signoff``        the sign-off command whole and the own, function and lane checks
+``rev5_release``        the sign-off command's release run
+``rev5_handoff``        revision 5's hand-off views in ``build/rev5/handoff/`` with their
+                        read-backs
+``rev5_power_event``    power of the workload run (``signoff/woodbridge_trs_rev5_event.toml``)
+``rev5_picture``        revision 5's layout picture, ``doc/images/woodbridge_trs_rev5.png``
+``rev5_ci``             revision 5's part of the landing test (section 10.1)
+``rev5_equivalence``    the own proof of the routed netlist against revision 5's RTL, which
+                        ends without a verdict (section 12.1)
+``rev5_lanes``          the workload run on copies of revision 5's RTL at 3 to 8 lanes, each
+                        judged against its bound (section 2)
+``rev5_function``       the targets ``rev5_selftest`` to ``rev5_room_bad`` below
+``rev5_selftest``       revision 5's model self-test
+``rev5_selftest_bad``   the self-test failing on revision 5's model with revision 2's bad edit
+``rev5_formal``         the trailer proof, both tasks, on revision 5's RTL
+``rev5_formal_bad``     the trailer proof failing on its three bad cases
+``rev5_proofs``         the proofs of ``bist_hold`` and ``l3_write_entry`` with their bad cases
+``rev5_bench_bad``      the workload run passing on revision 5's RTL and failing on revision
+                        4's, and the apply_reset and reset_reads runs failing on revision 2's
+``rev5_room_bad``       the doublet FIFO's room assertion failing in the workload run when both
+                        hand-overs ignore the next lane's room and load
+======================= =======================================================================
+
+Revision 4's targets, in ``rev4/rev4.mk`` and ``rev4/function.mk``, are
+given below. They are outside ``make ci``.
 
 ======================= =======================================================================
 Target                  Result
@@ -632,11 +764,11 @@ Target                  Result
                         read-backs
 ``rev4_power_event``    power of the workload run (``signoff/woodbridge_trs_rev4_event.toml``)
 ``rev4_picture``        revision 4's layout picture, ``doc/images/woodbridge_trs_rev4.png``
-``rev4_ci``             revision 4's part of the landing test (section 9.1)
+``rev4_ci``             revision 4's steps of the landing test at releases 1.7 and 1.8
 ``rev4_equivalence``    the own proof of the routed netlist against revision 4's RTL, which
-                        ends without a verdict (section 11.1)
+                        ends without a verdict (section 12.1)
 ``rev4_lanes``          the workload run on copies of revision 4's RTL at 3 to 8 lanes, each
-                        judged against its bound (section 2)
+                        judged against its bound (section 3)
 ``rev4_function``       the targets ``rev4_selftest`` to ``rev4_room_bad`` below
 ``rev4_selftest``       revision 4's model self-test
 ``rev4_selftest_bad``   the self-test failing on revision 4's model with revision 2's bad edit
@@ -669,9 +801,9 @@ Target                  Result
 ``rev3_picture``        revision 3's layout picture, ``doc/images/woodbridge_trs_rev3.png``
 ``rev3_ci``             revision 3's steps of the landing test at releases 1.5 and 1.6
 ``rev3_equivalence``    the own proof of the routed netlist against revision 3's RTL, which
-                        ends without a verdict (section 11.1)
+                        ends without a verdict (section 12.1)
 ``rev3_lanes``          the workload run on copies of revision 3's RTL at 3 to 8 lanes, each
-                        judged against its bound (section 3)
+                        judged against its bound (section 4)
 ``rev3_function``       the targets ``rev3_selftest`` to ``rev3_bench_bad`` below
 ``rev3_selftest``       revision 3's model self-test
 ``rev3_selftest_bad``   the self-test failing on revision 3's model with revision 2's bad edit
@@ -684,7 +816,7 @@ Target                  Result
 
 Revision 2's targets, in ``eco/eco.mk``, are given below. The targets of
 the edit and its checks, ``rev2_cones`` to ``rev2_handoff``, are outside
-``make ci`` and run at commit ec48e39 (section 9.1).
+``make ci`` and run at commit ec48e39 (section 10.1).
 
 ==================== ==========================================================================
 Target               Result
@@ -718,31 +850,33 @@ Target               Result
 ``six_handoff``      the derivative's hand-off views in ``build/six_lanes/handoff/`` with their
                      read-backs
 ``six_full_drc``     the kit's extra DRC rules on a copy of the routed layout
-``six_ci``           the derivative's part of the landing test (section 9.1)
+``six_ci``           the derivative's part of the landing test (section 10.1)
 ``six_equivalence``  the own proof against the derivative's RTL, which ends without a verdict
 ==================== ============================================================================
 
 The reference model is ``python3 model/trs_model.py`` (``generate``,
 ``bounds``, ``selftest``). Revision 2's is the patched copy in
-``build/rev2/src/model``, revision 3's and revision 4's are in
-``build/rev3/src/model`` and ``build/rev4/src/model``, and the derivative's
-is in ``build/six_lanes/src/model``.
+``build/rev2/src/model``, those of revisions 3 to 5 are in
+``build/rev3/src/model``, ``build/rev4/src/model`` and
+``build/rev5/src/model``, and the derivative's is in
+``build/six_lanes/src/model``.
 
-9.4 Tools
----------
+10.4 Tools
+----------
 
 The project needs the ``signoff`` command (the project's sign-off), the four
 flow tools given in Woodbridge-TRS flow tools, section 1, OpenROAD with
 OpenSTA, Verilator, KLayout and Python 3, with the IHP SG13G2 kit in
 ``$PDK_ROOT``. ``build/`` holds every result and is not committed.
 
-10 Hand-off views
+11 Hand-off views
 =================
 
-``make rev4_handoff`` fills ``build/rev4/handoff/`` with the views of
-revision 4, and ``make six_handoff`` fills ``build/six_lanes/handoff/`` with
+``make rev5_handoff`` fills ``build/rev5/handoff/`` with the views of
+revision 5, and ``make six_handoff`` fills ``build/six_lanes/handoff/`` with
 those of the six-lane derivative. The views of the earlier releases are
-made by ``make rev3_handoff`` for revision 3 (``build/rev3/handoff/``),
+made by ``make rev4_handoff`` for revision 4 (``build/rev4/handoff/``),
+``make rev3_handoff`` for revision 3 (``build/rev3/handoff/``),
 ``make rev2_handoff`` for revision 2 (``build/rev2/view/handoff/``) and
 ``make handoff`` for release 1.2 (``build/handoff/``). Each view is read
 back in a session that did not write it. The views are listed below.
@@ -763,106 +897,112 @@ The Woodbridge-TRS integration notes give the results (section 9), the
 mask layers in which revision 2 differs (section 11) and the derivative's
 views (section 12).
 
-11 Open items
+12 Open items
 =============
 
-The items below stand at releases 1.7 and 1.8. Each is a known limitation of
-the blocks, or a check that was not run, with its reason.
+The items below stand at releases 1.9 and 1.10. Each is a known limitation
+of the blocks, or a check that was not run, with its reason.
 
-11.1 Equivalence with the RTL
+12.1 Equivalence with the RTL
 -----------------------------
 
-The project's own proof of the five-lane routed netlist against revision
-4's RTL (``make rev4_equivalence``) ends without a verdict. It found no
-partner for 325 registers in a run of 11 minutes, as at revision 3, where
-with both resets named it had no answer after 1,500 s. It was not run on
-the derivative (``make six_equivalence``), and it stands outside ``make
-ci``.
-The sign-off proves each routed netlist equal to its synthesized netlist,
-and compares the synthesized netlist with the RTL, 382 of 63,207 points at
-five lanes by 20,000 random cycles (run R37).
+The project's own proof of the routed netlists against revision 5's RTL
+(``make rev5_equivalence``, ``make six_equivalence``) was not run. At
+revision 4 it ended without a verdict after 11 minutes, with no partner for
+325 registers, and at revision 3 it had no answer after 1,500 s with both
+resets named. It stands outside ``make ci``. The sign-off proves each
+routed netlist equal to its synthesized netlist, and compares the
+synthesized netlist with the RTL, all but 220 of 63,207 points at five
+lanes by proof and those by 20,000 random cycles (run R38).
 
-11.2 Utilization of the five-lane block
+12.2 Utilization of the five-lane block
 ---------------------------------------
 
-Release 1.7 fills 64.09% of its core against the 62% target, because its die
+Release 1.9 fills 65.00% of its core against the 62% target, because its die
 is locked at 5,650,000 um2. Revision 3 added about 1,950 registers, and
-revision 4 holds the core at about the same fill (implementation plan,
-sections 19.4 and 20.4). Its room limit with spares and hold cells is 65%.
+revision 5's tail read port about 72,000 um2 of cells (implementation plan,
+sections 19.4 and 21.4). Its room limit with spares and hold cells is 66%,
+the utilization limit. Release 1.10 fills 63.14% of its outline, within its
+room limit of 64%.
 
-11.3 Event time
+12.3 Event time
 ---------------
 
-Every event of the reference, track and half-track cases meets 31,200 /
-LANES at every lane count from 3 to 8 on the RTL, with the least margin at
-eight lanes (3,840 cycles against 3,900, 1.5%) and seven (4,164 against
-4,457, 6.6%). Seven more draws of the half-track case took up to 5,629
-cycles at five lanes and 4,933 at six (run R37). The bound depends on the
-event's content: a lane whose FIFO and whose neighbour are both full still
-stops the broadcast, so events whose doublets crowd onto fewer inner hits
-than the half-track case can take longer. No proof covers the hand-over's
-room rule, which the assertion ``a_doublet_room`` checks in every run of the
-testbench, and ``make rev4_room_bad`` shows it failing when the rule is
-broken.
+Every event of the reference, track, half-track and quarter-track cases
+meets 31,200 / LANES at every lane count from 3 to 8 on the RTL, with the
+least margin at eight lanes (3,821 cycles against 3,900, 2.0%) and seven
+(4,125 against 4,457, 7.4%). Other draws of the quarter-track and
+half-track cases, and events whose doublets sit on two inner hits a window,
+took up to 5,821 cycles at five lanes and 4,791 at six (run R38). The bound
+still depends on the event's content: a lane whose last stage gives a
+doublet in most cycles while the next lane is as full can still stop the
+broadcast. No proof covers the hand-over's room rule, which the assertion
+``a_doublet_room`` checks in every run of the testbench, and ``make
+rev5_room_bad`` shows it failing when the rule is broken.
+
+Setup is met in every mode and corner, with less margin than at revision 4
+at five lanes (+0.110 against +0.296 ns).
 
 The earlier releases miss the bound on some case. Releases 1.2 and 1.3 take
 6,298 cycles on the reference case against 6,240, release 1.4 takes 5,772 on
 the track case against 5,200, and releases 1.5 and 1.6 take 6,746 and 5,628
-on the half-track case. ``make signoff_1_3`` and ``make signoff_1_2``
-therefore fail their workload run in this checkout. ``make rev3_signoff``
-passes, because revision 3's workload run does not play the half-track
-case.
+on the half-track case, and releases 1.7 and 1.8 take 6,736 and 5,997 on
+the quarter-track case. ``make signoff_1_3``, ``make signoff_1_2`` and
+``make rev4_signoff`` therefore fail their workload run in this checkout.
+``make rev3_signoff`` passes, because revision 3's workload run plays
+neither case.
 
-11.4 Surviving mutants
+12.4 Surviving mutants
 ----------------------
 
 Two mutants survive among 30 and two among 20 in control logic at each
-block (run R37), and one more in control logic at a release at five lanes
+block (run R38), and one more in control logic at a release at five lanes
 and two at six, where the design's own testbench counts alone. Sections
-19.6 and 20.6 of the implementation plan give the reasons. Three rest on
+19.6 and 21.6 of the implementation plan give the reasons. Three rest on
 proofs. ``next_event`` of the output stage without reset rests on reasoning
 without a proof, since the status snapshot clears with ``rst_core_n``.
 
-11.5 Reset during an apply
+12.5 Reset during an apply
 --------------------------
 
 No testbench run asserts rst_core_n while an apply is in flight. The reset
 of the configuration word, cleared only while both resets are asserted,
 covers that case by construction (design review, RV-4).
 
-11.6 ID registers
+12.6 ID registers
 -----------------
 
-Revisions 3 and 4 read the same ID values as revision 2 (0x5452_5302 at
+Revisions 3 to 5 read the same ID values as revision 2 (0x5452_5302 at
 five lanes, 0x5452_5361 at six), so software cannot tell the revisions apart
 by the ID register.
 
-11.7 Clock tree
+12.7 Clock tree
 ---------------
 
-The clock tree draws 3.20 uW for each clocked pin at five lanes and
-3.10 uW at six (run R37) against release 1.1's target of 2.0 uW, both
-rows of ``signoff/pending``. Clock insertion is 3.32 ns and 3.47 ns at
-the sign-off's reference (3.069 to 3.694 ns and 3.213 to 3.760 ns over all sinks)
-against the plan's 2 ns. Skew and slew pass, and no limit applies to it. The
-macro clocks arrive at most 0.161 ns and 0.184 ns ahead of their read
-registers against the plan's 0.3 ns, and timing is met at every corner.
+The clock tree draws 3.21 uW for each clocked pin at five lanes and
+3.26 uW at six (run R38) against release 1.1's target of 2.0 uW, both
+rows of ``signoff/pending``. Clock insertion is 3.40 ns and 3.38 ns at the
+sign-off's reference, and the own clock check reads 3.300 to 3.785 ns over
+the five-lane block's clk_core sinks, against the plan's 2 ns. Skew and
+slew pass, and no limit applies to it. The five-lane block's macro clocks
+arrive at most 0.120 ns ahead of their read registers against the plan's
+0.3 ns, and timing is met at every corner.
 
-11.8 Density and the kit's extra DRC rules
+12.8 Density and the kit's extra DRC rules
 ------------------------------------------
 
 Density is not checked on the block. It is left to the chip, which adds the
 fill. The kit's extra DRC rules and the sign-off command's ``--release``
-run were not made on releases 1.7 and 1.8. The extra rules found no marker
+run were not made on releases 1.9 and 1.10. The extra rules found no marker
 on the layouts of releases 1.3 and 1.4.
 
-11.9 Fault grading
+12.9 Fault grading
 ------------------
 
 The spares' stuck-at faults are untestable by construction, and no fault
 grading was run.
 
-11.10 Trailer proof
+12.10 Trailer proof
 -------------------
 
 The trailer proof assumes that the lanes' seeds have bit 63 low, which an
@@ -870,7 +1010,7 @@ assertion of the RTL checks in simulation. Its run from any count reaches a
 full count at once. The proof from reset alone cannot reach 65,535 seeds,
 and only ends without a verdict on a bad case.
 
-11.11 Lane clock-gate rule
+12.11 Lane clock-gate rule
 --------------------------
 
 The lane clock-gate rule is checked by a second testbench top, which the
@@ -882,7 +1022,7 @@ of the block. The 22 entry gates inside each lane are judged by that rule
 and during the seed reset, and never while their lane is idle, because
 their clock stops with the lane gate.
 
-11.12 Checks of the derivative
+12.12 Checks of the derivative
 ------------------------------
 
 The derivative's lanes are not fenced, so the placer interleaves them in
@@ -890,34 +1030,34 @@ the lane band. No RTL assertion checks the round-robin order of the
 layer-3 grant or that a bank's read address is its granted lane's; every
 seed is compared with the model.
 
-11.13 Ready-until-reload check
+12.13 Ready-until-reload check
 ------------------------------
 
 The ready-until-reload check resolves two hclk cycles (40 ns), the lag that
 the specification allows an APPLY read, so a port opening less early than
 that passes.
 
-11.14 Timing model comparison
+12.14 Timing model comparison
 -----------------------------
 
 The timing models' comparison at the constraints' drive and load rests on a
 limit derived by reasoning, which is wide for clock to output
 (Woodbridge-TRS integration notes, section 9.3).
 
-11.15 Power intent read-back
+12.15 Power intent read-back
 ----------------------------
 
 No tool on this machine reads the whole UPF. OpenROAD reads its domains and
 clamp strategies, and the rest is read by the project's own recorder of its
 commands.
 
-11.16 Reset ports
+12.16 Reset ports
 -----------------
 
 hresetn and rst_core_n have no port budget. Each is bounded inside the block
 by a maximum delay of one clk_core period.
 
-12 Documents
+13 Documents
 ============
 
 The documents of the block are listed below.
@@ -931,7 +1071,7 @@ Woodbridge-TRS interface specification   ports, formats, registers, power contro
 Woodbridge-TRS implementation plan       units, memories, throughput, clocks, power domains, floorplan
                                          and budgets, the spare cells (section 16), revision 2's edit
                                          (section 17), the six-lane derivative (section 18) and
-                                         revision 3 (section 19)
+                                         revisions 3 to 5 (sections 19 to 21)
 Woodbridge-TRS integration notes         pins, supply taps and their currents, clock arrivals, port
                                          budgets by mode, power sequence, resets, test, the hand-off
                                          views and their read-backs

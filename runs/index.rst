@@ -51,6 +51,7 @@ R34  99ce9ae    DRC       n/a       n/a       n/a    n/a       0     92,529     
 R35  8333941    eco       +0.489    n/a       +0.084 n/a       0     88,484      revision 3 trials and outlines 
 R36  8333941    sign-off  +0.500    0.00      +0.102 n/a       0     88,468      releases 1.5 and 1.6 sign-off  
 R37  e1eaa8f    sign-off  +0.296    0.00      +0.102 n/a       0     88,673      revision 4, releases 1.7, 1.8  
+R38  453805c    sign-off  +0.110    0.00      +0.103 n/a       0     95,542      revision 5, releases 1.9, 1.10 
 ==== ========== ========= ========= ========= ====== ========= ===== =========== ================================
 
 R1 is at six lanes, on the working copy before commit 5534d65 with LANES = 6,
@@ -127,4 +128,11 @@ six_signoff`` in the working checkout at commit e1eaa8f, with the hand-off,
 the workload runs' power and the pictures on the same builds, and
 ``.ci/run`` on a fresh clone of commit 98f3957, which passed in 4,153 s. Its row gives the five-lane block; the six-lane derivative's
 setup is +0.135 ns, hold +0.101 ns, and synthesis
-99,441 cells.
+99,441 cells. R38 holds the event-time trials of revision 4's RTL and of the
+lane changes in the simulator, two layouts of revision 5 whose sign-off
+failed (an electrical check on rst_core_n's port buffer, and the rtl check
+on reads past the doublet FIFO's last entry), and releases 1.9 and 1.10:
+``make signoff`` and ``make six_signoff`` in the working checkout at commit
+453805c, with the five-lane hand-off and the landing test's other steps on
+the same builds. Its row gives the five-lane block; the derivative's setup
+is +0.161 ns, hold +0.097 ns, and synthesis 108,098 cells.
