@@ -10,8 +10,8 @@ Woodbridge-TRS integration notes
 =======
 
 ``woodbridge_trs`` is one hardened block of 3000.48 by 1878.66 um. Release
-1.7 is revision 4 of the five-lane block, laid out in full from commit
-e1eaa8f and signed off in run R37. Its ID register reads 0x5452_5302. All
+1.9 is revision 5 of the five-lane block, laid out in full from commit
+453805c and signed off in run R38. Its ID register reads 0x5452_5302. All
 303 signal pins are on Metal2 along the south edge. Signals inside use
 Metal1 to Metal5, and TopMetal1 carries the block's power grid and supply
 pins. TopMetal2 is free for the chip over the whole block.
@@ -25,39 +25,42 @@ own power controller, so the chip adds no isolation cell. Both domains hold
 clusters of spare cells for later changes that alter only the metal and via
 layers (section 10).
 
-The figures in these notes are those of release 1.7 from run R37, on the
-routed layout in ``build/rev4``, unless a sentence names another run.
-Release 1.8, the six-lane derivative, is built from the same commit (run
-R37). Releases 1.7 and 1.8 supersede releases 1.2 to 1.6, and section 11
+The figures in these notes are those of release 1.9 from run R38, on the
+routed layout in ``build/rev5``, unless a sentence names another run.
+Release 1.10, the six-lane derivative, is built from the same commit (run
+R38). Releases 1.9 and 1.10 supersede releases 1.2 to 1.8, and section 11
 lists what a chip that planned for an earlier release must change.
 
-The sign-off figures of release 1.7 are below (run R37, verdict PASS).
+The sign-off figures of release 1.9 are below (run R38, verdict PASS).
 
 ====================================== ==========================
-Figure                                 Release 1.7 (R37)
+Figure                                 Release 1.9 (R38)
 ====================================== ==========================
 Die (um)                               3000.48 x 1878.66
 Core (um)                              2985.12 x 1863.54
-Utilization of the core                64.1%
-Placed cells, registers                126,943, 20,238
-Setup at slow, func (ns)               +0.296
-Setup at slow, off (ns)                +0.397
-Setup at slow, shift (ns)              +21.144
-Hold at fast, func (ns)                +0.102
-Hold at fast, off (ns)                 +0.115
-Hold at fast, shift (ns)               +0.102
-Power at full occupancy, typical (mW)  85.97
-Power of the workload run (mW)         72.81
-Clock latency, skew (ns)               3.32, 0.390
-Port-register skew (ns)                0.133
-Static drop, worst rail                0.34% (VSS)
+Utilization of the core                65.0%
+Placed cells, registers                130,111, 20,238
+Setup at slow, func (ns)               +0.110
+Setup at slow, off (ns)                +0.345
+Setup at slow, shift (ns)              +20.242
+Hold at fast, func (ns)                +0.103
+Hold at fast, off (ns)                 +0.128
+Hold at fast, shift (ns)               +0.103
+Power at full occupancy, typical (mW)  85.51
+Power of the workload run (mW)         not measured at R38
+Clock latency, skew (ns)               3.44, 0.469
+Port-register skew (ns)                0.242
+Static drop, worst rail                0.33% (VSS)
 Routing and DRC violations             0, 0
 ====================================== ==========================
 
-The workload run plays the reference case, the six events of the track
-case and the six of the half-track case on the routed layout, and its power
-comes from a power run of its own (run R37). Full occupancy is the power
-case of the sign-off at the typical corner in func.
+The workload run plays the reference case and the six events of each of the
+track, half-track and quarter-track cases on the routed layout, and its
+power comes from a power run of its own. That power run was not made on
+release 1.9's layout in run R38, because the whole sign-off left too little
+time for it. Release 1.7's workload run, which had no quarter-track case,
+drew 72.81 mW (run R37). Full occupancy is the power case of the sign-off
+at the typical corner in func.
 
 2 Pins
 ======
@@ -65,7 +68,7 @@ case of the sign-off at the typical corner in func.
 The pins are in the order of section 2.3 of the Woodbridge-TRS interface
 specification, west to east, at a pitch of 7.68 um. Each is 0.2 by 2.0 um
 on Metal2 and touches the south edge at y = 0. Buses run with their bit 0
-to the west. The table below is generated from release 1.7's routed DEF.
+to the west. The table below is generated from release 1.9's routed DEF.
 
 .. include:: pins.rst
 
@@ -74,46 +77,46 @@ to the west. The table below is generated from release 1.7's routed DEF.
 
 Each supply pin is a 6 by 10 um TopMetal1 shape on a grid strap. The chip
 connects to them from TopMetal2. The current through each pin is below, at
-the full-occupancy workload of the typical corner (85.97 mW) and at 1.25
-times that power, from the static drop analysis of run R37 with every pin
+the full-occupancy workload of the typical corner (85.51 mW) and at 1.25
+times that power, from the static drop analysis of run R38 with every pin
 an ideal source.
 
 ======== ========== ========== ========== ============= ==================
 Net      Layer      x (um)     y (um)     Current (mA)  At 1.25 x (mA)
 ======== ========== ========== ========== ============= ==================
-VDD_AON  TopMetal1  385.68     49.14      1.77          2.21
-VDD_AON  TopMetal1  1111.44    49.14      1.07          1.34
-VDD_AON  TopMetal1  1897.68    49.14      1.23          1.54
-VDD_AON  TopMetal1  2623.44    49.14      0.73          0.91
-VDD_SEED TopMetal1  506.64     659.80     9.81          12.26
-VDD_SEED TopMetal1  1474.32    659.80     12.42         15.52
-VDD_SEED TopMetal1  2502.48    659.80     9.68          12.10
-VDD_SEED TopMetal1  506.64     1405.21    8.77          10.96
-VDD_SEED TopMetal1  1474.32    1405.21    14.81         18.51
-VDD_SEED TopMetal1  2502.48    1405.21    11.36         14.21
-VSS      TopMetal1  536.88     659.80     11.13         13.91
-VSS      TopMetal1  1504.56    659.80     12.92         16.15
-VSS      TopMetal1  2532.72    659.80     9.61          12.01
-VSS      TopMetal1  536.88     1405.21    10.22         12.77
-VSS      TopMetal1  1504.56    1405.21    15.55         19.43
-VSS      TopMetal1  2532.72    1405.21    12.22         15.27
+VDD_AON  TopMetal1  385.68     49.14      1.21          1.51
+VDD_AON  TopMetal1  1111.44    49.14      1.27          1.59
+VDD_AON  TopMetal1  1897.68    49.14      1.29          1.62
+VDD_AON  TopMetal1  2623.44    49.14      0.70          0.88
+VDD_SEED TopMetal1  506.64     659.80     10.27         12.84
+VDD_SEED TopMetal1  1474.32    659.80     11.77         14.71
+VDD_SEED TopMetal1  2502.48    659.80     10.20         12.75
+VDD_SEED TopMetal1  506.64     1405.21    9.82          12.28
+VDD_SEED TopMetal1  1474.32    1405.21    13.85         17.32
+VDD_SEED TopMetal1  2502.48    1405.21    10.88         13.60
+VSS      TopMetal1  536.88     659.80     11.31         14.14
+VSS      TopMetal1  1504.56    659.80     12.42         15.52
+VSS      TopMetal1  2532.72    659.80     10.18         12.72
+VSS      TopMetal1  536.88     1405.21    11.11         13.88
+VSS      TopMetal1  1504.56    1405.21    14.65         18.31
+VSS      TopMetal1  2532.72    1405.21    11.59         14.49
 ======== ========== ========== ========== ============= ==================
 
 Each pin's current is the sum over the grid segments that cross its
 outline. The figures at 1.25 times are scaled, since the static analysis is
 linear. The totals of each rail and the static drop with the block fed at
-exactly these pins are below (run R37). The chip's own grid drop comes on
+exactly these pins are below (run R38). The chip's own grid drop comes on
 top. The sign-off limit is 1.6% on each rail.
 
 ======== ============= ============== ================= =================
 Rail     Current (mA)  At 1.25 x (mA) Static drop       At 1.25 x
 ======== ============= ============== ================= =================
-VDD_AON  4.81          6.01           0.13% (1.51 mV)   0.16% (1.89 mV)
-VDD_SEED 66.84         83.55          0.30% (3.57 mV)   0.37% (4.46 mV)
-VSS      71.64         89.55          0.34% (4.03 mV)   0.42% (5.03 mV)
+VDD_AON  4.47          5.59           0.13% (1.59 mV)   0.17% (1.99 mV)
+VDD_SEED 66.78         83.48          0.31% (3.75 mV)   0.39% (4.69 mV)
+VSS      71.26         89.07          0.33% (3.99 mV)   0.42% (4.99 mV)
 ======== ============= ============== ================= =================
 
-Of the 85.97 mW, 5.77 mW are drawn on VDD_AON and 80.21 mW on VDD_SEED.
+Of the 85.51 mW, 5.37 mW are drawn on VDD_AON and 80.14 mW on VDD_SEED.
 
 4 Clocks
 ========
@@ -126,7 +129,7 @@ four-phase handshake, so the chip need hold no skew or phase between the
 clk_core and hclk pins.
 
 The clock arrival at the port budgets' reference register in each mode and
-corner is below, from the timing output of run R37 for the reference pin of
+corner is below, from the timing output of run R38 for the reference pin of
 each mode's and corner's constraints. The sign-off command takes as
 reference the port register nearest the mean arrival of the port registers,
 and the port budgets count from it, so the chip balances its own registers
@@ -135,33 +138,33 @@ at the block's ports against these arrivals.
 ====== ========= ========== ============= ==========
 Mode   Clock     Slow (ns)  Typical (ns)  Fast (ns)
 ====== ========= ========== ============= ==========
-func   clk_core  3.284      2.055         1.354
-func   hclk      1.070      0.666         0.439
-off    clk_core  3.316      2.044         1.355
-off    hclk      1.070      0.666         0.439
-shift  clk_core  3.284      2.055         1.354
-shift  hclk      1.070      0.666         0.439
+func   clk_core  3.401      2.106         1.375
+func   hclk      0.819      0.511         0.334
+off    clk_core  3.445      2.121         1.406
+off    hclk      0.819      0.511         0.334
+shift  clk_core  3.401      2.106         1.375
+shift  hclk      0.819      0.511         0.334
 ====== ========= ========== ============= ==========
 
 In off the seeder's port registers have no clock, so the reference is a
-strip register, which lies 0.032 ns later at slow. The clk_core arrivals at
-the port registers spread over 0.133 ns at slow in func (the sign-off's
+strip register, which lies 0.044 ns later at slow. The clk_core arrivals at
+the port registers spread over 0.242 ns at slow in func (the sign-off's
 port skew, limit 0.5 ns).
 
 The project's clock check on the routed netlist with the extracted slow
 parasitics gives the insertion delay over every clock pin of the block,
-listed below (run R37).
+listed below (run R38).
 
 ========= ======= ================ ========= ========= ========= ==========
 Clock     Sinks   Macro pins       Min (ns)  Mean (ns) Max (ns)  Skew (ns)
 ========= ======= ================ ========= ========= ========= ==========
-clk_core  19,916  32               3.069     3.456     3.694     0.625
-hclk      354     0                1.109     1.129     1.157     0.047
+clk_core  19,916  32               3.300     3.567     3.785     0.485
+hclk      354     0                0.835     0.864     0.878     0.043
 ========= ======= ================ ========= ========= ========= ==========
 
-The clk_core tree holds 7,053 buffers and inverters and 217 clock gates,
-and the macros' clock pins are clocked up to 0.161 ns ahead of their read
-registers. The sign-off's own clock skew is 0.390 ns and its clock slew
+The clk_core tree holds 5,862 buffers and inverters and 217 clock gates,
+and the macros' clock pins are clocked up to 0.120 ns ahead of their read
+registers. The sign-off's own clock skew is 0.469 ns and its clock slew
 78 ps.
 
 5 Modes and port budgets
@@ -226,10 +229,10 @@ A forced power down (COMMAND [1]) reaches OFF at once and loses the events
 in flight. Sections 6.2 to 6.4 of the Woodbridge-TRS interface
 specification give the rules at the ports.
 
-The project's seeder-off check of the routed netlist (run R37) powers the
+The project's seeder-off check of the routed netlist (run R38) powers the
 block down to OFF (reached at 583.3 ns, STATUS 0x0000_0002), forces all 106
-seeder outputs unknown and runs 600 clk_core cycles of traffic on the
-ports and the bus. No unknown reached an always-on register or an output.
+seeder outputs unknown and runs 600 clk_core cycles of traffic on the ports
+and the bus. No unknown reached an always-on register or an output.
 
 7 Resets
 ========
@@ -261,7 +264,7 @@ only as an apply or reload request rises and is cleared only while both
 resets are asserted, so an apply that hresetn ends leaves the seeder with
 either the set that it held or the applied set, never the register reset
 values. The status channel runs through hresetn, and the first read after
-it shows a snapshot at most 16 hclk cycles old. Sections 7.1 and 11.2 of
+it shows a snapshot at most 16 hclk cycles old. Sections 7.1 and 11.3 of
 the Woodbridge-TRS interface specification give the effect of each reset,
 and section 19.2 of the Woodbridge-TRS implementation plan the reset of
 each register channel.
@@ -269,24 +272,23 @@ each register channel.
 After rst_core_n the hit and window sources must restart together at the
 start of an event (section 7 of the interface specification).
 
-The project's four-state reset check of the routed netlist (run R37) holds
-both resets for 4 cycles with the inputs idle. No control output is
-unknown in the 600 clk_core cycles that follow, and hit_ready and win_ready
-rise at 312.0 ns of the run.
+The project's four-state reset check of the routed netlist (run R38) holds
+both resets for 4 cycles with the inputs idle. No control output is unknown
+in the 600 clk_core cycles that follow, and hit_ready and win_ready rise at
+312.0 ns of the run.
 
 8 Test
 ======
 
 The block has 18 scan chains of sg13g2 scan flops, each within one clock
-and one power domain. They are listed below, with the lengths of run R37.
+and one power domain. They are listed below, with the lengths of run R38.
 
 ========== =========== ========= ========= ================================
 Chains     Flops each  Clock     Domain    Ports
 ========== =========== ========= ========= ================================
-0          1,214       clk_core  VDD_SEED  scan_in[0], scan_out[0]
-1 to 6     1,213       clk_core  VDD_SEED  scan_in[6:1], scan_out[6:1]
-7          1,214       clk_core  VDD_SEED  scan_in[7], scan_out[7]
-8 to 10    1,213       clk_core  VDD_SEED  scan_in[10:8], scan_out[10:8]
+0 to 6     1,213       clk_core  VDD_SEED  scan_in[6:0], scan_out[6:0]
+7 and 8    1,214       clk_core  VDD_SEED  scan_in[8:7], scan_out[8:7]
+9 and 10   1,213       clk_core  VDD_SEED  scan_in[10:9], scan_out[10:9]
 11         1,214       clk_core  VDD_SEED  scan_in[11], scan_out[11]
 12 to 14   1,213       clk_core  VDD_SEED  scan_in[14:12], scan_out[14:12]
 15         1,214       clk_core  VDD_SEED  scan_in[15], scan_out[15]
@@ -304,8 +306,8 @@ flops of section 10 are on no chain.
 
 Of the chained flops, 4,428 are cleared by rst_core_n and 204 by hresetn.
 Another 85, the configuration word among them, are cleared only while both
-reset pins are low, and 15,521 have no reset (run R37). The project's scan
-check of the routed netlist passes (run R37). It shifts every chain through
+reset pins are low, and 15,521 have no reset (run R38). The project's scan
+check of the routed netlist passes (run R38). It shifts every chain through
 its own length, in 1,876 shift cycles of 50 ns with the resets asserted in
 14 of them.
 
@@ -317,15 +319,15 @@ read 1 and STATUS [31:16] holds one fail bit per macro. The ports then open
 again. Section 9 of the interface specification gives the bit of each
 macro. On the routed netlist the project's BIST check reads STATUS
 0x0000_00C0 after 5,150 clk_core cycles, with every macro passing (run
-R37).
+R38).
 
 9 Views
 =======
 
-``make rev4_handoff`` writes the views below into ``build/rev4/handoff/``
+``make rev5_handoff`` writes the views below into ``build/rev5/handoff/``
 from the routed design and then reads each of them back in a session that
 did not write it. The figures in this section are from that read-back on
-the build of run R37, and the sign-off figures are from the same run.
+the build of run R38, and the sign-off figures are from the same run.
 
 ============================================== ===============================================
 File                                           Content
@@ -367,15 +369,15 @@ source nothing and read no environment variable.
 
 Each file was read back by OpenSTA in a fresh process with the hand-off
 netlist, the slow libraries and the slow parasitics. The results are below
-(run R37).
+(run R38).
 
 ====== ======== ============= ========== ============= ============ ========== ========
 Mode   Period   Unconstrained Held by    Worst setup   Sign-off     Difference Limit
        (ns)     endpoints     the mode   read (ns)     (ns)         (ns)       (ns)
 ====== ======== ============= ========== ============= ============ ========== ========
-func   8.0      0             0          +0.208        +0.296       0.088      0.160
-off    8.0      0             39,877     +0.365        +0.397       0.031      0.160
-shift  50.0     0             0          +21.094       +21.144      0.050      1.000
+func   8.0      0             0          +0.081        +0.110       0.029      0.160
+off    8.0      0             39,878     +0.309        +0.345       0.036      0.160
+shift  50.0     0             0          +20.186       +20.242      0.056      1.000
 ====== ======== ============= ========== ============= ============ ========== ========
 
 The limit is 2% of the clk_core period. The read-back differs from sign-off
@@ -395,7 +397,7 @@ The abstract is written by OpenROAD's abstract writer with
 die. On TopMetal1 that would also cover the 16 supply taps, so the hand-off
 step replaces the TopMetal1 obstruction by the grid's own shapes, cut
 around the taps. The abstract is checked against the routed DEF on the
-points below, and all 14 pass (run R37).
+points below, and all 14 pass (run R38).
 
 =================== ====================================================================
 Point               Requirement
@@ -413,8 +415,8 @@ TopMetal1           blocked over every grid shape of the DEF, nowhere else, and 
 TopMetal2           not named anywhere in the abstract
 =================== ====================================================================
 
-Release 1.7 is a new layout, so the antenna properties of its pins follow
-its own wiring, and the chip must run its antenna check with release 1.7's
+Release 1.9 is a new layout, so the antenna properties of its pins follow
+its own wiring, and the chip must run its antenna check with release 1.9's
 abstract.
 
 9.3 Timing models
@@ -471,13 +473,13 @@ is the same 0.1 ps and 0.5%, plus the change of the model's own table
 between its start and the entry read, since the wiring can move a value by
 no more than the whole effect that the table gives it.
 
-With release 1.7's models all 456 comparisons pass (run R37). The largest
-difference is 14.2 ps at the table start (the AHB clock to output, late,
-at slow in shift) and 15.9 ps at the drive and load (the scan setup on
+With release 1.9's models all 456 comparisons pass (run R38). The largest
+difference is 9.5 ps at the table start (the AHB clock to output, late, at
+slow in shift) and 15.9 ps at the drive and load (the scan setup on
 clk_core at slow in func and shift). The comparison nearest its limit used
-38% of it at the start (the scan clock to output on hclk, early, at slow in
-shift, 3.5 of 9.2 ps), and 65% in the drive context (the scan hold on
-clk_core at fast in func and shift, 9.3 of 14.3 ps).
+51% of it at the start (the AHB setup at slow in every mode, 2.0 of
+3.9 ps), and 68% in the drive context (the scan setup on clk_core at fast
+in func and shift, 9.0 of 13.3 ps).
 
 The full comparison for func at slow is below.
 
@@ -485,30 +487,30 @@ The full comparison for func at slow is below.
 Group  Clock     Quantity                Block     Model     Difference  Limit
                                          (ns)      (ns)      (ps)        (ps)
 ====== ========= ======================= ========= ========= =========== ==========
-hit\_  clk_core  setup                   -0.0815   -0.0811   0.4         18.2
-hit\_  clk_core  hold                    2.3853    2.3854    0.1         18.2
-hit\_  clk_core  clock to output, late   4.4405    4.4449    4.4         22.3
-hit\_  clk_core  clock to output, early  3.9627    3.9632    0.5         19.9
-win\_  clk_core  setup                   -0.5163   -0.5166   -0.3        18.2
-win\_  clk_core  hold                    2.5237    2.5236    -0.1        18.2
-win\_  clk_core  clock to output, late   5.2021    5.2084    6.3         26.1
-win\_  clk_core  clock to output, early  4.5439    4.5441    0.2         22.8
-seed\_ clk_core  setup                   0.5732    0.5731    -0.1        18.2
-seed\_ clk_core  hold                    2.1337    2.1341    0.4         18.2
-seed\_ clk_core  clock to output, late   4.8453    4.8473    2.0         24.3
-seed\_ clk_core  clock to output, early  3.8959    3.8964    0.5         19.6
-ahb\_  hclk      setup                   4.1080    4.1086    0.6         5.5
-ahb\_  hclk      hold                    0.4377    0.4375    -0.2        5.5
-ahb\_  hclk      clock to output, late   8.3562    8.3703    14.1        41.9
-ahb\_  hclk      clock to output, early  1.8869    1.8872    0.3         9.5
-scan\_ clk_core  setup                   -0.1743   -0.1748   -0.5        18.2
-scan\_ clk_core  hold                    2.4542    2.4538    -0.4        18.2
-scan\_ hclk      setup                   -0.2406   -0.2400   0.6         5.5
-scan\_ hclk      hold                    0.5127    0.5123    -0.4        5.5
-clock  clk_core  latency, least          2.7035    2.7038    0.3         13.6
-clock  clk_core  latency, most           3.6133    3.6134    0.1         18.2
-clock  hclk      latency, least          0.9335    0.9335    0.0         4.8
-clock  hclk      latency, most           1.0794    1.0791    -0.3        5.5
+hit\_  clk_core  setup                   -0.4523   -0.4500   2.3         18.6
+hit\_  clk_core  hold                    2.5854    2.5855    0.1         18.6
+hit\_  clk_core  clock to output, late   4.5584    4.5628    4.4         22.9
+hit\_  clk_core  clock to output, early  4.0776    4.0778    0.2         20.5
+win\_  clk_core  setup                   -0.5480   -0.5478   0.2         18.6
+win\_  clk_core  hold                    2.5802    2.5810    0.8         18.6
+win\_  clk_core  clock to output, late   4.5289    4.5340    5.1         22.7
+win\_  clk_core  clock to output, early  4.0583    4.0589    0.6         20.4
+seed\_ clk_core  setup                   -0.2031   -0.2035   -0.4        18.6
+seed\_ clk_core  hold                    2.6510    2.6515    0.5         18.6
+seed\_ clk_core  clock to output, late   5.0003    5.0022    1.9         25.1
+seed\_ clk_core  clock to output, early  4.0311    4.0319    0.8         20.3
+ahb\_  hclk      setup                   5.0981    5.1001    2.0         3.9
+ahb\_  hclk      hold                    0.0688    0.0686    -0.2        3.9
+ahb\_  hclk      clock to output, late   8.9569    8.9663    9.4         44.9
+ahb\_  hclk      clock to output, early  1.5574    1.5573    -0.1        7.9
+scan\_ clk_core  setup                   -0.4731   -0.4738   -0.7        18.6
+scan\_ clk_core  hold                    2.5611    2.5612    0.1         18.6
+scan\_ hclk      setup                   0.0394    0.0401    0.7         3.9
+scan\_ hclk      hold                    0.1863    0.1858    -0.5        3.9
+clock  clk_core  latency, least          2.9103    2.9101    -0.2        14.7
+clock  clk_core  latency, most           3.7015    3.7015    0.0         18.6
+clock  hclk      latency, least          0.6400    0.6398    -0.2        3.3
+clock  hclk      latency, most           0.7504    0.7499    -0.5        3.9
 ====== ========= ======================= ========= ========= =========== ==========
 
 The same comparison at the constraints' drive and load is below.
@@ -517,58 +519,58 @@ The same comparison at the constraints' drive and load is below.
 Group  Clock     Quantity                Block     Model     Difference  Limit
                                          (ns)      (ns)      (ps)        (ps)
 ====== ========= ======================= ========= ========= =========== ==========
-hit\_  clk_core  setup                   -0.1105   -0.1129   -2.4        31.7
-hit\_  clk_core  hold                    2.4299    2.4331    3.2         42.4
-hit\_  clk_core  clock to output, late   4.6204    4.6268    6.4         164.7
-hit\_  clk_core  clock to output, early  4.1141    4.1162    2.1         137.2
-win\_  clk_core  setup                   -0.5426   -0.5456   -3.0        29.5
-win\_  clk_core  hold                    2.5645    2.5672    2.7         40.2
-win\_  clk_core  clock to output, late   5.3871    5.3966    9.5         174.8
-win\_  clk_core  clock to output, early  4.6993    4.7016    2.3         144.6
-seed\_ clk_core  setup                   0.5487    0.5464    -2.3        28.2
-seed\_ clk_core  hold                    2.1705    2.1736    3.1         35.3
-seed\_ clk_core  clock to output, late   5.0283    5.0337    5.4         171.2
-seed\_ clk_core  clock to output, early  4.0456    4.0466    1.0         134.0
-ahb\_  hclk      setup                   4.0794    4.0780    -1.4        20.6
-ahb\_  hclk      hold                    0.4777    0.4801    2.4         27.1
-ahb\_  hclk      clock to output, late   8.5342    8.5404    6.2         174.7
-ahb\_  hclk      clock to output, early  2.0434    2.0465    3.1         135.0
-scan\_ clk_core  setup                   -0.0364   -0.0205   15.9        60.7
-scan\_ clk_core  hold                    2.3646    2.3506    -14.0       45.3
-scan\_ hclk      setup                   -0.2665   -0.2680   -1.5        17.7
-scan\_ hclk      hold                    0.5568    0.5595    2.7         29.4
-clock  clk_core  latency, least          2.7764    2.7802    3.8         53.9
-clock  clk_core  latency, most           3.6939    3.6979    4.0         62.7
-clock  hclk      latency, least          1.0036    1.0071    3.5         44.1
-clock  hclk      latency, most           1.1569    1.1604    3.5         49.0
+hit\_  clk_core  setup                   -0.4880   -0.4885   -0.5        34.7
+hit\_  clk_core  hold                    2.6396    2.6429    3.3         46.4
+hit\_  clk_core  clock to output, late   4.7376    4.7428    5.2         161.4
+hit\_  clk_core  clock to output, early  4.2289    4.2290    0.1         134.1
+win\_  clk_core  setup                   -0.5904   -0.5935   -3.1        37.6
+win\_  clk_core  hold                    2.6315    2.6355    4.0         45.3
+win\_  clk_core  clock to output, late   4.7095    4.7145    5.0         161.7
+win\_  clk_core  clock to output, early  4.2105    4.2116    1.1         135.6
+seed\_ clk_core  setup                   -0.2276   -0.2301   -2.5        30.5
+seed\_ clk_core  hold                    2.6964    2.6995    3.1         43.0
+seed\_ clk_core  clock to output, late   5.1871    5.1926    5.5         174.0
+seed\_ clk_core  clock to output, early  4.1843    4.1875    3.2         138.3
+ahb\_  hclk      setup                   5.0318    5.0270    -4.8        32.5
+ahb\_  hclk      hold                    0.1595    0.1673    7.8         46.6
+ahb\_  hclk      clock to output, late   9.1809    9.1913    10.4        197.3
+ahb\_  hclk      clock to output, early  1.7484    1.7562    7.8         141.0
+scan\_ clk_core  setup                   -0.3523   -0.3364   15.9        55.6
+scan\_ clk_core  hold                    2.6136    2.6169    3.3         44.9
+scan\_ hclk      setup                   -0.0361   -0.0436   -7.5        36.5
+scan\_ hclk      hold                    0.2843    0.2926    8.3         49.5
+clock  clk_core  latency, least          2.9860    2.9895    3.5         56.1
+clock  clk_core  latency, most           3.7852    3.7894    4.2         64.5
+clock  hclk      latency, least          0.7554    0.7637    8.3         61.1
+clock  hclk      latency, most           0.8780    0.8868    8.8         67.7
 ====== ========= ======================= ========= ========= =========== ==========
 
 scan_out is held low in func and off, so it has no clock-to-output arc
 there. The largest difference of each kind in every mode, corner and
-context is below, out of 456 comparisons, all of which pass (run R37).
+context is below, out of 456 comparisons, all of which pass (run R38).
 
 ====== ======= ======= ========== ========== ================= ==========
 Mode   Corner  Context Setup (ps) Hold (ps)  Clock to output   Latency
                                              (ps)              (ps)
 ====== ======= ======= ========== ========== ================= ==========
-func   slow    start   0.6        0.4        14.1              0.3
-func   slow    drive   15.9       14.0       9.5               4.0
-func   typical start   0.4        0.6        9.1               0.2
-func   typical drive   13.7       13.9       10.5              3.2
-func   fast    start   0.8        0.2        3.5               0.2
-func   fast    drive   10.5       9.3        4.3               2.4
-off    slow    start   0.6        0.4        14.1              0.3
-off    slow    drive   3.2        3.2        9.5               4.3
-off    typical start   0.5        0.4        9.1               0.2
-off    typical drive   2.6        2.6        10.5              3.3
-off    fast    start   0.3        0.2        3.5               0.1
-off    fast    drive   2.2        2.5        4.3               2.5
-shift  slow    start   1.1        0.4        14.2              0.3
-shift  slow    drive   15.9       14.0       9.4               4.0
-shift  typical start   0.3        0.6        9.2               0.2
-shift  typical drive   13.7       13.9       10.4              3.2
-shift  fast    start   0.8        0.2        3.5               0.2
-shift  fast    drive   10.5       9.3        4.3               2.4
+func   slow    start   2.3        0.8        9.4               0.5
+func   slow    drive   15.9       8.3        10.4              8.8
+func   typical start   3.1        0.1        6.6               0.3
+func   typical drive   9.6        7.5        11.5              7.8
+func   fast    start   2.0        0.2        3.3               0.5
+func   fast    drive   9.0        6.8        7.2               7.1
+off    slow    start   2.3        0.8        9.4               0.5
+off    slow    drive   7.5        8.3        10.4              8.8
+off    typical start   3.1        0.1        6.6               0.1
+off    typical drive   6.8        7.5        11.5              7.8
+off    fast    start   2.0        0.2        3.3               0.1
+off    fast    drive   6.2        6.8        7.2               7.1
+shift  slow    start   2.3        0.8        9.5               0.5
+shift  slow    drive   15.9       8.3        10.4              8.8
+shift  typical start   3.2        0.1        6.7               0.3
+shift  typical drive   9.6        7.5        11.4              7.8
+shift  fast    start   1.9        0.2        3.3               0.5
+shift  fast    drive   9.0        6.8        7.3               7.1
 ====== ======= ======= ========== ========== ================= ==========
 
 9.4 Read-back sessions
@@ -608,11 +610,11 @@ port states, the power state table, the strategies' updates or
 ``use_interface_cell``, so the whole file is also read by a recorder of its
 commands, which checks those. The netlist has no net named iso_en, since
 synthesis splits that signal into inverter branches, so the check counts
-the clamps instead. In run R37 it passes with 2 domains, 2 isolation
+the clamps instead. In run R38 it passes with 2 domains, 2 isolation
 strategies and 31 commands, 104 AND2 and 2 OR2 clamps, and apart from them
 the 18 AND2 and 9 OR2 spare clamps of the strip clusters (section 10).
 
-The project's clamp check of the routed netlist (run R37) finds each of the
+The project's clamp check of the routed netlist (run R38) finds each of the
 106 seeder outputs behind exactly one clamp, every clamp enabled by the
 iso_en register and scan_mode alone, and the 27 spare clamps idle. No
 simulator or implementation tool of the project reads the whole UPF (run
@@ -621,19 +623,18 @@ R27).
 10 Spare cells
 ==============
 
-The block carries 105 clusters of spare cells, from which a later change
-of function can be made in the metal and via layers alone. Section 16 of
-the Woodbridge-TRS implementation plan derives their mix, count and
-spacing. Each cluster is one row of cells in its own domain, fixed in
-place, and no repair, buffer, scan chain or clock tree of the block uses a
-spare. The clusters of each domain are below, from the spare table of run
-R37.
+The block carries 105 clusters of spare cells, from which a later change of
+function can be made in the metal and via layers alone. Section 16 of the
+Woodbridge-TRS implementation plan derives their mix, count and spacing.
+Each cluster is one row of cells in its own domain, fixed in place, and no
+repair, buffer, scan chain or clock tree of the block uses a spare. The
+clusters of each domain are below, from the spare table of run R38.
 
 ========= ========= ========= ============ ================ ===============
 Domain    Rail      Clusters  Spare cells  Standard cells   Reach (um)
 ========= ========= ========= ============ ================ ===============
-Seeder    VDD_SEED  96        2,112        119,398          192.6
-Strip     VDD_AON   9         234          5,199            153.7
+Seeder    VDD_SEED  96        2,112        122,585          192.5
+Strip     VDD_AON   9         234          5,180            153.9
 ========= ========= ========= ============ ================ ===============
 
 The reach is the largest Manhattan distance from a standard cell of the
@@ -648,7 +649,7 @@ crossing from the seeder, a third flop and a second clock-leaf buffer, and
 has no sg13g2_buf_4 or sg13g2_xnor2_1.
 
 ======================== ================ =============== ===============
-Cell                     Seeder cluster   Strip cluster   Block (R37)
+Cell                     Seeder cluster   Strip cluster   Block (R38)
 ======================== ================ =============== ===============
 sg13g2_inv_1             2                2               210
 sg13g2_buf_2             1                2               114
@@ -691,9 +692,9 @@ spare.
 
 The routed design keeps a hold margin for a later change. The layout flow
 repairs hold at the fast corner on the routed and extracted design to a
-margin of 0.08 ns in the router's timer, and the routed design holds 1,427
-hold cells (run R37). The sign-off's worst hold slack at the fast corner is
-+0.102 ns in func and shift and +0.115 ns in off.
+margin of 0.08 ns in the router's timer, and the routed design holds 971
+hold cells (run R38). The sign-off's worst hold slack at the fast corner is
++0.103 ns in func and shift and +0.128 ns in off.
 
 A later change that alters only the metal and via layers must follow the
 rules of section 16 of the Woodbridge-TRS implementation plan, which are
@@ -720,39 +721,56 @@ these:
   gate. Its hold is checked against the 0.08 ns margin.
 - That the change altered the metal alone is shown by comparing each
   instance's cell, orientation and place, and the base layers of the
-  layout, with release 1.7's routed design.
+  layout, with release 1.9's routed design.
 
 11 Earlier releases
 ===================
 
 Releases 1.2 (commit 503fae0, run R27), 1.3 (revision 2, commit 63e21d1,
 run R30), 1.4 (the six-lane derivative on revision 2, commit 99ce9ae, run
-R33), 1.5 (revision 3, commit 8333941, run R36) and 1.6 (the six-lane
-derivative on revision 3, same commit and run) are superseded by releases
-1.7 and 1.8. Their figures stand in the Woodbridge-TRS release notes
-(sections 3 to 6) and in the records of their runs, and they are not
-repeated here. Sections 11.1 and 11.2 of the Woodbridge-TRS interface
-specification list what revisions 3 and 2 do differently at the ports and
-registers.
+R33), 1.5 (revision 3, commit 8333941, run R36), 1.6 (the six-lane
+derivative on revision 3, same commit and run), 1.7 (revision 4, commit
+e1eaa8f, run R37) and 1.8 (the six-lane derivative on revision 4, same
+commit and run) are superseded by releases 1.9 and 1.10. Their figures
+stand in the Woodbridge-TRS release notes (sections 3 to 7) and in the
+records of their runs, and they are not repeated here. Section 11.1 of the
+Woodbridge-TRS interface specification lists what revision 4 does
+differently at the ports and registers, and sections 11.2 and 11.3 what
+revisions 3 and 2 do.
 
-Revision 4 changes only the doublet lanes (Woodbridge-TRS interface
-specification, section 11.1). Release 1.7 keeps the outline, pins, taps,
-ports, timing budgets and register map of release 1.5, and a chip that
-planned for release 1.5 keeps its floorplan and connections. It takes a new
-mask set for the block and every view of section 9, sizes each tap's
-connection again from the table of section 3, balances its port registers
-against the arrivals of section 4 and runs its antenna check with the new
-abstract.
-
-Releases 1.5 and 1.7 are full layouts, not changes of release 1.2's metal
-and via layers, so revision 2's metal-only edit and its mask comparison no
-longer apply. A chip that planned for release 1.2 or 1.3 takes a new mask
-set for the block and every view of section 9, and must change the items
-below.
+Revision 5 changes only the doublet lanes (Woodbridge-TRS interface
+specification, section 11.1). A lane that holds two doublets more than the
+next lane passes it the doublet at the tail of its doublet FIFO, and the
+layout flow now also keeps the pins' buffers from repair. Release 1.9 keeps
+the outline, pins, taps, ports, timing budgets, register map, ID register,
+supplies, domains, clamps, modes and power sequence of release 1.7, and a
+chip that planned for release 1.7 keeps its floorplan and connections. It
+takes a new mask set for the block and every view of section 9, sizes each
+tap's connection again from the table of section 3, balances its port
+registers against the arrivals of section 4 and runs its antenna check with
+the new abstract. The figures that change for such a chip are below.
 
 ======================== ============================== ==============================
-Item                     Releases 1.2 and 1.3           Release 1.7 (R37)
+Item                     Release 1.7 (R37)              Release 1.9 (R38)
 ======================== ============================== ==============================
+Largest tap current (mA) 15.55                          14.65
+Rail totals, VDD_AON,    4.81, 66.84, 71.64             4.47, 66.78, 71.26
+VDD_SEED, VSS (mA)
+Clock arrival, func,     3.284                          3.401
+clk_core at slow (ns)
+Power at full occupancy  85.97                          85.51
+(mW)
+======================== ============================== ==============================
+
+Releases 1.5, 1.7 and 1.9 are full layouts, not changes of release 1.2's
+metal and via layers, so revision 2's metal-only edit and its mask
+comparison no longer apply. A chip that planned for release 1.2 or 1.3
+takes a new mask set for the block and every view of section 9, and must
+change the items below.
+
+======================== ============================== ===============================
+Item                     Releases 1.2 and 1.3           Release 1.9 (R38)
+======================== ============================== ===============================
 Die (um)                 2939.52 x 1840.86              3000.48 x 1878.66
 Signal pins              303 on Metal2, 7.68 um pitch,  same order and pitch, each
                          clk_core at x 1469.76 um       30.72 um further east, clk_core
@@ -763,95 +781,98 @@ VDD_SEED taps, x (um)    506.64, 1474.32, 2442.00       506.64, 1474.32, 2502.48
 VSS taps, x (um)         536.88, 1504.56, 2472.24       536.88, 1504.56, 2532.72
 VDD_SEED and VSS taps,   646.57, 1376.87                659.80, 1405.21
 y (um)
-Largest tap current (mA) 15.86 (R27)                    15.55
-Rail totals, VDD_AON,    4.68, 70.69, 75.37 (R27)       4.81, 66.84, 71.64
+Largest tap current (mA) 15.86 (R27)                    14.65
+Rail totals, VDD_AON,    4.68, 70.69, 75.37 (R27)       4.47, 66.78, 71.26
 VDD_SEED, VSS (mA)
-Clock arrival, func,     3.019 (R27)                    3.284
+Clock arrival, func,     3.019 (R27)                    3.401
 clk_core at slow (ns)
-======================== ============================== ==============================
+======================== ============================== ===============================
 
-The current is shared out differently among the taps of the new layout.
-The VSS tap at the north-east carries 12.22 mA against 8.87 mA at release
-1.2, so the chip sizes each tap's connection again from the table of
-section 3. The chip also balances its port registers against the arrivals
-of section 4, runs its antenna check with the new abstract and takes the
-reset behaviour of section 7, in which hresetn no longer clears the status
-snapshots or the configuration word. Release 1.7's ID register reads
-0x5452_5302, as those of releases 1.3 and 1.5 do, and revision 1 (releases
-1.0 to 1.2) reads 0x5452_5301.
+The current is shared out differently among the taps of the new layout. The
+VSS tap at the north-east carries 11.59 mA against 8.87 mA at release 1.2,
+so the chip sizes each tap's connection again from the table of section 3.
+The chip also balances its port registers against the arrivals of section
+4, runs its antenna check with the new abstract and takes the reset
+behaviour of section 7, in which hresetn no longer clears the status
+snapshots or the configuration word. Release 1.9's ID register reads
+0x5452_5302, as those of releases 1.3, 1.5 and 1.7 do, and revision 1
+(releases 1.0 to 1.2) reads 0x5452_5301.
 
-A chip that planned for release 1.4 or 1.6 takes release 1.8, which keeps
-release 1.6's die of 3168.48 by 1984.50 um against release 1.4's 3091.68
-by 1939.14 um.
+A chip that planned for release 1.4, 1.6 or 1.8 takes release 1.10, which
+keeps the die of releases 1.6 and 1.8, 3168.48 by 1984.50 um, against
+release 1.4's 3091.68 by 1939.14 um. From release 1.8 it keeps its
+floorplan and connections and takes the same steps as from release 1.7,
+with the tables of section 12.
 
 12 Six-lane derivative
 ======================
 
-The six-lane derivative (release 1.8) is a block of its own,
-``woodbridge_trs`` with six doublet lanes and revision 4's function, for a
+The six-lane derivative (release 1.10) is a block of its own,
+``woodbridge_trs`` with six doublet lanes and revision 5's function, for a
 chip that runs at a higher event rate. Its ID register reads 0x5452_5361
-(Woodbridge-TRS interface specification, section 11.5). It measures
-3168.48 by 1984.50 um, and its 303 signal pins lie on Metal2 along the
-south edge in the same order as the five-lane block's, at a pitch of
-8.16 um with clk_core at x 1584.48 um. The derivative's pin table,
-included at the end of this section, gives every position. Its supplies,
-domains, clamps, modes, scan chains and power sequence are those of
-sections 3 to 8, and the figures below are from run R37 (commit e1eaa8f).
-Release 1.8 passes every check of the sign-off command (verdict PASS) and
-draws 98.36 mW at full occupancy against the goal of 110 mW.
+(Woodbridge-TRS interface specification, section 11.6). It measures 3168.48
+by 1984.50 um, and its 303 signal pins lie on Metal2 along the south edge
+in the same order as the five-lane block's, at a pitch of 8.16 um with
+clk_core at x 1584.48 um. The derivative's pin table, included at the end
+of this section, gives every position. Its supplies, domains, clamps,
+modes, scan chains and power sequence are those of sections 3 to 8, and the
+figures below are from run R38 (commit 453805c), on the routed layout in
+``build/six_lanes``. Release 1.10 passes every check of the sign-off
+command (verdict PASS) and draws 100.77 mW at full occupancy against the
+goal of 110 mW.
 
 12.1 Supplies
 -------------
 
 The current through each supply pin at the full-occupancy workload of the
-typical corner (98.36 mW) and at 1.25 times that power is below, from the
-static drop analysis of run R37 with every pin an ideal source.
+typical corner (100.77 mW) and at 1.25 times that power is below, from the
+static drop analysis of run R38 with every pin an ideal source.
 
 ======== ========== ========== ========== ============= ==================
 Net      Layer      x (um)     y (um)     Current (mA)  At 1.25 x (mA)
 ======== ========== ========== ========== ============= ==================
-VDD_AON  TopMetal1  385.68     49.14      1.35          1.69
-VDD_AON  TopMetal1  1171.92    49.14      0.95          1.18
-VDD_AON  TopMetal1  1958.16    49.14      1.27          1.58
-VDD_AON  TopMetal1  2744.40    49.14      1.23          1.53
-VDD_SEED TopMetal1  506.64     696.85     11.90         14.88
-VDD_SEED TopMetal1  1595.28    696.85     16.10         20.13
-VDD_SEED TopMetal1  2623.44    696.85     11.15         13.94
-VDD_SEED TopMetal1  506.64     1484.60    10.33         12.91
-VDD_SEED TopMetal1  1595.28    1484.60    16.43         20.54
-VDD_SEED TopMetal1  2623.44    1484.60    11.27         14.08
-VSS      TopMetal1  536.88     696.85     13.28         16.59
-VSS      TopMetal1  1625.52    696.85     17.61         22.01
-VSS      TopMetal1  2653.68    696.85     11.31         14.14
-VSS      TopMetal1  536.88     1484.60    11.42         14.27
-VSS      TopMetal1  1625.52    1484.60    16.93         21.17
-VSS      TopMetal1  2653.68    1484.60    11.42         14.27
+VDD_AON  TopMetal1  385.68     49.14      1.46          1.82
+VDD_AON  TopMetal1  1171.92    49.14      1.31          1.63
+VDD_AON  TopMetal1  1958.16    49.14      1.19          1.48
+VDD_AON  TopMetal1  2744.40    49.14      0.99          1.24
+VDD_SEED TopMetal1  506.64     696.85     10.29         12.87
+VDD_SEED TopMetal1  1595.28    696.85     15.92         19.90
+VDD_SEED TopMetal1  2623.44    696.85     14.05         17.56
+VDD_SEED TopMetal1  506.64     1484.60    10.74         13.43
+VDD_SEED TopMetal1  1595.28    1484.60    16.33         20.41
+VDD_SEED TopMetal1  2623.44    1484.60    11.70         14.63
+VSS      TopMetal1  536.88     696.85     11.73         14.66
+VSS      TopMetal1  1625.52    696.85     18.02         22.52
+VSS      TopMetal1  2653.68    696.85     13.77         17.21
+VSS      TopMetal1  536.88     1484.60    11.81         14.76
+VSS      TopMetal1  1625.52    1484.60    17.10         21.38
+VSS      TopMetal1  2653.68    1484.60    11.55         14.44
 ======== ========== ========== ========== ============= ==================
 
-The rails carry 4.79 mA (VDD_AON), 77.18 mA (VDD_SEED) and 81.96 mA (VSS)
-in all. The static drop is 0.13% on VDD_AON, 0.37% on VDD_SEED and 0.40%
-on VSS, 0.50% at 1.25 times.
+The rails carry 4.94 mA (VDD_AON), 79.04 mA (VDD_SEED) and 83.98 mA (VSS)
+in all. The static drop is 0.15% on VDD_AON, 0.38% on VDD_SEED and 0.37% on
+VSS, 0.47% at 1.25 times.
 
 12.2 Clocks
 -----------
 
 The clock arrival at the port budgets' reference register in each mode and
-corner is below, from the timing output of run R37.
+corner is below, from the timing output of run R38.
 
 ====== ========= ========== ============= ==========
 Mode   Clock     Slow (ns)  Typical (ns)  Fast (ns)
 ====== ========= ========== ============= ==========
-func   clk_core  3.415      2.121         1.388
-func   hclk      0.802      0.498         0.331
-off    clk_core  3.472      2.147         1.439
-off    hclk      0.802      0.498         0.331
-shift  clk_core  3.415      2.121         1.388
-shift  hclk      0.802      0.498         0.331
+func   clk_core  3.377      2.096         1.365
+func   hclk      0.901      0.563         0.377
+off    clk_core  3.310      2.040         1.356
+off    hclk      0.901      0.563         0.377
+shift  clk_core  3.377      2.096         1.365
+shift  hclk      0.901      0.563         0.377
 ====== ========= ========== ============= ==========
 
-The clk_core arrivals at the port registers spread over 0.126 ns at slow
+The clk_core arrivals at the port registers spread over 0.230 ns at slow
 (the sign-off's port skew). Across every register and macro of the block,
-clk_core arrives from 3.213 to 3.760 ns at slow (mean 3.585 ns) by the
+clk_core arrives from 3.240 to 3.797 ns at slow (mean 3.538 ns) by the
 project's clock check on the routed design, over 22,378 sinks.
 
 12.3 Views and figures
@@ -859,41 +880,43 @@ project's clock check on the routed design, over 22,378 sinks.
 
 ``make six_handoff`` writes the derivative's views into
 ``build/six_lanes/handoff`` and reads each back, as section 9 describes for
-the five-lane block: the nine timing models (each written in a session of
-its own), the abstract with both rails and their taps, the standalone
-constraints of each mode, the UPF, netlist, parasitics, GDS and the spare
-table (2,522 spares in 113 clusters). In run R37 the abstract's 14 points
-pass, the constraints of each mode time the block within their limits, the
-power intent reads back with clamps 104 and 2 and 18 and 9 idle spare
-clamps, and all 456 model comparisons pass, the largest difference 12.3 ps
-at the table start and 11.1 ps at the drive and load.
+the five-lane block. They are the nine timing models (each written in a
+session of its own), the abstract with both rails and their taps, the
+standalone constraints of each mode, the UPF, netlist, parasitics, GDS and
+the spare table (2,522 spares in 113 clusters). In run R38 the abstract's
+14 points pass, the constraints of each mode time the block within their
+limits (worst setup within 0.090 ns of the sign-off's), the power intent
+reads back with clamps 104 and 2 and 18 and 9 idle spare clamps, and all
+456 model comparisons pass, the largest difference 14.7 ps at the table
+start and 19.8 ps at the drive and load.
 
-The derivative's figures against release 1.7's are below.
+The derivative's figures against release 1.9's are below.
 
 ====================================== ================== ==================
-Figure                                 Release 1.7 (R37)  Release 1.8 (R37)
+Figure                                 Release 1.9 (R38)  Release 1.10 (R38)
 ====================================== ================== ==================
-Setup at slow, func (ns)               +0.296             +0.135
-Setup at slow, off (ns)                +0.397             +0.264
-Setup at slow, shift (ns)              +21.144            +22.465
-Hold at fast, func (ns)                +0.102             +0.101
-Hold at fast, off (ns)                 +0.115             +0.124
-Hold at fast, shift (ns)               +0.102             +0.101
-Power at full occupancy (mW)           85.97              98.36
-Power of the workload run (mW)         72.81              83.76
-Longest reference event (cycles)       5,173              3,894
-Longest track-case event (cycles)      5,171              4,074
-Longest half-track event (cycles)      5,499              4,561
-Clock latency, skew at sign-off (ns)   3.32, 0.390        3.47, 0.329
-Port-register skew (ns)                0.133              0.126
-Static drop, worst rail                0.34%              0.40%
-Utilization of the core                64.1%              61.4%
+Setup at slow, func (ns)               +0.110             +0.161
+Setup at slow, off (ns)                +0.345             +0.457
+Setup at slow, shift (ns)              +20.242            +21.477
+Hold at fast, func (ns)                +0.103             +0.097
+Hold at fast, off (ns)                 +0.128             +0.118
+Hold at fast, shift (ns)               +0.103             +0.097
+Power at full occupancy (mW)           85.51              100.77
+Power of the workload run (mW)         not measured       not measured
+Longest reference event (cycles)       5,174              3,901
+Longest track-case event (cycles)      5,164              3,958
+Longest half-track event (cycles)      5,233              4,090
+Longest quarter-track event (cycles)   5,422              4,402
+Clock latency, skew at sign-off (ns)   3.44, 0.469        3.38, 0.461
+Port-register skew (ns)                0.242              0.230
+Static drop, worst rail                0.33%              0.38%
+Utilization of the core                65.0%              63.1%
 Spare cells, clusters                  2,346, 105         2,522, 113
 Scan chains 0 to 15 (flops each)       1,213 or 1,214     1,367 or 1,368
 ====================================== ================== ==================
 
-The event times are measured on the RTL, against a bound of 6,240 cycles
-at five lanes and 5,200 at six.
+The event times are measured on the RTL in the testbench's workload run
+(run R38), against a bound of 6,240 cycles at five lanes and 5,200 at six.
 
 12.4 Pin table
 --------------
@@ -903,21 +926,23 @@ at five lanes and 5,200 at six.
 13 Known limitations
 ====================
 
-The limitations below stand at release 1.7, and at release 1.8 where an
+The limitations below stand at release 1.9, and at release 1.10 where an
 item says so.
 
-- Release 1.7 fills 64.1% of its core against the plan's target of 62%,
-  because its die is locked at 3000.48 by 1878.66 um and revision 3 added
-  registers (Woodbridge-TRS implementation plan, sections 19.4 and 20.4).
+- Release 1.9 fills 65.0% of its core against the plan's target of 62%,
+  because its die is locked at 3000.48 by 1878.66 um and revisions 3 and 5
+  added logic (Woodbridge-TRS implementation plan, sections 19.4, 20.4 and
+  21.4).
 - The testbench asserts hresetn during an apply (test apply_reset), but no
   run asserts rst_core_n during one.
-- The ID registers are the same in revisions 2, 3 and 4 (0x5452_5302 at
-  five lanes, 0x5452_5361 at six), so software cannot tell release 1.7 from
-  release 1.5 or 1.3, or release 1.8 from release 1.6 or 1.4, by its ID.
+- The ID registers are the same in revisions 2 to 5 (0x5452_5302 at five
+  lanes, 0x5452_5361 at six), so software cannot tell release 1.9 from
+  release 1.7, 1.5 or 1.3, or release 1.10 from release 1.8, 1.6 or 1.4, by
+  its ID.
 - The first STATUS and EVENTS reads after rst_core_n show zero until the
   first snapshot after the reset.
-- Two of the 30 mutants of the whole set survive in run R37 (93.3%, one
-  more set aside): ``next_event`` of the output stage without
+- Two of the 30 mutants of the whole set survive in run R38 (93.3%, one
+  more proved equivalent): ``next_event`` of the output stage without
   reset, and the ``bist_start`` arm of ``u_mbist.bist_hold`` never taken.
   Two of the 20 control mutants survive (90.0%, two more proved equivalent
   and one set aside): the merger's ``~trailer_due`` stuck at 1 in
@@ -933,16 +958,19 @@ item says so.
   together, read the hold of seed_ready up to 41 ps worse on release 1.1's
   layout (run R23). Which reading is nearer the silicon was not
   established.
-- Clock insertion is 3.32 ns at slow at the sign-off's reference register
-  (3.069 to 3.694 ns over every clk_core sink) against the plan's 2 ns. Skew
-  and slew pass, and the chip balances against the arrivals of section 4.
-- The clock tree draws 3.20 uW for each clocked pin against the target of
-  2.0 uW. Power is 85.97 mW at full occupancy (90.44 mW at release 1.2,
-  run R27) and 72.81 mW in the workload run (run R37).
-- The sign-off of run R37 runs the kit's DRC without its extra rules and
+- Clock insertion is 3.40 ns in func and 3.44 ns in off at slow at the
+  sign-off's reference register
+  (3.300 to 3.785 ns over every clk_core sink) against the plan's 2 ns.
+  Skew and slew pass, and the chip balances against the arrivals of section
+  4.
+- The clock tree draws 3.21 uW for each clocked pin against the target of
+  2.0 uW. Power is 85.51 mW at full occupancy (90.44 mW at release 1.2, run
+  R27), and the workload run's power was not measured at R38 (72.81 mW at
+  release 1.7, run R37).
+- The sign-off of run R38 runs the kit's DRC without its extra rules and
   density, and finds no violation. Density is left to the chip, which adds
   the fill. The extra rules found no marker on revision 2's layout (run
-  R30), and no run of them on release 1.5's or release 1.7's layout is
-  recorded.
+  R30), and no run of them on the layout of release 1.5, 1.7, 1.9 or 1.10
+  is recorded.
 - The models hold the block's derates, so the chip must not derate the
   block's instance again (section 9.3).

@@ -189,7 +189,10 @@ the figures of plan section 5.2.
 ``make rev5_handoff`` wrote revision 5's views, and every read-back passed:
 456 of 456 model comparisons (largest 9.50 ps at the table start, 15.90 ps
 at the drive and load), the abstract's 14 points and the power intent with
-104 and 2 clamps and 18 and 9 idle spare clamps. «HANDOFF6» On the same
+104 and 2 clamps and 18 and 9 idle spare clamps. ``make six_handoff`` wrote the
+derivative's views, and every read-back passed: 456 of 456 model
+comparisons (largest 14.70 ps at the table start, 19.80 ps at the drive and
+load), the abstract's 14 points and the constraints of each mode. On the same
 builds the route check's bad case at 150 MHz, the four spare cases, early
 sign-off of both placed DEFs and the derivative's route key case failed or
 passed as ``make ci`` expects.

@@ -53,7 +53,7 @@ cell names another run. Every run is listed in
 | Own checks | scan through every chain, four-state reset, seeder-off, clamps, BIST of 16 macros | 18 chains shift (up to 1,214 flops); no control output unknown after reset; 106 seeder outputs unknown reach no always-on flop or port, each through one clamp; 27 idle spare clamps; BIST passes all 16 macros; own clock check 3.300 to 3.785 ns, skew 0.485 ns, 19,916 sinks; met | 18 chains shift (up to 1,368 flops); no control output unknown after reset; 106 seeder outputs unknown reach no always-on flop or port, each through one clamp; BIST passes all 16 macros; own clock check 3.240 to 3.797 ns, skew 0.557 ns, 22,378 sinks; met |
 | Spare cells | both domains, inputs tied, within reach of every cell | 2,346 in 105 clusters; reach 192.5 um (seeder), 153.9 um (strip); met | 2,522 in 113 clusters; reach 242.5 um (seeder), 162.3 um (strip); met |
 | DRC, LVS, routing, antennas | clean | clean; the kit's extra DRC rules not run on this layout; met | clean; extra rules not run; met |
-| Hand-off views | readable alone, true of the layout | every read-back passes, 456 of 456 model comparisons (largest 9.50 ps at the table start, 15.90 ps at the drive and load); met | «HO6» |
+| Hand-off views | readable alone, true of the layout | every read-back passes, 456 of 456 model comparisons (largest 9.50 ps at the table start, 15.90 ps at the drive and load); met | every read-back passes, 456 of 456 model comparisons (largest 14.70 ps at the table start, 19.80 ps at the drive and load); met |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed; met | PASS |
 
 ## Building and testing
@@ -95,7 +95,6 @@ Verilator, KLayout and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT`.
 Closed:
 
 - Revision 5, releases 1.9 and 1.10: a lane passes the doublet at the tail of its FIFO to the next lane whenever it holds two more, also while the broadcast stands, so no full FIFO stops the broadcast while other lanes have room; the quarter-track case joins the workload run and fails on revision 4's RTL; every event of the four workload cases within its bound at 3 to 8 lanes on the RTL; both blocks laid out anew and run through the whole sign-off (R38), both signed off, with release 1.10 at 100.77 mW against its goal of 110 mW; review row RV-10. The flow keeps the pins' buffers from repair, every read of the doublet FIFO stays within its entries, and the ECO keeps a setup margin of 0.05 ns.
-- Landing test: not rehearsed on a clean clone for commit 453805c; in the working checkout its steps ran on the same builds (bench, coverage and mutants inside the whole sign-off, function checks, lanes, route check and its bad case, the spare bad cases, early sign-off of both blocks, the five-lane hand-off, the derivative's key case), and a clean clone of 453805c built revision 5's and the derivative's sources and resolved `make ci`. The last clean-clone run, of commit 98f3957 (R37), passed in 4,153 s.
 - Revision 4, releases 1.7 and 1.8 (R37): the half-track case within its bound. Its targets stay in `rev4/` outside `make ci`, and at commit 13dcc56 `make ci`, `make signoff` and `make six_signoff` run them.
 - Revision 3, releases 1.5 and 1.6 (R36): the reference and track cases within their bound, hresetn during an apply and the register reads after hresetn. Its targets stay in `rev3/` outside `make ci`, and at commit 8333941 `make ci` and `make signoff` run them.
 - Release 1.4: the six-lane derivative in its own outline (R33).
@@ -104,16 +103,17 @@ Closed:
 
 Open:
 
+- Landing test: not rehearsed on a clean clone for commit 453805c; in the working checkout its steps ran on the same builds (bench, coverage and mutants inside the whole sign-off, function checks, lanes, route check and its bad case, the spare bad cases, early sign-off of both blocks, the five-lane hand-off, the derivative's key case), and a clean clone of 453805c built revision 5's and the derivative's sources and resolved `make ci`. The last clean-clone run, of commit 98f3957 (R37), passed in 4,153 s.
 - Release 1.9 fills 65.00% of its core against the 62% target, because its die is locked at 5,650,000 um2 and the tail read port adds about 72,000 um2 of cells; its room limit is 66%. Release 1.10 fills 63.14% of its outline against 62%.
 - The event time depends on the content. The least margin on the RTL is 79 cycles (2.0%) at eight lanes and 332 (7.4%) at seven; other draws of the quarter-track and half-track cases and events with their doublets on two inner hits a window took up to 5,821 cycles at five lanes and 4,791 at six (R38). A lane whose last stage gives a doublet in most cycles while the next lane is as full can still stop the broadcast. No proof covers the hand-over's room rule; the assertion `a_doublet_room` checks it in every run of the testbench.
-- Setup margins are smaller than at revision 4, though met in every mode and corner: +0.110 against +0.296 ns at five lanes, and +0.161 against +0.135 at six.
+- The five-lane setup margin is smaller than at revision 4, though met in every mode and corner: +0.110 against +0.296 ns (+0.161 against +0.135 at six lanes).
 - Releases 1.2 to 1.8 miss the event bound on some case: 1.2 and 1.3 on the reference case (6,298 cycles against 6,240), 1.4 on the track case (5,772 against 5,200), 1.5 and 1.6 on the half-track case (6,746 and 5,628), 1.7 and 1.8 on the quarter-track case (6,736 and 5,997). `make signoff_1_3`, `make signoff_1_2` and `make rev4_signoff` fail their workload run in this checkout; `make rev3_signoff` passes, because revision 3's workload run plays neither case.
 - No testbench run asserts rst_core_n during an apply (review finding RV-4).
 - The ID registers read the same at revisions 2 to 5.
 - The clock tree draws 3.21 uW (five lanes) and 3.26 uW (six lanes) for each clocked pin against release 1.1's target of 2.0 uW, and clock insertion is 3.40 and 3.38 ns at the sign-off's reference against the plan's 2 ns.
 - The own equivalence proof of the routed netlist against the RTL was not run at revision 5; at revisions 3 and 4 it ended without a verdict, so it stands outside `make ci`; the sign-off's equiv and rtl checks stand in.
 - Two mutants survive in each block, and one or two more in control logic at a release; `next_event` without reset rests on reasoning without a proof.
-- The kit's extra DRC rules and the sign-off command's `--release` run were not run on the new layouts; density is left to the chip; no fault grading was run.
+- The kit's extra DRC rules, the sign-off command's `--release` run and the workload-run power were not run on the new layouts; density is left to the chip; no fault grading was run.
 - Revision 5's bad cases stay in `rev5/cases` beside its patches, as revisions 3's and 4's do, rather than under `tests/cases`.
 - Derivative: the lanes are not fenced, and no RTL assertion checks the round-robin order or a bank's address.
 - As before: the ready-until-reload check resolves two hclk cycles, the timing models' comparison at the drive and load rests on a limit derived by reasoning, no tool here reads the whole UPF, and hresetn and rst_core_n have no port budget.
