@@ -146,6 +146,22 @@ six-lane derivative beside it. The sign-off command's lines were these:
    SIGNOFF PASS woodbridge_trs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS woodbridge_trs_six_lanes: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+Lines of the five-lane run's report, with the derivative's differing
+notes after them:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 3138 s
+   PASS  ir           3 of 3 items passed, 3904 s
+   PASS  mutants      2 of 2 items passed, 4149 s
+         note: all: 93.3% by the design's own bench alone, which is what binds at a release
+         note: control: 85.0% by the design's own bench alone, which is what binds at a release
+   PASS  rtl          7 of 7 items passed, 4602 s
+         note: not a full proof: 220 of 63207 compare points rest on 20000 random cycles
+   PASS  goals        4 of 4 items passed, 0 s
+   (six lanes) note: control: 80.0% by the design's own bench alone
+   (six lanes) note: not a full proof: 312 of 70630 compare points rest on 20000 random cycles
+
 The figures of both blocks are given below against run R37.
 
 ====================================== ============ ============ ============ ============
